@@ -195,7 +195,7 @@ A disabled channel makes no update and no record, its lock bit is 0 and its esti
 Restart
 ~~~~~~~
 
-A restart starts a new period at its restart edge R: ``mod_code`` begins chip 0 with s = ``SEED``, every channel's code generators restart with it, the heterodyne phase is cleared, and the current ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` take effect. R is the first rising core edge after a rising edge of ``mod_clk`` that is at least three edges after ``sync_in`` rises (``sync_in`` must be high for 20 ns), or at least two edges after the core takes the write that caused it. The sources are: ``sync_in`` rising, a write of 1 to ``CONTROL.RESTART``, ``CONTROL.RUN`` set from 0, and the end of the soft reset while ``CONTROL.RUN`` is set.
+A restart starts a new period at its restart edge R: ``mod_code`` begins chip 0 with s = ``SEED``, every channel's code generators restart with it, the heterodyne phase is cleared, and the current ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` take effect. R is always a rising core edge that follows a rising edge of ``mod_clk``. When ``sync_in`` is first seen high at edge s (it must stay high for 20 ns), R is edge s + 2 or s + 3, whichever follows a rising ``mod_clk`` edge. For a request made by a register write, R lies two to five edges after the core takes the write. The sources are: ``sync_in`` rising, a write of 1 to ``CONTROL.RESTART``, ``CONTROL.RUN`` set from 0, and the end of the soft reset while ``CONTROL.RUN`` is set.
 
 The period interrupted by a restart is discarded without touching the lanes' held sums, so the loop and map work on the last complete period finishes with its own data. The first full period after the restart (the one that starts at R) is discarded too, because far reflections still carry the old code in it: it gives no loop update, no record and no map pass. A partial map is discarded and the next map starts at pass 0. A frame already being drained is completed. Writes to ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` do nothing until the next restart.
 

@@ -1,0 +1,86 @@
+Artvin-DEI design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each case below is a fault that they showed with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review and R10 to R14 from a second one. Later changes to the architecture are reviewed the same way and added here.
+
+The test column names runs of the testbench unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The shadow chains shift one lane per cycle and are empty by cycle 9, while the map engine takes one bin every two cycles, so 59 of the 64 bins of a pass are lost. Pacing the chains by the map engine instead moves channel 7's prompt past the 32-cycle loop deadline.
+     - high
+     - The shadows hold still after the dump. The loop engine reads each channel's early, prompt and late shadows in place through a channel select, and the map engine shifts one chain per bin from cycle 10 to 10 + 16 x ``LANES`` (170 cycles at 10 lanes, within the shortest period of 254).
+     - workload, short_code (every bin against the model at N = 1,023 and 127), and an assertion in every run that all NCO writes land by cycle 31
+   * - R2
+     - The SPI reset is released through a synchronizer on ``spi_sclk``. That clock runs only during transfers, so the first two edges of the first transfer after reset only clock the synchronizer and bits 0 and 1 are lost. With ``spi_cs_n`` through the same synchronizer every transfer loses two bits.
+     - high
+     - The SPI domain has no synchronizer. Its bit counter and shift register are held while ``rst_n`` is low or ``spi_cs_n`` is high and are released by the falling ``spi_cs_n`` with ``spi_sclk`` low, which timing checks as recovery against ``spi_sclk``.
+     - reset_chip, reset_spi (a write and a read-back in the first transfer after each), and the recovery check on the SPI reset in sign-off timing
+   * - R3
+     - A write is cleared while it crosses to the core. With the last bit at 0 ns and ``spi_cs_n`` rising at 25 ns, the core takes the word between 22 and 32 ns and in about half the clock phases loads a cleared word. A request toggle reset to 0 also makes a second request.
+     - high
+     - ``spi_cs_n`` resets only the bit counter and the shift register. The completed command, its data and the request toggle are reset by ``rst_n`` alone and held until the core has taken them.
+     - spi_sweep (``spi_cs_n`` rising at the last falling ``spi_sclk`` edge over swept core clock phases, read-back equal to the write and no extra write)
+   * - R4
+     - The search windows run past the 2,048-word map wherever 8 x ``LANES`` does not divide 2N. At N = 1,023 and 6 lanes the last pass covers bins 2,046 to 2,063, and bins 2,048 to 2,063 land on words 0 to 15 with data two bins off.
+     - medium
+     - The map engine skips every lane whose bin is 2N or more.
+     - workload (a reflection within 17 bins of zero, bins 0 to 17 against the model)
+   * - R5
+     - A ``sync_in`` restart on the core edge before ``mod_clk`` rises moves the chip changes to 5 ns before the forwarded rising edge, short of the 8 ns required, and the multicycle exception hides it from timing.
+     - medium
+     - The modulator and every channel restart on one core edge, the first after ``mod_clk`` rises, which is a wait of 0 or 1 cycle.
+     - sync (``sync_in`` on both divider phases, with the assertion that ``mod_code`` changes only in the cycle after ``mod_clk`` rises)
+   * - R6
+     - Discarding only the partial period after ``sync_in`` is not enough. A reflection at bin 1,500 carries the old code for 1,500 of the 2,046 samples of the first full period, so its prompt is about 27% of the true value and the loop update is wrong.
+     - medium
+     - The first full period after a restart is discarded as well, with no loop update and no map pass.
+     - sync (``sync_in`` mid-period while tracking two reflections, one of them far, with phase and delay within the model's tolerance and no slip)
+   * - R7
+     - A register read at 20 MHz cannot answer in the next bit time. The core's answer arrives 23 to 33 ns after the address is complete, against 26 ns to the first data edge, so ``spi_miso`` is stale or metastable in most phases.
+     - medium
+     - A read frame has a command byte, one turnaround byte and 32 data bits. The shift register loads the synchronized answer at the last falling edge of the turnaround byte.
+     - spi_sweep (reads at 20 MHz over swept clock phases), and reset_chip, reset_spi and reset_soft (a read in the first transfer after each reset)
+   * - R8
+     - The unit estimates add up to about 46,000 cells at 8 lanes, not 40,000, so the cell area is about 0.95 mm2 and the die about 2.9 mm. The cell limit of 60,000 in the sign-off limits is lax, since the size check allows 1.5 times it.
+     - medium
+     - The estimate is corrected to 46,000 cells at 8 lanes and 39,000 at 6, a core of 2.05 to 2.15 mm and a die of 2.8 to 2.9 mm. The cell limit stays as a ceiling against swings of synthesis settings. The size target is held by the cell count of each synthesis and the choice of ``LANES``.
+     - run record of the first synthesis (runs/), with the count at each ``LANES`` tried and the value chosen
+   * - R9
+     - The sign-off limits do not bind the 3.5 ns insertion delay, and a tree of 4.0 ns still passes every port budget.
+     - medium
+     - No limit is added, because the sign-off command measures clock latency at the level's registers and not from the pad. The project's own script measures the insertion delay from the ``adc_clk`` pad at the slow corner and fails above 3.5 ns.
+     - the insertion-delay script in make signoff, shown once to fail on a bad input
+   * - R10
+     - The soft reset and idle-channel gating lose the replicas' alignment with the modulator. A soft reset that ends 700 cycles into a period restarts the replicas from their seed while the transmitted code is 700 half-chips on, and a channel whose clock was gated while idle is offset in the same way.
+     - high
+     - The end of the soft reset restarts the modulator and every replica together. Idle channels gate only their lanes, and the code generators keep running.
+     - reset_soft, track
+   * - R11
+     - The delay loop settles on a rounding boundary and not on the true fractional delay. The window moves in whole bins and the error is read against the window, so the estimate hovers near a half bin.
+     - high
+     - The error is the measured window's prompt bin plus the discriminator output, less the current estimate.
+     - track (a reflection at a delay of 100.3 bins)
+   * - R12
+     - A ``sync_in`` restart can overwrite shadows that the loop engine is still reading. A restart in cycle 4 makes channels 4 to 7 read sums of four samples.
+     - medium
+     - A restart clears the accumulators without loading the shadows.
+     - sync
+   * - R13
+     - Releasing ``rst_n`` during an SPI frame starts the slave in the middle of the frame, and the remaining bits can decode as a write.
+     - medium
+     - After ``rst_n`` the SPI slave stays in reset until ``spi_cs_n`` has been high for three core cycles.
+     - reset_chip
+   * - R14
+     - The ``res_clk`` edge that carries a record's first nibble is not defined, so a receiver cannot tell how to pair the nibbles into bytes.
+     - medium
+     - A record starts only in a cycle whose nibble a rising ``res_clk`` edge takes. The interface manual states it under Records and the result port.
+     - every run, since the testbench's receiver pairs each rising-edge nibble with the next falling-edge nibble

@@ -1,0 +1,549 @@
+Artvin-DEI specification
+========================
+
+Artvin-DEI measures the delay and phase of up to eight laser reflections. It drives an external phase modulator with an m-sequence of 127 to 1,023 chips at 50 Mchip/s, takes the balanced photodetector's signal through a 14-bit ADC at 100 MSPS, one sample per core cycle, and correlates every sample against delayed copies of the transmitted code. In search mode the chip builds a map of correlation against delay over the whole code. In tracking mode each of eight channels follows one reflection and reports its carrier phase and delay once per code period. Results leave as 64-bit records on a 4-bit double data rate port, and a host controls the chip over SPI.
+
+The chip is one flat level, ``artvin_chip``, in IHP SG13G2. It holds the 80-pad ring, the seal ring and the core ``artvin_core`` with six SRAMs, and it runs at 100 MHz from the ADC's data clock. The pins, the registers, the record fields and the arithmetic of every result are defined in the *Artvin-DEI interface* manual. This specification does not repeat them, and where the two differ the interface manual holds.
+
+Units
+-----
+
+Each unit is one SystemVerilog module in its own file. The number of lanes per channel, ``LANES``, is a parameter of ``artvin_pkg`` and may lie between 6 and 10. The cell figures are estimates at 8 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - cells
+   * - ``adc_capture``
+     - captures ``adc_data`` and ``adc_ovr`` beside their pads and counts overrange samples
+     - 100
+   * - ``front_end``
+     - removes DC, mixes to baseband with the heterodyne NCO and its quarter-wave table, rounds I and Q to 15 bits
+     - 2,500
+   * - ``sample_fanout``
+     - trunk register and one kept copy register per channel
+     - 300
+   * - ``code_generator``
+     - LFSR of degree 7 to 10 with programmable taps and seed, one in the modulator and two in each channel
+     - 60 each
+   * - ``modulator``
+     - transmit generator, ``mod_code``, the divider for ``mod_clk`` and ``res_clk``
+     - 150
+   * - ``channel`` (8)
+     - replica generator and a second generator that is moved to the next delay, carrier NCO state, window of ``LANES`` lanes
+     - 600 each, lanes aside
+   * - ``lane`` (8 x ``LANES``)
+     - code sign select, 26-bit I and Q accumulators, shadow pair
+     - 450 each
+   * - ``loop_engine``
+     - pipelined CORDIC on the prompt lane, early and late magnitudes, delay discriminator, second-order carrier filter, first-order delay filter, lock detection
+     - 4,000
+   * - ``map_engine``
+     - read-modify-write of lane sums into the filling map buffer, buffer swap, drain reader
+     - 1,200
+   * - ``record_builder``, ``result_fifo``, ``result_tx``
+     - 64-bit records, the FIFO over the two-port SRAMs, DDR nibble serializer
+     - 1,200
+   * - ``spi_slave``, ``reg_file``
+     - SPI mode 0 slave on ``spi_sclk``, registers on ``core_clk`` and the handshake between them
+     - 2,500
+   * - wrappers
+     - ``sram_map``, ``sram_fifo``, ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``, and the pad cells in ``artvin_chip``
+     -
+
+The estimates add up to about 46,000 cells at 8 lanes and 39,000 at 6. The lanes dominate, because each carries 52 accumulator and 52 shadow flip-flops. ``LANES`` is chosen after the first synthesis as the value in range whose cell count comes nearest the target of about 30,000. If no value reaches it, the planned size given here is corrected, and no logic is added or removed to meet it.
+
+The synthesized cell count and the chosen ``LANES`` are set from the first synthesis. See the run record.
+
+Sample path
+-----------
+
+A sample passes exactly six registers from the ADC pad to the input of every lane accumulator, in every mode and configuration. The host calibrates absolute delay through this path, so its length is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - place
+     - content
+   * - 1
+     - ``adc_capture``, beside the south pads
+     - raw 14-bit sample and overrange flag
+   * - 2
+     - ``front_end``
+     - sample less the DC estimate
+   * - 3
+     - ``front_end``
+     - mixer partial products, NCO phase for the next sample
+   * - 4
+     - ``front_end``
+     - rounded and saturated 15-bit I and Q
+   * - 5
+     - ``sample_fanout``, at the mouth of the south corridor
+     - trunk copy
+   * - 6
+     - ``sample_fanout``, one copy at the foot of each channel column
+     - lane input, which fans out to the channel's ``LANES`` lanes
+
+The eight copies of register 6 are kept registers. Merged into one, they would make a single flip-flop drive all 8 x ``LANES`` lanes. A stage that does not close timing is restructured, and no register is added after register 1.
+
+Code period
+-----------
+
+A chip lasts two core cycles, so a code of N chips gives a period of 2N cycles and 2N delay bins (2,046 at N = 1,023). The modulator's generator sets one epoch that every lane shares. At the epoch each lane copies its sums into its shadow pair and starts accumulating afresh. The shadows then hold still while the loop engine reads them in place and the map engine empties them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the epoch
+     - work
+   * - 0
+     - every lane dumps its I and Q sums into its shadow pair
+   * - c + 1 or c + 2
+     - channel c's early, prompt and late shadows (the centre lane and its two neighbours) enter the loop engine through the channel select, so channel 7 is read by cycle 9
+   * - 10 to 10 + 16 x ``LANES``
+     - map read-modify-write, one bin every two cycles. Each bin taken shifts that channel's shadow chain one lane towards its head, one channel after another.
+   * - by 31
+     - carrier phase, frequency and delay of all eight channels are written back
+   * - 32
+     - the delay estimate is sampled and sets the window of the period after next
+
+A new window takes effect only at an epoch. For the rest of the period in which the estimate is sampled, each channel's second replica generator is moved to the new delay by pausing or stepping twice, and the two generators swap at the next epoch. A delay change therefore reaches the window two periods after the period that was measured.
+
+In search mode the window of channel c starts at bin (pass offset + c x ``LANES``), and the pass offset advances by 8 x ``LANES`` every period. 2N is twice an odd number, so 8 x ``LANES`` never divides it, and the last pass of every map reaches beyond bin 2N - 1. The map engine skips every lane whose bin is 2N or more, so no bin wraps or is counted twice.
+
+A restart discards the partial period, the first full period after it and the partial map, as the interface manual sets out under Restart.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_map0``, ``u_map1``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - map buffer A, bins 0 to 1,023 and 1,024 to 2,047
+   * - ``u_map2``, ``u_map3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - map buffer B, same split
+   * - ``u_fifo_lo``, ``u_fifo_hi``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - result FIFO, low and high 32 bits of 512 records
+
+A map word holds a 32-bit I sum and a 32-bit Q sum. The first sweep of a map writes each bin and later sweeps add to it. The lanes write only to the filling buffer and the drain reads only the other, so no map SRAM is written and drained at once. The buffers swap at the epoch after a map completes, and only if the drain of the other buffer has finished. Otherwise the filling buffer keeps its completed map, search pauses, and a status bit and a counter record the wait. This happens at short codes, where the port drains a map more slowly than the lanes fill one.
+
+The two-port SRAMs resolve no collision between their ports. The FIFO therefore never reads an address in the cycle that writes it. A record written into an empty FIFO goes straight to the output register instead of being read back early.
+
+Every SRAM sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1 and holds the BIST inputs off.
+
+Records and the result port
+---------------------------
+
+A record is 64 bits. A tracking record carries a channel's unwrapped carrier phase, its delay in half-chips with fraction, and status with the record type and channel. A map frame is one header record followed by the 2N bin records in bin order. The fields are given in the interface manual under Records and the result port.
+
+``result_tx`` sends one nibble per core cycle, most significant first, so a record takes 16 cycles with ``res_valid`` high throughout. ``res_clk`` is the divided clock, toggled on the falling core edge, so each of its edges lies 5 ns from the data transitions. A record starts only in a cycle whose nibble is taken by a rising ``res_clk`` edge.
+
+The records of a frame are contiguous in the FIFO, and a mode change waits until the current frame has been queued. When the FIFO is full, tracking records are dropped and counted, while the drain waits for space and loses nothing.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - pad ``adc_clk``, the ADC's data clock
+     - 10 ns
+     - 40 ns
+   * - ``spi_sclk``
+     - pad ``spi_sclk``, asynchronous to the core
+     - 50 ns
+     - replaced by ``core_clk`` through ``clock_mux``
+   * - ``mod_clk``, ``res_clk``
+     - one divide-by-two flip-flop on the falling edge of ``core_clk``, forwarded through two output pads
+     - 20 ns
+     - 80 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - all four
+   * - ``shift``
+     - 1
+     - free, so that capture is timed at 25 MHz as well
+     - ``core_clk`` at 40 ns
+
+All other logic runs on ``core_clk`` with enables. Clock gates (``clock_gate`` on sg13g2_slgcp_1, with its test enable driven by ``scan_en``) stop the shadows, the loop engine, the map engine and the lanes of idle channels. The channels' code generators are never gated.
+
+``mod_code`` changes on the core edge after ``mod_clk`` rises, so a chip is valid 15 ns before the next rising edge. Timing sees a launch on every core edge, so the path carries a multicycle exception, and an assertion in the testbench checks that ``mod_code`` changes only in the cycle after ``mod_clk`` rises.
+
+In test mode the reset synchronizer is bypassed by ``rst_n``, the SPI reset follows ``rst_n`` alone, the SPI flip-flops run on ``core_clk`` and ``scan_out`` is driven. In functional mode ``scan_out`` is held low.
+
+Resets
+------
+
+The chip has three resets, and each can act alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - logic held
+     - logic that keeps running
+     - release
+   * - ``rst_n`` low
+     - all logic, registers included
+     - none
+     - asynchronous assertion, released through ``reset_sync`` on the second rising ``core_clk`` edge after ``rst_n`` rises. The SPI slave stays in reset until ``spi_cs_n`` has been high for three core cycles.
+   * - ``spi_cs_n`` high
+     - SPI bit counter and shift register
+     - the completed command, its data and the request toggle of the handshake, which only ``rst_n`` resets, and everything in the core
+     - falling ``spi_cs_n`` while ``spi_sclk`` is low, timed as recovery against ``spi_sclk``
+   * - ``CONTROL.SOFT_RESET``
+     - datapath: ADC capture and overrange counter, front end, channels, loop engine, map engine, result FIFO and result port
+     - registers, SPI slave, modulator
+     - clearing the bit. If ``CONTROL.RUN`` is set, a restart of the modulator and every channel follows.
+
+The SPI domain has no synchronizer, because ``spi_sclk`` runs only during transfers. A ``spi_cs_n`` rise aborts a partial transfer but leaves a write that has already been handed to the core intact.
+
+No port accepts a transfer while the logic behind it is in reset. During the soft reset ``res_valid`` stays low, no record is queued, and a write to ``CH_DELAY`` is ignored and sets ``IRQ_STATUS.WRITE_IGNORED``. An SPI frame cut by ``rst_n`` is ignored to its end.
+
+Pads
+----
+
+Inputs use sg13g2_IOPadIn. ``mod_code``, ``mod_clk``, ``res_data``, ``res_valid`` and ``res_clk`` use sg13g2_IOPadOut30mA, ``irq``, ``lock`` and ``scan_out`` use sg13g2_IOPadOut16mA, and ``spi_miso`` uses sg13g2_IOPadTriOut16mA, which is in high impedance while ``spi_cs_n`` is high. Supplies use sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss. Position 1 is the west end of the south and north sides and the south end of the east and west sides. The south order is that of the previous part, so that its boards can be reused, and must not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - south
+     - north
+     - east
+     - west
+   * - 1
+     - iovdd
+     - vdd
+     - vdd
+     - vdd
+   * - 2
+     - ``mod_code``
+     - vss
+     - vss
+     - vss
+   * - 3
+     - ``mod_clk``
+     - iovdd
+     - ``scan_in[0]``
+     - ``rst_n``
+   * - 4
+     - ``adc_ovr``
+     - iovss
+     - ``scan_in[1]``
+     - ``sync_in``
+   * - 5
+     - ``adc_data[13]``
+     - vdd
+     - ``scan_in[2]``
+     - iovdd
+   * - 6
+     - ``adc_data[12]``
+     - vss
+     - ``scan_in[3]``
+     - iovss
+   * - 7
+     - ``adc_data[11]``
+     - iovdd
+     - iovdd
+     - ``irq``
+   * - 8
+     - ``adc_data[10]``
+     - ``res_data[3]``
+     - iovss
+     - ``lock``
+   * - 9
+     - ``adc_data[9]``
+     - ``res_data[2]``
+     - ``scan_en``
+     - vdd
+   * - 10
+     - ``adc_data[8]``
+     - ``res_valid``
+     - ``test_mode``
+     - vss
+   * - 11
+     - ``adc_data[7]``
+     - ``res_clk``
+     - vdd
+     - iovdd
+   * - 12
+     - ``adc_clk``
+     - ``res_data[1]``
+     - vss
+     - iovss
+   * - 13
+     - ``adc_data[6]``
+     - ``res_data[0]``
+     - ``scan_out[0]``
+     - ``spi_cs_n``
+   * - 14
+     - ``adc_data[5]``
+     - iovss
+     - ``scan_out[1]``
+     - ``spi_sclk``
+   * - 15
+     - ``adc_data[4]``
+     - vdd
+     - ``scan_out[2]``
+     - ``spi_mosi``
+   * - 16
+     - ``adc_data[3]``
+     - vss
+     - ``scan_out[3]``
+     - ``spi_miso``
+   * - 17
+     - ``adc_data[2]``
+     - iovdd
+     - iovdd
+     - iovdd
+   * - 18
+     - ``adc_data[1]``
+     - iovss
+     - iovss
+     - iovss
+   * - 19
+     - ``adc_data[0]``
+     - vdd
+     - vdd
+     - vdd
+   * - 20
+     - iovss
+     - vss
+     - vss
+     - vss
+
+The ring holds 42 signal pads, 10 core supply pairs (4 on the north side, 3 on the east and 3 on the west) and 9 I/O supply pairs (1 on the south, 3 on the north, 2 on the east and 3 on the west).
+
+Floorplan
+---------
+
+The data flows from the south edge to the north edge, and the core is laid out in bands in that order.
+
+#. South band. ``adc_capture`` sits against the ADC pads, the clock root beside ``adc_clk``, and ``front_end`` and ``modulator`` at the centre.
+#. Lower map row. ``u_map2`` is flush with the west edge and ``u_map3`` with the east edge. The corridor between them carries the sample trunk.
+#. Lane field. Eight channel columns run from west to east, each with its register 6 at its foot. The shadow heads, the loop engine and the map engine sit at the centre.
+#. Upper map row. ``u_map0`` is on the west and ``u_map1`` on the east. The corridor between them carries the drain to the FIFO.
+#. North channel. ``record_builder``, the FIFO control and ``result_tx`` lie under the result pads.
+#. North edge. ``u_fifo_lo`` and ``u_fifo_hi`` stand side by side.
+
+``spi_slave`` and ``reg_file`` sit near the west pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - orientation
+     - pins face
+   * - ``u_map2``, ``u_map3``
+     - MX
+     - north, towards the lane field
+   * - ``u_map0``, ``u_map1``
+     - R0
+     - south, towards the lane field
+   * - ``u_fifo_lo``, ``u_fifo_hi``
+     - R0
+     - south, towards the north channel
+
+The SRAMs are never rotated, because their supply pins run upright on Metal4 and must be crossed by Metal5. Channels between SRAMs, and between an SRAM and the core edge where cells must pass, are at least 60 um wide, with soft blockages at their mouths. The outline is fixed at RTL freeze from the synthesized area.
+
+Clock tree
+----------
+
+The tree of ``core_clk`` starts at the ``adc_clk`` pad in the middle of the south side. Its insertion delay from that pad is at most 3.5 ns at the slow corner. The pad cell takes 0.71 ns of it, which leaves about 2.8 ns for the tree. Registers on port paths (ADC capture, ``mod_code``, the result port and the status outputs) arrive within 500 ps of their mean arrival. The ADC capture registers sit beside their pads, so that the input window does not depend on a long branch. The SPI registers have their own small tree from the ``spi_sclk`` pad.
+
+Power
+-----
+
+The core ring is on TopMetal1 and TopMetal2. The standard-cell grid uses the Metal1 rails with straps on TopMetal1 and TopMetal2. Over the SRAMs, Metal5 straps cross the macros' Metal4 supply pins and join TopMetal1. The grid is fed only from the core supply pads on the north, east and west sides, and the south band is reached through the ring and through the straps from the east and west pads nearest the south corners. Ring, strap and via widths follow the technology LEF's DCCURRENTDENSITY at the estimated core current.
+
+The static drop stays within 3% per rail under the sustained workload, which is 36 mV on the 1.2 V core supply.
+
+Board timing budgets
+--------------------
+
+The table splits each board figure of the interface manual (Pin timing) between the pad cell, the core routing and the clock insertion. It is a first estimate and is refined against flat timing on extracted parasitics. Pad delays are those of the kit's pad Liberty at the slow corner (1.08 V, 3.0 V, 125 C) into 10 pF, with a 0.37 ns input pad at the fast corner. All margins assume a 50% duty cycle of ``adc_clk`` at its pad, because the divided clocks toggle on the falling edge, so a duty cycle error comes off the code and result margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - board figure
+     - pad cell
+     - core routing
+     - clock insertion
+     - margin
+   * - ADC input (``adc_data``, ``adc_ovr``)
+     - changes 1.0 to 4.5 ns after the ``adc_clk`` edge at the pad
+     - input 0.71 ns
+     - under 0.5 ns to the capture registers
+     - capture clock 1.0 to 2.5 ns after the pad edge
+     - about 4.9 ns of setup. With the capture clock at its latest, hold is short by up to 1.2 ns, which delay cells on the data path next to the capture registers make up.
+   * - code output (``mod_code``)
+     - valid 8 ns before the rising ``mod_clk`` edge, held 1 ns, into 10 pF
+     - 4.19 ns on both ``mod_code`` and ``mod_clk``, which cancel but for OCV
+     - both from the south band to adjacent south pads
+     - code register and divider within 500 ps of their mean
+     - 15 ns of validity leave 7 ns for the difference between the two paths, and 4 ns on the hold side
+   * - result output (``res_data``, ``res_valid``)
+     - valid 3 ns before each ``res_clk`` edge, held 1 ns, into 10 pF
+     - 4.19 ns rising and 3.92 ns falling on data and clock alike
+     - data from the north channel. ``res_clk`` comes from the divider across the core and arrives later, which uses the hold side.
+     - result registers and divider within 500 ps of their mean
+     - 5 ns between a data transition and the next edge leave 2 ns on the setup side, of which about 1.5 ns go to skew, OCV and uncertainty, and 4 ns on the hold side
+   * - SPI (``spi_*``)
+     - 15 ns input and output delay at 20 MHz
+     - input 0.71 ns, ``spi_miso`` 4.46 ns
+     - short, at the west pads
+     - own tree from the ``spi_sclk`` pad
+     - 10 ns from the falling ``spi_sclk`` edge to valid ``spi_miso``, of which about 4.8 ns remain for the tree, clock to output and routing
+   * - status outputs (``irq``, ``lock``)
+     - valid by the next core edge at the pad
+     - 4.35 ns
+     - short, at the west pads
+     - up to 3.5 ns
+     - 10 ns less 0.3 ns uncertainty, 3.5 ns insertion and the pad leave 1.85 ns for clock to output and routing
+
+Sizes and margins
+-----------------
+
+SRAM area
+~~~~~~~~~
+
+A RM_IHPSG13_1P_1024x64_c2_bm_bist macro measures 784.48 x 336.46 um and a RM_IHPSG13_2P_512x32_c2_bm_bist macro 685.49 x 219.77 um.
+
+  4 x 784.48 um x 336.46 um = 1.056 mm2
+
+  2 x 685.49 um x 219.77 um = 0.301 mm2
+
+The six SRAMs take 1.357 mm2, about 1.36 mm2.
+
+Cell area, core and die
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate of 0.95 mm2 at 46,000 cells is an average of 20.7 um2 a cell. The lanes' flip-flops alone take 64 x 104 x 63.5 um2 = 0.42 mm2 at 8 lanes, as scan flip-flops (sg13g2_sdfrbpq_1). The core is sized for 52% utilization of cells and SRAMs together. The die adds to each side of the core about 50 um for the core ring, the 180 um pad, the 70 um bond pad and the 70 um seal ring offset, which is 0.37 mm a side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - cell area
+     - cells and SRAMs
+     - core area at 52%
+     - core side
+     - die side
+   * - 6
+     - 39,000
+     - 0.80 mm2
+     - 2.16 mm2
+     - 4.15 mm2
+     - 2.04 mm
+     - 2.78 mm
+   * - 8
+     - 46,000
+     - 0.95 mm2
+     - 2.31 mm2
+     - 4.44 mm2
+     - 2.11 mm
+     - 2.85 mm
+
+At the target of about 30,000 cells the same arithmetic gives 0.62 mm2 of cells, a core of 1.95 mm and a die of 2.69 mm. The synthesized figures replace these estimates when the first synthesis has run. See the run record.
+
+The three macro rows take 2 x 336.46 + 219.77 = 892.69 um of the core height, which leaves about 1.16 mm of a 2.05 mm core for the south band, the lane field, the north channel and the channels between rows. A map row's two macros take 2 x 784.48 = 1,568.96 um of its width, so the corridor between them is 481 um at a 2.05 mm core and 581 um at 2.15 mm, before the macros' halos.
+
+Pads per side
+~~~~~~~~~~~~~
+
+The corner cells are 180 um square and sit inside the bond pads and the seal ring offset, so the pads of one side share the die edge less 2 x (70 + 70 + 180) um = 0.64 mm. Twenty pads of 80 um need 1.60 mm, so the ring alone needs a die of 2.24 mm. At 2.78 mm each side has 2.14 mm for its 20 pads, and utilization, not the ring, sets the die.
+
+Map fill and drain
+~~~~~~~~~~~~~~~~~~
+
+A map takes ceil(2N / (8 x ``LANES``)) periods per sweep. Its drain sends 2N + 1 records of 16 cycles each, which at N = 1,023 is 2,047 x 16 = 32,752 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - periods per map at N = 1,023
+     - cycles
+     - last bin of the last pass
+   * - 6
+     - ceil(2,046 / 48) = 43
+     - 87,978
+     - 2,063
+   * - 8
+     - ceil(2,046 / 64) = 32
+     - 65,472
+     - 2,047
+   * - 10
+     - ceil(2,046 / 80) = 26
+     - 53,196
+     - 2,079
+
+At full length the drain is shorter than one fill at every ``LANES`` in range, so the buffers never wait. At N = 127 and 8 lanes a map fills in 4 periods (1,016 cycles) but drains in 255 x 16 = 4,080 cycles, so about 13 periods are lost to the wait in each map.
+
+Map read-modify-write
+~~~~~~~~~~~~~~~~~~~~~
+
+The map engine takes 8 x ``LANES`` bins at two cycles each, starting at cycle 10, and ends by cycle 10 + 16 x ``LANES``. That is cycle 106 at 6 lanes, 138 at 8 and 170 at 10, against a shortest period of 2 x 127 = 254 cycles, which leaves at least 84 cycles.
+
+Accumulator widths
+~~~~~~~~~~~~~~~~~~
+
+A lane adds at most 2,046 samples of magnitude up to 16,384.
+
+  2,046 x 16,384 = 33,521,664 < 2^25 = 33,554,432
+
+A 26-bit signed accumulator therefore cannot overflow. A map bin adds at most 64 sweeps of such sums, and 64 x 33,521,664 = 2,145,386,496 < 2^31, so the 32-bit map sums do not wrap at the largest ``MAP.SWEEPS`` either.
+
+Latencies
+~~~~~~~~~
+
+The sample path is six registers, which is six cycles and exactly the specification's limit, so no stage can be added to it. The loop engine has read channel 7 by cycle 9 and must write back all eight channels by cycle 31, within the 32 cycles allowed after the end of the period.
+
+Decisions beyond the plan
+-------------------------
+
+The following decisions go beyond the architecture as it was first planned.
+
+#. After ``rst_n`` the SPI slave stays in reset until ``spi_cs_n`` has been high for three core cycles. A frame cut by ``rst_n`` is then ignored to its end, instead of being decoded from the middle into a false write.
+#. The end of the soft reset, with ``CONTROL.RUN`` set, restarts the modulator and every channel together, and the channels' code generators are never clock gated (only their lanes are). The replica codes then stay aligned with the transmitted code, so every measured delay refers to the code that was sent.
+#. The delay loop's error is the measured window's prompt bin plus the discriminator output, less the current estimate. Because the error is not read against the rounded window, the estimate settles on the true fractional delay and not on a rounding boundary.
+#. A restart clears the accumulators without loading the shadows. The loop and map work on the last complete period then finishes with that period's own data.
+#. A record starts only in a cycle whose nibble a rising ``res_clk`` edge takes. A receiver can then pair each nibble on a rising edge with the one on the following falling edge, with no framing of its own.
+#. A read frame has a turnaround byte between the command and the data. The core's answer needs that time to cross into the SPI domain before the first data bit is shifted out at 20 MHz.
+#. The soft reset does not reset the modulator. ``mod_clk`` and ``res_clk`` keep running for the board, and the divider keeps its phase, which the restart at the end of the soft reset depends on.
+
+Verification
+------------
+
+The testbench is written from the interface manual by an engineer who did not write the RTL. The reference model, ``model/artvin_model_pkg.sv``, is a bit-exact toolkit of the chip's arithmetic (code, front end, bins, loop updates and records), which the testbench drives one code period at a time. The testbench places two reflections a few chips apart, so that the loops couple through the code sidelobes.
+
+The runs and their results are listed in the testbench's test plan, and the table of runs is added here from it.
