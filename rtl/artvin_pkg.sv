@@ -1,7 +1,7 @@
 package artvin_pkg;
 
   // sizing
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int CHANNELS = 8;
   localparam int PROMPT_LANE = LANES / 2;
 

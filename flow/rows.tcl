@@ -1,0 +1,3 @@
+# the cells have their own well taps, so the rows are only cut round the macros with a halo
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
