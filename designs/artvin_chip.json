@@ -15,7 +15,10 @@
     "rtl/modulator.sv",
     "rtl/lane.sv",
     "rtl/channel.sv",
+    "rtl/cordic_stage.sv",
+    "rtl/divider_stage.sv",
     "rtl/loop_engine.sv",
+    "rtl/map_drain.sv",
     "rtl/map_engine.sv",
     "rtl/record_builder.sv",
     "rtl/result_fifo.sv",
@@ -27,24 +30,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "adc_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "spi_sclk", "period_ns": 50, "target_ns": 50}
+    {
+      "port": "adc_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50,
+      "target_ns": 50
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "artvin_tb",
-    "files": ["model/artvin_model_pkg.sv", "tb/artvin_tb.sv"],
+    "files": [
+      "model/artvin_model_pkg.sv",
+      "tb/artvin_tb_pkg.sv",
+      "tb/spi_host.sv",
+      "tb/adc_source.sv",
+      "tb/result_receiver.sv",
+      "tb/artvin_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=track",
+      "+test=short_code",
+      "+test=reset_chip",
+      "+test=reset_spi",
+      "+test=reset_soft",
+      "+test=fifo",
+      "+test=mode_change",
+      "+test=sync",
+      "+test=spi_sweep"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/artvin_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "search_map_margin", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "search_map_margin",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

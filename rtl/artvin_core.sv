@@ -199,15 +199,19 @@ module artvin_core
 
   // channel enables, taken at each epoch
   logic                mode_active;
+  logic                mode_next;
   logic                mode_pending;
   logic [CHANNELS-1:0] channel_enable_period;
+  logic [CHANNELS-1:0] channel_enable_measured;
   logic [CHANNELS-1:0] lane_enable;
 
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       channel_enable_period <= '0;
+      channel_enable_measured <= '0;
     end else if (period_start) begin
       channel_enable_period <= channel_enable;
+      channel_enable_measured <= channel_enable_period;
     end
   end
 
@@ -235,7 +239,7 @@ module artvin_core
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
     logic [BIN_BITS-1:0] target_start;
 
-    assign target_start = mode_active ? track_start[c] : search_start[c];
+    assign target_start = mode_next ? track_start[c] : search_start[c];
 
     channel #(
       .INDEX (c)
@@ -286,8 +290,8 @@ module artvin_core
   logic [RECORD_BITS-1:0]     track_data;
   logic                       loop_busy;
 
-  // the period being dumped was laid out for tracking only if the mode was already in effect at its
-  // target strobe, so the first two dumps after a change to tracking carry search windows
+  // a period is laid out for tracking when tracking holds at the strobe that sets its windows, and the
+  // period in which the mode changes gives no update
   logic tracking_next;
   logic tracking_window;
 
@@ -297,7 +301,7 @@ module artvin_core
       tracking_window <= 1'b0;
     end else begin
       if (target_strobe) begin
-        tracking_next <= mode_active;
+        tracking_next <= mode_next;
       end
       if (period_restart) begin
         tracking_window <= 1'b0;
@@ -307,7 +311,7 @@ module artvin_core
     end
   end
 
-  assign loop_start = period_dump && period_use && tracking_window;
+  assign loop_start = period_dump && period_use && tracking_window && mode_active;
 
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
@@ -332,7 +336,7 @@ module artvin_core
     .rst_n               (datapath_rst_n),
     .scan_en             (scan_en),
     .loop_start          (loop_start),
-    .channel_enable      (channel_enable_period),
+    .channel_enable      (channel_enable_measured),
     .bin_count           (bin_count),
     .measured_start      (measured_start),
     .overrange_seen      (overrange_measured),
@@ -401,6 +405,7 @@ module artvin_core
     .shift          (map_shift),
     .search_start   (search_start),
     .mode_active    (mode_active),
+    .mode_next      (mode_next),
     .mode_pending   (mode_pending),
     .map_enable     (map_enable),
     .map_write      (map_write),

@@ -19,6 +19,7 @@ module map_engine
   output logic        [CHANNELS-1:0]    shift,
   output logic        [BIN_BITS-1:0]    search_start [CHANNELS],
   output logic                          mode_active,
+  output logic                          mode_next,
   output logic                          mode_pending,
   output logic        [3:0]             map_enable,
   output logic        [3:0]             map_write,
@@ -121,6 +122,7 @@ module map_engine
   // mode
   // Without a running code there is no strobe, so a change then applies at once.
   assign mode_pending = mode_request != mode_active;
+  assign mode_next = mode_change ? mode_request : mode_active;
   assign mode_change = mode_pending && !frame_active && !map_complete && (target_strobe || !running);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,14 +134,15 @@ module map_engine
   end
 
   // pass issue and swap decisions at the target strobe
+  // A change to search issues pass 0 of a new map at the strobe that makes it.
   // A completed map whose drain is still running keeps its buffer. The pass measured in this
   // period is then dropped and pass 0 is issued again, until a strobe finds the drain done.
   assign waiting_now = map_complete && !swap_pending && frame_active;
-  assign search_issue = target_strobe && running && !mode_active && !mode_change;
+  assign search_issue = target_strobe && running && !mode_next;
   assign commit = target_strobe && map_complete && !swap_pending && !frame_active;
   assign wait_increment = search_issue && waiting_now;
   assign map_wait_event = wait_increment && !map_waiting;
-  assign start_base = waiting_now ? '0 : issue_base;
+  assign start_base = waiting_now || mode_change ? '0 : issue_base;
 
   // a window past the end of the code is folded back, and all its lanes are skipped
   for (genvar c = 0; c < CHANNELS; c++) begin : g_search_start

@@ -85,9 +85,9 @@ module modulator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_length <= '0;
-      active_taps <= '0;
-      active_seed <= '0;
+      active_length <= 2'd3;
+      active_taps <= 10'h240;
+      active_seed <= 10'h001;
     end else if (restart_now) begin
       active_length <= code_length;
       active_taps <= code_taps;

@@ -295,7 +295,8 @@ module reg_file
 
   // read
   // running comes from the modulator, which the soft reset does not stop
-  assign status = {locked, 2'b00, running && !datapath_reset, mode_pending, frame_active, map_waiting, fifo_full, datapath_reset};
+  // datapath status reads as its reset value while the soft reset holds the datapath
+  assign status = datapath_reset ? 16'h0001 : {locked, 2'b00, running, mode_pending, frame_active, map_waiting, fifo_full, 1'b0};
 
   always_comb begin
     read_value = '0;
