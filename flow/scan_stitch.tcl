@@ -165,3 +165,6 @@ close $report
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   utl::error FLW 934 "scan chains differ in length: $lengths"
 }
+
+# the lock-up latches and their ties are new cells, so their supply pins need the grid's rules again
+global_connect
