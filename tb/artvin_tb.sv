@@ -20,7 +20,7 @@ module artvin_tb;
   logic [3:0]  res_data;
   logic        res_valid;
   logic        res_clk;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        sync_in = 1'b0;
   logic        irq;
   logic        lock;
@@ -170,6 +170,7 @@ module artvin_tb;
     if (outputs_checked) begin
       if ($isunknown({mod_code, mod_clk, res_clk, res_valid, irq, lock})) fail("unknown value on an output pin");
       if (res_valid === 1'b1 && $isunknown(res_data)) fail("unknown value on res_data while res_valid is high");
+      if (scan_out !== 4'h0) fail("scan_out not low with test_mode low");
       // mod_code is timed as a multicycle path, so its changes are held to the cycle after mod_clk rises
       if (edge_count > 0 && code_history[slot(edge_count)] != code_history[slot(edge_count - 1)] && !chip_history[slot(edge_count)])
         fail("mod_code changed on a core edge that does not follow a rising mod_clk edge");
@@ -279,7 +280,6 @@ module artvin_tb;
 
   expected_item_t expected_tracking [$];
   search_period store [$];
-  int mode_segments [$];
 
   function automatic void push_event(bench_event_t e);
     int k;
@@ -354,7 +354,7 @@ module artvin_tb;
     expected_tracking.push_back('{marker: 1'b1, data: '0, period: period_index});
   endfunction
 
-  function automatic void open_event(bench_event_t e, longint u);
+  function automatic void open_event(bench_event_t e);
     case (e.kind)
       EVENT_RESTART: begin
         restart_edge = find_restart(e.first, e.last, e.predicted, view[ADDR_CODE], view[ADDR_TAPS], view[ADDR_SEED]);
@@ -464,7 +464,6 @@ module artvin_tb;
         mode_now = mode_event.value;
         mode_event_open = 1'b0;
         segment++;
-        mode_segments.push_back(segment);
       end else if (u + 32 > mode_event.last) begin
         fail($sformatf("mode change between edges %0d and %0d does not lie 32 cycles after a period end", mode_event.first, mode_event.last));
         mode_now = mode_event.value;
@@ -563,7 +562,7 @@ module artvin_tb;
     bit expected;
     while (writes.size() > 0 && writes[0].at_edge <= u) apply_write(writes.pop_front());
     while (events.size() > 0 && (events[0].first <= u || (events[0].kind == EVENT_MODE && events[0].first <= u + 40)))
-      open_event(events.pop_front(), u);
+      open_event(events.pop_front());
 
     if (release_edge == u) release_datapath();
     if (restart_edge == u) begin
@@ -735,10 +734,6 @@ module artvin_tb;
       if (first_of_segment < 0 || store[first_of_segment].index != earliest) continue;
       starts.push_back(k);
       waits.push_back(int'(store[k].index - earliest));
-
-      // a new map after a change to search may start in the first or the second full period
-      if (store[k].index == earliest + 1 && store[first_of_segment].segment inside {mode_segments} && last_used_segment != store[k].segment)
-        waits[waits.size() - 1] = 0;
     end
     if (starts.size() == 0) begin
       fail($sformatf("map frame %0d: no run of %0d search periods can have made it", frames_checked, total));
@@ -831,7 +826,7 @@ module artvin_tb;
     end
   endfunction
 
-  // test helpers
+  // test steps
   task automatic wait_edge(longint e);
     while (edge_count < e) @(negedge adc_clk);
   endtask
@@ -1039,12 +1034,19 @@ module artvin_tb;
     register_defaults(view);
     reset_channels();
     u_adc.quiet = 1'b1;
+    // the reset pin falls after time 0, so that every asynchronous reset sees its edge in simulation
+    #(1.0);
     rst_n = 1'b0;
-    #(200.0 + period * 0.3);
+    u_spi.idle_clocks(2);
+    #(100.0 + period * 0.3);
     release_reset();
     #(100.0);
     reg_read(ADDR_ID, id);
-    if (id[31:8] != 24'hA7DE08) fail($sformatf("ID reads %08h", id));
+    if (id[31:8] != 24'hA7DE08) begin
+      fail($sformatf("ID reads %08h in the first frame after rst_n", id));
+      reg_read(ADDR_ID, id);
+      if (id[31:8] != 24'hA7DE08) fail($sformatf("ID reads %08h", id));
+    end
     lanes = int'(id[7:0]);
     if (lanes < 6 || lanes > 10) begin
       fail($sformatf("ID.LANES is %0d", lanes));
@@ -1195,7 +1197,6 @@ module artvin_tb;
   task automatic check_channel_registers(int c);
     bit [31:0] value;
     longint sample;
-    channel_state_t state;
     timed_read(ADDR_CH_DELAY + c, bin_count / 2, value, sample);
     wait_edge(sample + LAG + 4);
     if (value != {8'h0, channel[c].delay}) fail($sformatf("CH_DELAY %0d reads %08h, expected %06h", c, value, channel[c].delay));
@@ -1410,7 +1411,6 @@ module artvin_tb;
   endtask
 
   task automatic run_reset_chip();
-    bit [31:0] value;
     bit [31:0] unused;
     realtime rise;
     bring_up();
@@ -1461,7 +1461,6 @@ module artvin_tb;
   endtask
 
   task automatic run_reset_spi();
-    bit [31:0] value;
     bit [31:0] unused;
     int cuts [5] = '{1, 7, 8, 20, 39};
     bring_up();

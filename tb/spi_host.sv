@@ -54,6 +54,17 @@ module spi_host (
     #(gap);
   endtask
 
+  // clock edges with spi_cs_n high, given while the chip reset is asserted, let the slave's flops take their
+  // reset in a simulator that starts them at random and sees no reset edge at time 0
+  task automatic idle_clocks(input int count);
+    for (int k = 0; k < count; k++) begin
+      #(half_period);
+      spi_sclk = 1'b1;
+      #(half_period);
+      spi_sclk = 1'b0;
+    end
+  endtask
+
   task automatic write(input bit [6:0] address, input bit [31:0] data);
     bit [31:0] unused;
     frame({1'b0, address}, data, 40, 40, 1'b0, unused);
