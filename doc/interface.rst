@@ -197,14 +197,14 @@ Restart
 
 A restart starts a new period at its restart edge R: ``mod_code`` begins chip 0 with s = ``SEED``, every channel's code generators restart with it, the heterodyne phase is cleared, and the current ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` take effect. R is always a rising core edge that follows a rising edge of ``mod_clk``. When ``sync_in`` is first seen high at edge s (it must stay high for 20 ns), R is edge s + 2 or s + 3, whichever follows a rising ``mod_clk`` edge. For a request made by a register write, R lies two to five edges after the core takes the write. The sources are: ``sync_in`` rising, a write of 1 to ``CONTROL.RESTART``, ``CONTROL.RUN`` set from 0, and the end of the soft reset while ``CONTROL.RUN`` is set.
 
-The period interrupted by a restart is discarded without touching the lanes' held sums, so the loop and map work on the last complete period finishes with its own data. The first full period after the restart (the one that starts at R) is discarded too, because far reflections still carry the old code in it: it gives no loop update, no record and no map pass. A partial map is discarded and the next map starts at pass 0. A frame already being drained is completed. Writes to ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` do nothing until the next restart.
+The period interrupted by a restart is discarded without touching the lanes' held sums, so the loop and map work on the last complete period finishes with its own data. The first full period after the restart (the one that starts at R) is discarded too, because far reflections still carry the old code in it: it gives no loop update, no record and no map pass. A partial map is discarded and the next map starts at pass 0. A frame already being drained is completed. Writes to ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` do nothing until the next restart. Until the first restart after ``rst_n``, the code in force is the one of the registers' reset values (N = 1,023).
 
 With ``CONTROL.RUN`` clear the modulator holds ``mod_code`` low, the lanes are idle and no record is made. Clearing ``RUN`` stops at once and discards the current period and map. A frame being drained is completed.
 
 Mode changes
 ~~~~~~~~~~~~
 
-A write to ``CONTROL.MODE`` takes effect 32 cycles after the end of a period, and only once no map frame is being queued, so a frame is never cut. ``STATUS.MODE_PENDING`` is set while the change waits. A change to tracking discards the partial map, and the first tracking period's window comes from the current D. A change to search starts a new map at pass 0.
+A write to ``CONTROL.MODE`` takes effect 32 cycles after the end of a period, and only once no map frame is being queued, so a frame is never cut. ``STATUS.MODE_PENDING`` is set while the change waits. The period in which the change takes effect gives no record and no pass, and the next period is the first in the new mode. A change to tracking discards the partial map, and the first tracking period's window comes from the current D. A change to search starts a new map with pass 0 in that next period.
 
 Records and the result port
 ---------------------------
