@@ -1,7 +1,7 @@
 Artvin-DEI design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each case below is a fault that they showed with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review and R10 to R14 from a second one. Later changes to the architecture are reviewed the same way and added here.
+The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review and R10 to R14 from a second one. Later changes to the architecture are reviewed the same way and added here.
 
 The test column names runs of the testbench unless it says otherwise.
 

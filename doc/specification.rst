@@ -55,7 +55,7 @@ Each unit is one SystemVerilog module in its own file. The number of lanes per c
 
 The estimates add up to about 46,000 cells at 8 lanes and 39,000 at 6. The lanes dominate, because each carries 52 accumulator and 52 shadow flip-flops. ``LANES`` is chosen after the first synthesis as the value in range whose cell count comes nearest the target of about 30,000. If no value reaches it, the planned size given here is corrected, and no logic is added or removed to meet it.
 
-The synthesized cell count and the chosen ``LANES`` are set from the first synthesis. See the run record.
+The first synthesis counted 51,884 cells at 6 lanes, 60,258 at 8 and 68,725 at 10, without pads and SRAMs. A lane costs about 525 cells, because the kit has no full-adder cell and each bit of the two 26-bit add-or-subtract stages takes about nine gates, and the rest of the chip about 26,700. No value in range comes near 30,000, so ``LANES`` is 6 and the planned size of the chip is corrected to about 52,000 cells (run record of the first synthesis).
 
 Sample path
 -----------
@@ -473,7 +473,7 @@ The estimate of 0.95 mm2 at 46,000 cells is an average of 20.7 um2 a cell. The l
      - 2.11 mm
      - 2.85 mm
 
-At the target of about 30,000 cells the same arithmetic gives 0.62 mm2 of cells, a core of 1.95 mm and a die of 2.69 mm. The synthesized figures replace these estimates when the first synthesis has run. See the run record.
+The synthesized chip at 6 lanes has 0.835 mm2 of cells, 0.956 mm2 once every flip-flop is a scan flip-flop. With the SRAMs that is 2.313 mm2, which at 52% needs a core of 2,116.8 um on the row and site grid and a die of 2,858 um. The trial placement uses this outline and reaches 52.9%.
 
 The three macro rows take 2 x 336.46 + 219.77 = 892.69 um of the core height, which leaves about 1.16 mm of a 2.05 mm core for the south band, the lane field, the north channel and the channels between rows. A map row's two macros take 2 x 784.48 = 1,568.96 um of its width, so the corridor between them is 481 um at a 2.05 mm core and 581 um at 2.15 mm, before the macros' halos.
 
@@ -544,6 +544,45 @@ The following decisions go beyond the architecture as it was first planned.
 Verification
 ------------
 
-The testbench is written from the interface manual by an engineer who did not write the RTL. The reference model, ``model/artvin_model_pkg.sv``, is a bit-exact toolkit of the chip's arithmetic (code, front end, bins, loop updates and records), which the testbench drives one code period at a time. The testbench places two reflections a few chips apart, so that the loops couple through the code sidelobes.
+The testbench is written from the interface manual alone, independently of the RTL. The reference model, ``model/artvin_model_pkg.sv``, restates the manual's arithmetic with 64-bit integers and the same rounding: the code generator, the front end with its DC accumulator and oscillator phase, the bin correlation, the loop update of one channel, the window start, the search tiling and the record layouts. It follows the chip's results bit for bit but not its timing. The testbench decides which samples make up a period, when a restart happens and which channels are updated, builds each expected record with the model from the ADC values it drove, and compares every record from the result port in order. It replays the pins 192 cycles behind the clock, so that it can find each restart edge on ``mod_code`` before it uses a sample of the new period. The testbench places two reflections a few chips apart, so that the loops couple through the code sidelobes.
 
-The runs and their results are listed in the testbench's test plan, and the table of runs is added here from it.
+In every run the testbench also checks that ``mod_code`` changes only on the core edge after a rising ``mod_clk`` edge (the assertion behind the code output's multicycle exception), that ``res_clk`` equals ``mod_clk``, that every record starts on a rising ``res_clk`` edge, that ``res_valid`` is low while the port is in reset, that ``scan_out`` is low in functional mode, and that no output pin is unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - review findings
+   * - ``workload``
+     - sustained search at N = 1,023 over two full maps and their drains, every bin and header bit for bit, reflections within 18 bins of bin 0 and a far one, the FIFO full during the drain with nothing dropped, ``FRAME_DONE`` and ``irq``, map spacing equal to the passes times 2N; prints ``map_cycles``, ``code_chips`` and ``lanes``
+     - R1, R4
+   * - ``track``
+     - N = 127, reflections at 100.3 and 107.6 bins and a far one, every tracking record bit for bit, D settled within 0.08 bin, the overrange flag and counter, the lock pin, a disabled channel holding its D
+     - R1, R11
+   * - ``short_code``
+     - N = 127, nine maps bit for bit with the waits of a slow drain, ``MAP_WAITING``, ``MAP_WAIT`` and ``WAIT_COUNT``
+     - R1, R4
+   * - ``reset_chip``
+     - ``rst_n`` in mid-traffic inside an SPI frame, released with ``spi_cs_n`` low, nothing written by the rest of the frame, a write and read in the first frames after, a read 100 ns after the release
+     - R2, R7, R13
+   * - ``reset_spi``
+     - frames cut after 1 to 39 bits discarded, a write with ``spi_cs_n`` rising at the last falling edge kept at ten core phases, exactly one restart for each such write
+     - R2, R3, R7
+   * - ``reset_soft``
+     - the soft reset in mid-traffic, ``res_valid`` low, ``CH_DELAY`` write ignored with ``WRITE_IGNORED``, datapath registers at their reset values, access right after, delays referenced to the transmitted code after the restart that follows
+     - R10
+   * - ``fifo``
+     - N = 511, two 1,023-record frames through the full FIFO bit for bit, ``DROP_COUNT`` 0
+     - R1
+   * - ``mode_change``
+     - a change to tracking while a frame is queued, ``MODE_PENDING``, the frame intact, no record and no pass in the period of the change, then back to search with a new map from pass 0
+     -
+   * - ``sync``
+     - ``sync_in`` on both ``mod_clk`` phases in mid-period, six cycles after a period end and in mid-drain, no record or pass from the first full period after each restart
+     - R5, R6, R12
+   * - ``spi_sweep``
+     - reset values and writable bits of every register, read-only registers, ``CH_DELAY`` limits, write-1-to-clear, counters, write and read pairs at 20 MHz across the core phase
+     - R2, R7
+
+All ten runs pass in sign-off's bench check, from three random starts and from all ones, in about 8 s of simulation. Every record, R14's receiver rule included, is checked in every run.
