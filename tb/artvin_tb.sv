@@ -164,6 +164,9 @@ module artvin_tb;
     check_records();
   end
 
+  // spi_miso is judged from the second falling edge with spi_cs_n high, because both can change in one time step
+  bit select_was_high = 1'b0;
+
   always @(negedge adc_clk) begin
     code_history[slot(edge_count)] = (mod_code === 1'b1);
     lock_history[slot(edge_count)] = (lock === 1'b1);
@@ -171,10 +174,12 @@ module artvin_tb;
       if ($isunknown({mod_code, mod_clk, res_clk, res_valid, irq, lock})) fail("unknown value on an output pin");
       if (res_valid === 1'b1 && $isunknown(res_data)) fail("unknown value on res_data while res_valid is high");
       if (scan_out !== 4'h0) fail("scan_out not low with test_mode low");
+      if (select_was_high && spi_cs_n === 1'b1 && spi_miso !== 1'bz) fail("spi_miso driven while spi_cs_n is high");
       // mod_code is timed as a multicycle path, so its changes are held to the cycle after mod_clk rises
       if (edge_count > 0 && code_history[slot(edge_count)] != code_history[slot(edge_count - 1)] && !chip_history[slot(edge_count)])
         fail("mod_code changed on a core edge that does not follow a rising mod_clk edge");
     end
+    select_was_high = (spi_cs_n === 1'b1);
     if (edge_count >= port_quiet_first && edge_count <= port_quiet_last && res_valid !== 1'b0)
       fail("res_valid high while the result port is in reset");
     if (chip_history[slot(edge_count)]) begin
@@ -274,6 +279,12 @@ module artvin_tb;
   bit     previous_tracking_counted = 1'b0;
   int     lock_checks = 0;
 
+  // lock pin from the end of one update to the next
+  bit     lock_check_open = 1'b0;
+  longint lock_check_first = 0;
+  longint lock_check_last = 0;
+  bit     lock_check_value = 1'b0;
+
   channel_state_t channel [CHANNELS];
   bit [23:0] window_this [CHANNELS];
   bit [23:0] window_next [CHANNELS];
@@ -362,6 +373,7 @@ module artvin_tb;
       end
       EVENT_STOP: stop_edge = find_stop(e.first, e.last);
       EVENT_HOLD_DATAPATH: begin
+        lock_check_open = 1'b0;
         datapath_reset = 1'b1;
         period_counted = 1'b0;
         previous_tracking_counted = 1'b0;
@@ -372,6 +384,7 @@ module artvin_tb;
       end
       EVENT_RELEASE_DATAPATH: release_edge = e.last;
       EVENT_CHIP_RESET: begin
+        lock_check_open = 1'b0;
         running = 1'b0;
         datapath_reset = 1'b1;
         period_counted = 1'b0;
@@ -389,6 +402,7 @@ module artvin_tb;
       end
       EVENT_CHIP_RELEASE: release_edge = e.last;
       EVENT_MODE: begin
+        lock_check_open = 1'b0;
         if (!running) begin
           mode_now = e.value;
           segment++;
@@ -403,6 +417,7 @@ module artvin_tb;
   function automatic void apply_write(register_write_t w);
     int c;
     bit [23:0] value;
+    if ((w.address == ADDR_CONTROL || w.address == ADDR_CHANNEL_ENABLE) && w.first <= lock_check_last) lock_check_open = 1'b0;
     if (w.address >= ADDR_CH_DELAY && w.address < ADDR_CH_DELAY + CHANNELS) begin
       if (datapath_reset) return;
       if (running && (w.first <= epoch + 32 || w.at_edge >= epoch + bin_count))
@@ -514,17 +529,29 @@ module artvin_tb;
       if (!channel[c].locked) lock_expected = 1'b0;
     end
 
-    // lock pin in mid-period
+    // The pin holds from 32 cycles after the period's end, plus a cycle for the pin, to the last edge of the
+    // next period. It is checked once the consumer reaches that edge, unless CONTROL or CHANNEL_ENABLE was written.
     next_enable = view[ADDR_CHANNEL_ENABLE][7:0];
     if (previous_tracking_counted && next_enable == period_enable && !mode_event_open) begin
-      for (longint t = u + 49; t < u + 110; t++)
-        if (lock_history[slot(t)] != lock_expected) begin
-          fail($sformatf("lock pin is %0d at edge %0d, expected %0d", lock_history[slot(t)], t, lock_expected));
-          break;
-        end
-      lock_checks++;
+      lock_check_open = 1'b1;
+      lock_check_first = u + 34;
+      lock_check_last = u + bin_count;
+      lock_check_value = lock_expected;
     end
     previous_tracking_counted = 1'b1;
+  endfunction
+
+  function automatic void check_lock_pin();
+    lock_check_open = 1'b0;
+    foreach (writes[k])
+      if ((writes[k].address == ADDR_CONTROL || writes[k].address == ADDR_CHANNEL_ENABLE) && writes[k].first <= lock_check_last) return;
+    for (longint t = lock_check_first; t <= lock_check_last; t++)
+      if (lock_history[slot(t)] != lock_check_value) begin
+        fail($sformatf("lock pin is %0d at edge %0d, expected %0d from edge %0d to %0d", lock_history[slot(t)], t,
+                       lock_check_value, lock_check_first, lock_check_last));
+        break;
+      end
+    lock_checks++;
   endfunction
 
   function automatic void store_search_period();
@@ -591,6 +618,7 @@ module artvin_tb;
       end
     end
 
+    if (lock_check_open && u == lock_check_last) check_lock_pin();
     if (running && u == epoch + bin_count - 1) end_period(u);
   endfunction
 
@@ -857,7 +885,7 @@ module artvin_tb;
       if (!data[0] && old[0]) begin
         push_event('{kind: EVENT_RELEASE_DATAPATH, first: write_edge, last: write_edge + WRITE_SETTLE, predicted: -1, value: 0});
         if (data[1]) push_event('{kind: EVENT_RESTART, first: write_edge + 1, last: write_edge + WRITE_SETTLE + 3, predicted: -1, value: 0});
-      end else if (!data[0] && data[1] && (!old[1] || data[3])) begin
+      end else if (data[1] && (!old[1] || data[3])) begin
         push_event('{kind: EVENT_RESTART, first: write_edge + 1, last: write_edge + WRITE_SETTLE + 3, predicted: -1, value: 0});
       end
       if (!data[1] && old[1]) push_event('{kind: EVENT_STOP, first: write_edge, last: write_edge + WRITE_SETTLE + 3, predicted: -1, value: 0});
@@ -1072,7 +1100,7 @@ module artvin_tb;
     case (test_name)
       "workload": watchdog_us = 2500.0;
       "mode_change": watchdog_us = 1200.0;
-      "spi_sweep": watchdog_us = 1500.0;
+      "spi_sweep": watchdog_us = 2500.0;
       default: watchdog_us = 800.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -1275,13 +1303,50 @@ module artvin_tb;
     expect_settled(1, 107.6, 0.08);
 
     if (lock_checks < 20) fail($sformatf("lock pin checked in %0d periods only", lock_checks));
+
+    track_across_wrap(0, 1500.0, 1100.0);
+    track_across_wrap(1, 1100.0, 1600.0);
     timed_write(ADDR_CONTROL, CONTROL_MODE, bin_count / 2);
     finish_run(1'b1);
+  endtask
+
+  // Every channel tracks with its window close to the wrap of 2N, and the stronger of the two reflections
+  // on either side of it draws some estimates across.
+  task automatic track_across_wrap(int length_field, real low_gain, real high_gain);
+    real n;
+    real starts [CHANNELS];
+    real settled;
+    int crossed;
+    timed_write(ADDR_CONTROL, CONTROL_MODE, bin_count / 2);
+    wait_cycles(LAG);
+    set_code(length_field);
+    n = real'(bins_of_shadow());
+
+    // reflections on either side of the wrap
+    u_adc.set_reflection(0, 1.3, low_gain, 0.20);
+    u_adc.set_reflection(1, n - 1.6, high_gain, 0.65);
+    u_adc.set_reflection(2, n * 0.45 + 0.3, 900.0, 0.40);
+
+    // estimates around the wrap, and one at the far reflection
+    starts = '{n - 0.3, 0.4, n - 1.1, 1.6, 2.5, n - 2.5, 0.2, n * 0.45 - 0.4};
+    foreach (starts[c]) reg_write(ADDR_CH_DELAY + c, delay_value(starts[c]));
+    reg_write(ADDR_CHANNEL_ENABLE, 32'hFF);
+    reg_write(ADDR_CONTROL, CONTROL_RUN | CONTROL_MODE);
+    wait_tracking(tracking_checked + CHANNELS * 14);
+
+    crossed = 0;
+    foreach (starts[c]) begin
+      settled = real'(channel[c].delay) / 8192.0;
+      if ((starts[c] > n / 2.0) != (settled > n / 2.0)) crossed++;
+      note($sformatf("%0d bins: channel %0d from %0.2f to %0.4f bins", int'(n), c, starts[c], settled));
+    end
+    if (crossed == 0) fail($sformatf("bench: no delay estimate crossed the wrap at %0d bins", int'(n)));
   endtask
 
   task automatic run_short_code();
     bit [31:0] status;
     bit [31:0] wait_count;
+    bit [31:0] map_count;
     longint read_first;
     longint read_last;
     bit seen_waiting;
@@ -1293,6 +1358,12 @@ module artvin_tb;
     set_heterodyne(32'h0147_AE14, -4.0e-6);
     start_optics();
     reg_write(ADDR_CONTROL, CONTROL_RUN);
+
+    // a burst of 31 overrange samples
+    u_adc.clip_first = edge_count + 700;
+    u_adc.clip_last = edge_count + 730;
+
+    // waits at 127 chips
     seen_waiting = 1'b0;
     while (frames_checked < 3) begin
       reg_read(ADDR_STATUS, status);
@@ -1319,6 +1390,16 @@ module artvin_tb;
     if (wait_count < low || wait_count > high)
       fail($sformatf("WAIT_COUNT %0d, the frames show %0d to %0d periods lost", wait_count, low, high));
     else note($sformatf("WAIT_COUNT %0d after clearing, frames show %0d to %0d", wait_count, low, high));
+
+    // unused addresses read 0 while the counters do not
+    reg_read(ADDR_WAIT_COUNT, wait_count);
+    reg_read(ADDR_MAP_COUNT, map_count);
+    if (wait_count == 0 || map_count == 0) fail($sformatf("WAIT_COUNT %0d and MAP_COUNT %0d, both above 0 expected", wait_count, map_count));
+    expect_read(ADDR_OVR_COUNT, 32'd31, "OVR_COUNT after 31 overrange samples");
+    for (int a = 'h12; a < 'h80; a++) begin
+      if (a >= 'h18 && a < 'h30) continue;
+      expect_read(7'(a), 32'h0, "unused address");
+    end
     finish_run(1'b0);
   endtask
 
@@ -1540,12 +1621,25 @@ module artvin_tb;
     reg_read(ADDR_IRQ_STATUS, status);
     if (status[IRQ_WRITE_IGNORED]) fail("WRITE_IGNORED not cleared by writing 1");
 
+    // writes that keep the soft reset
+    reg_write(ADDR_CONTROL, CONTROL_SOFT_RESET | CONTROL_RUN);
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after a write that keeps SOFT_RESET and clears MODE");
+    wait_cycles(2 * bin_count);
+    reg_write(ADDR_CONTROL, CONTROL_SOFT_RESET | CONTROL_RUN | CONTROL_MODE | CONTROL_RESTART);
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after a restart in soft reset");
+    wait_cycles(LAG);
+    reg_write(ADDR_CONTROL, CONTROL_SOFT_RESET | CONTROL_MODE);
+    wait_cycles(LAG);
+    reg_write(ADDR_CONTROL, CONTROL_SOFT_RESET | CONTROL_RUN | CONTROL_MODE);
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after RUN set in soft reset");
+    wait_cycles(LAG);
+
     // The ADC stays quiet around the release, so that the DC estimate restarts from zero at whichever
-    // edge the datapath leaves reset.
+    // edge the datapath leaves reset. The release also asks for a restart, which must give one only.
     reg_write(ADDR_CHANNEL_ENABLE, 32'h00);
     u_adc.quiet = 1'b1;
     wait_cycles(20);
-    timed_write(ADDR_CONTROL, CONTROL_RUN | CONTROL_MODE, bin_count / 2 - 60);
+    timed_write(ADDR_CONTROL, CONTROL_RUN | CONTROL_MODE | CONTROL_RESTART, bin_count / 2 - 60);
     reg_read(ADDR_STATUS, status);
     if (status[STATUS_SOFT_RESET]) fail("STATUS.SOFT_RESET still set in the first frame after the release");
     expect_read(ADDR_CH_DELAY + 1, 32'h0, "CH_DELAY after the soft reset");
@@ -1653,6 +1747,16 @@ module artvin_tb;
     reg_write(ADDR_IRQ_STATUS, 32'h20);
     expect_read(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing OVERRANGE");
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // overrange counter saturation
+    u_adc.quiet = 1'b0;
+    u_adc.clip_first = edge_count + 20;
+    u_adc.clip_last = edge_count + 20 + 65539;
+    wait_cycles(65600);
+    u_adc.quiet = 1'b1;
+    expect_read(ADDR_OVR_COUNT, 32'hFFFF, "OVR_COUNT after 65,540 overrange samples");
+    reg_write(ADDR_OVR_COUNT, 32'h0);
+    expect_read(ADDR_OVR_COUNT, 32'h0, "OVR_COUNT cleared after saturation");
     expect_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT");
     reg_write(ADDR_DROP_COUNT, 32'h1);
     expect_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a write");
