@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner in the functional mode unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - standard-cell area (mm2)
+     - record
+   * - first synthesis, LANES 6, 8, 10
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 0.835 at 6 lanes
+     - ``2026-12-21-lanes.rst``
+   * - trial placement, LANES 6
+     - detailed placement
+     - -3.131 (res_clk, ideal clocks), +0.750 on core_clk
+     - -15.44
+     - -0.18 before the tree
+     - not routed
+     - not run
+     - 0.956 with scan
+     - ``2026-12-21-trial-place.rst``
+   * - first routed chip, sign-off run 1
+     - GDS with seal ring and fill
+     - +0.660 (sign-off, all modes and corners)
+     - 0
+     - +0.053
+     - none
+     - router 0; kit deck not finished
+     - 0.956 before the tree and repair
+     - ``2026-12-21-signoff-1.rst``
