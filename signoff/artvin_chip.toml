@@ -2,10 +2,18 @@ include = "signoff/artvin_chip.limits.toml"
 design = "designs/artvin_chip.json"
 patience = 3
 
+[vars]
+layout = "build/flow/results/ihp-sg13g2/artvin_chip/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/artvin_chip/base/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/artvin_chip/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/artvin_chip/base/6_final.gds"
+synth = "$layout/1_2_yosys.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# the kit's views with the bond pad that the pad ring places over each I/O cell
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -38,3 +46,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by location after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes between clock domains or edges, transparent only in shift"
+
+[[timing.macro_pin]]
+name = ["u_io_mod_code/pad", "u_io_mod_clk/pad", "u_io_res_data_*/pad", "u_io_res_valid/pad", "u_io_res_clk/pad", "u_io_irq/pad", "u_io_lock/pad", "u_io_spi_miso/pad", "u_io_scan_out_*/pad"]
+reason = "the output pads drive the specification's 10 pF board load, beyond their Liberty limits of 2.1 to 2.6 pF and 1.2 ns although their delay tables reach it"
+
+# the kit's extra rules are left out above 10,000 cells, as at a release
+[decks]
+extra_rules = false
