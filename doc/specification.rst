@@ -541,6 +541,11 @@ The following decisions go beyond the architecture as it was first planned.
 #. A read frame has a turnaround byte between the command and the data. The core's answer needs that time to cross into the SPI domain before the first data bit is shifted out at 20 MHz.
 #. The soft reset does not reset the modulator. ``mod_clk`` and ``res_clk`` keep running for the board, and the divider keeps its phase, which the restart at the end of the soft reset depends on.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e24540b, the last change to ``rtl/``, after the testbench passed all ten runs, coverage reached its bars (90% of lines and branches) and the mutant check caught 30 of 30 mutants and 19 of 20 in control logic. The outline follows from the frozen netlist: 0.956 mm2 of cells with scan flip-flops and 1.357 mm2 of SRAM at 52% give a core of 2,116.8 um and a die of 2,858 um, larger than the 2,240 um that the 80-pad ring alone needs, so utilization sets the die. Later RTL changes need a reason from a report, a review or a failing test.
+
 Verification
 ------------
 
