@@ -59,3 +59,50 @@ reason = "the output pads drive the specification's 10 pF board load, beyond the
 # the kit's extra rules are left out above 10,000 cells, as at a release
 [decks]
 extra_rules = false
+
+# crossings and asynchronous inputs
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in scan shift the reset synchronizer is bypassed and every flip-flop takes rst_n directly, which the tester holds high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sync_in"]
+to = ["u_core.u_sync_in.stage1"]
+reason = "restart request from an outside pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_slave.u_cs_sync.stage1"]
+reason = "chip select seen by the core, which arms the SPI slave after a reset once it has been high for three cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.request"]
+reason = "request toggle of the SPI handshake, one change per frame"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_slave.command", "u_core.u_spi_slave.write_data"]
+reason = "the completed command and data are read by the core only after the synchronized request toggle, and change again only in the next frame, at least 2 us later"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reg_file.bus_read_data"]
+to = ["u_core.u_spi_slave.miso", "u_core.u_spi_slave.shift"]
+reason = "the read answer is held in a core register from about 50 ns after the command byte and loaded by the SPI domain at the 16th falling spi_sclk edge, at least 300 ns later, so it is stable when taken"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n", "u_core.u_spi_slave.armed"]
+to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.miso", "u_core.u_spi_slave.shift"]
+reason = "frame reset: spi_cs_n high or armed low holds the frame logic in reset, released by spi_cs_n falling while spi_sclk is low and timed as recovery against spi_sclk; armed changes only while spi_cs_n already holds the reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+reason = "chip reset: asserted asynchronously everywhere and released in the core domain by reset_sync, whose test-mode bypass is built of gates that the functional mode's case analysis holds on the synchronized reset. The SPI domain takes rst_n directly, because spi_sclk runs only during frames, and its release is timed as recovery against spi_sclk"
