@@ -5,35 +5,104 @@ VIEWER = openroad
 RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
+STAMPS = $(FLOW_BUILD)/stamps
 
 # the stock flow runs each stage on its own; this file keeps the order between them
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_BUILD)) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(NUM_CORES)
 
+# A stage's stamp holds the checksums of its input files and the values of its settings. It is rewritten only
+# when these change, so a stage reruns on new content and never on a new date alone.
+define stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+FLOW_SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/common.sdc
+MODE_SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+DESIGN_SETTINGS = DESIGN_NAME PLATFORM ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
+FLOORPLAN_SETTINGS = $(DESIGN_SETTINGS) SCAN_FLOP_MAP CORE_UTILIZATION_TARGET CORE_RING_SPACE REMOVE_ABC_BUFFERS \
+  SOUTH_BAND_HEIGHT NORTH_CHANNEL_HEIGHT MACRO_CHANNEL_LIMIT MACRO_PLACE_HALO
+PLACE_SETTINGS = PLACE_DENSITY DONT_BUFFER_PORTS
+CTS_SETTINGS = CTS_CLUSTER_SIZE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN
+GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_ANTENNA_REPAIR
+ROUTE_SETTINGS = FILL_CELLS
+
 # synthesis, flat, with the slow corner of cells, pads and memories
-$(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl,DESIGN_NAME SLOW_LIB_FILES))
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC_FILE) \
 	  SYNTH_LIBS="$(SLOW_LIB_FILES)" TECH_LEF=$(TECH_LEF_FILE) CELL_LEFS="$(CELL_LEF_FILE)" \
 	  $(SYNTHESIS) tools/synth.tcl $@ $(REPORTS) 2>&1 | tee $(LOGS)/1_2_synthesis.log
 	echo "source $(abspath $(SYNTH_SDC_FILE))" > $(RESULTS)/1_2_yosys.sdc
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
+$(eval $(call stamp,synth_db,$(RESULTS)/1_2_yosys.v,$(DESIGN_SETTINGS)))
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth_db
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk $(PRE_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL) \
-  $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL) $(POST_PDN_TCL)
+$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(FLOW_SDC_FILES) $(PRE_FLOORPLAN_TCL) $(MAKE_TRACKS) \
+  $(FASTROUTE_TCL) $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL) \
+  $(POST_PDN_TCL),$(FLOORPLAN_SETTINGS)))
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_SDC_FILES) $(POST_GLOBAL_PLACE_SKIP_IO_TCL),$(PLACE_SETTINGS)))
+$(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
 
 # placed design as DEF, with its timing at the slow corner in functional mode
-$(RESULTS)/3_place.def $(REPORTS)/3_place_func_slow.rpt: $(RESULTS)/3_place.odb flow/report_place.tcl
+$(eval $(call stamp,place_report,$(RESULTS)/3_place.odb flow/report_place.tcl $(MODE_SDC_FILES),SLOW_LIB_FILES))
+$(RESULTS)/3_place.def $(REPORTS)/3_place_func_slow.rpt &: $(STAMPS)/place_report
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place \
-	  PLACE_DB=$(abspath $<) PLACE_DEF=$(abspath $(RESULTS)/3_place.def) \
+	  PLACE_DB=$(abspath $(RESULTS)/3_place.odb) PLACE_DEF=$(abspath $(RESULTS)/3_place.def) \
 	  PLACE_TIMING=$(abspath $(REPORTS)/3_place_func_slow.rpt) FUNC_SDC=$(CURDIR)/constraints/func.sdc
 
-$(FLOW_BUILD)/$(DESIGN_NAME)_place.png: $(RESULTS)/3_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_DEF=$< PICTURE=$@ \
-	  $(VIEWER) -no_splash -exit flow/picture.tcl
+# clock tree, with the constraints read again on the built tree and repair after it
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(POST_CTS_TCL),$(CTS_SETTINGS)))
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+
+# global routing with repair and antenna diodes
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(FLOW_SDC_FILES) $(FASTROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL),$(GRT_SETTINGS)))
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(ORFS) do-5_1_grt
+
+# fill cells and detailed routing
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(FLOW_SDC_FILES) $(PRE_DETAIL_ROUTE_TCL),$(ROUTE_SETTINGS)))
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, netlist and extracted parasitics
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb,RCX_RULES))
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef &: $(STAMPS)/final
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# timing of a stage in both modes at both corners, each in a session of its own
+define layout_report
+	for mode in func shift; do for corner in slow fast; do \
+	  LAYOUT_DB=$(2) LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_LIBS="$$([ $$corner = slow ] && echo $(SLOW_LIB_FILES) || echo $(FAST_LIB_FILES))" \
+	  LAYOUT_REPORT=$(REPORTS)/$(1)_$${mode}_$$corner.rpt \
+	  $(LAYOUT) -exit -no_splash -threads $(NUM_CORES) flow/report_layout.tcl > $(LOGS)/$(1)_$${mode}_$$corner.log \
+	  || exit 1; done; done
+	grep -H "^wns\|^tns\|^worst" $(REPORTS)/$(1)_*_*.rpt > $(REPORTS)/$(1)_timing.txt
+endef
+
+$(eval $(call stamp,cts_report,$(RESULTS)/4_cts.odb flow/report_layout.tcl $(MODE_SDC_FILES),$(DESIGN_SETTINGS)))
+$(REPORTS)/4_cts_timing.txt: $(STAMPS)/cts_report
+	$(call layout_report,4_cts,$(RESULTS)/4_cts.odb,placement)
+
+$(eval $(call stamp,grt_report,$(RESULTS)/5_1_grt.odb flow/report_layout.tcl $(MODE_SDC_FILES),$(DESIGN_SETTINGS)))
+$(REPORTS)/5_grt_timing.txt: $(STAMPS)/grt_report
+	$(call layout_report,5_grt,$(RESULTS)/5_1_grt.odb,global_routing)
+
+$(eval $(call stamp,final_report,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/report_layout.tcl \
+  $(MODE_SDC_FILES),$(DESIGN_SETTINGS)))
+$(REPORTS)/6_final_timing.txt: $(STAMPS)/final_report
+	$(call layout_report,6_final,$(RESULTS)/6_final.odb,$(abspath $(RESULTS)/6_final.spef))
