@@ -19,10 +19,172 @@ PICTURE_LEF_FILES = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place clean
+.PHONY: synth floorplan place cts grt route gds clean
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def $(REPORTS)/3_place_func_slow.rpt $(FLOW_BUILD)/$(DESIGN_NAME)_place.png
+cts: $(RESULTS)/4_cts.odb $(REPORTS)/4_cts_timing.txt
+grt: $(RESULTS)/5_1_grt.odb $(REPORTS)/5_grt_timing.txt
+route: grt $(RESULTS)/6_final.def $(REPORTS)/6_final_timing.txt $(FLOW_BUILD)/$(DESIGN_NAME)_route.png
+gds: route $(RESULTS)/6_final.gds
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# pictures from DEF, which the viewer reads
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_DEF=$(1) PICTURE=$(2) \
+  $(VIEWER) -no_splash -exit flow/picture.tcl
+
+$(eval $(call stamp,place_picture,$(RESULTS)/3_place.def flow/picture.tcl,))
+$(FLOW_BUILD)/$(DESIGN_NAME)_place.png: $(STAMPS)/place_picture
+	$(call picture,$(RESULTS)/3_place.def,$@)
+
+$(eval $(call stamp,route_picture,$(RESULTS)/6_final.def flow/picture.tcl,))
+$(FLOW_BUILD)/$(DESIGN_NAME)_route.png: $(STAMPS)/route_picture
+	$(call picture,$(RESULTS)/6_final.def,$@)
+
+# chip GDS: the cells' layouts streamed onto the routed design, then the kit's seal ring and fill in its top cell
+$(eval $(call stamp,gds_merge,$(RESULTS)/6_final.def,ADDITIONAL_GDS))
+$(RESULTS)/6_1_merged.gds: $(STAMPS)/gds_merge
+	$(ORFS) do-klayout_tech do-klayout do-gds-merged
+
+SEAL_RING_SCRIPT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+$(eval $(call stamp,seal_ring,$(RESULTS)/6_final.def $(SEAL_RING_SCRIPT),))
+$(RESULTS)/6_seal_ring.gds: $(STAMPS)/seal_ring
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(SEAL_RING_SCRIPT) \
+	  $$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/-rd width=\1e-3 -rd height=\2e-3/p' $(RESULTS)/6_final.def) \
+	  -rd output=$(abspath $@) 2>&1 | tee $(LOGS)/6_seal_ring.log
+
+$(eval $(call stamp,gds,$(RESULTS)/6_1_merged.gds $(RESULTS)/6_seal_ring.gds flow/chip_gds.py,))
+$(RESULTS)/6_final.gds: $(STAMPS)/gds
+	python3 flow/chip_gds.py $(RESULTS)/6_1_merged.gds $(RESULTS)/6_seal_ring.gds $@ $(REPORTS)/6_fill.txt \
+	  --threads $(NUM_CORES) 2>&1 | tee $(LOGS)/6_chip_gds.log
+
+# checks on the placed design, and the run on every landing
+include tools/checks.mk
+
+CI_STEPS = bench place check-flow equiv early check-floorplan
+
+.PHONY: ci bench check-flow equiv early check-floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+bench:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j 4
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $<
+
+check-floorplan: $(RESULTS)/3_place.def scripts/check_floorplan.tcl
+	CHECK_LEFS="$(PICTURE_LEF_FILES)" CHECK_DEF=$< CHECK_CONFIG=flow/config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/3_check_floorplan.log
+
+# own sign-off checks, of what the sign-off command does not measure
+CHECK_STAGE ?= 6_final
+CHECK_DEF = $(RESULTS)/$(CHECK_STAGE).def
+CHECK_NETLIST = $(CHECKS_BUILD)/netlist/$(CHECK_STAGE).v
+CHECK_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(ADDITIONAL_LEFS)
+SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+CHECK_CURRENT_DIR ?= $(SIGNOFF_OUT)/ir
+
+# parasitics from the sign-off run where it has extracted them, else from the flow; a placed design has none
+ifeq ($(CHECK_STAGE),6_final)
+CHECK_SPEF_slow = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) $(RESULTS)/6_final.spef)
+CHECK_SPEF_fast = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) $(RESULTS)/6_final.spef)
+endif
+
+CHECKS = check-scan check-xprop check-insertion check-utilization check-current check-budget
+
+# The checks read the flow's results and the sign-off run's files as they stand and never build them, so that a
+# check run does not start the flow. A missing file fails the check.
+
+.PHONY: checks $(CHECKS)
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	  echo "checks: $$check FAILED"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-scan: $(CHECK_NETLIST) $(CHECKS_BUILD)/cells.v scripts/scan_chains.py scripts/scan_cells.v scripts/scan_shift_tb.sv
+	mkdir -p $(CHECKS_BUILD)/scan
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) --table $(CHECKS_BUILD)/scan/chains.tsv \
+	  --plusargs $(CHECKS_BUILD)/scan/chains.args
+	$(call simulate,scan_shift_tb,$(CHECKS_BUILD)/cells.v scripts/scan_cells.v $(CHECK_NETLIST) \
+	  scripts/scan_shift_tb.sv,$$(cat $(CHECKS_BUILD)/scan/chains.args)) > $(CHECKS_BUILD)/scan/simulation.log 2>&1; \
+	  status=$$?; grep -E '^(chain|PASS|FAIL)|FAIL scan' $(CHECKS_BUILD)/scan/simulation.log; \
+	  test $$status -eq 0 && grep -q '^PASS scan shift' $(CHECKS_BUILD)/scan/simulation.log \
+	  || { echo "FAIL scan shift: see $(CHECKS_BUILD)/scan/simulation.log"; exit 1; }
+
+# the RTL and the netlist, with the kit's cell models, which carry unknowns through their primitives
+check-xprop: $(CHECK_NETLIST) scripts/xprop_tb.sv
+	mkdir -p $(CHECKS_BUILD)/xprop
+	for design in rtl netlist; do \
+	  sources="$$(test $$design = rtl && echo $(DESIGN_FILES) || echo $(CHECK_NETLIST))"; \
+	  $(call simulate,xprop_tb,$(KIT_CELL_MODELS) $$sources scripts/xprop_tb.sv,) \
+	    > $(CHECKS_BUILD)/xprop/$$design.log 2>&1; status=$$?; \
+	  echo "$$design: $$(grep -oE '(PASS|FAIL) control outputs.*' $(CHECKS_BUILD)/xprop/$$design.log || echo 'no verdict')"; \
+	  test $$status -eq 0 && grep -q '^PASS control outputs' $(CHECKS_BUILD)/xprop/$$design.log \
+	    || { grep ' is ' $(CHECKS_BUILD)/xprop/$$design.log | head -5; \
+	         echo "FAIL control outputs after reset: see $(CHECKS_BUILD)/xprop/$$design.log"; exit 1; }; \
+	done
+
+# insertion delay from the clock pad at the slow corner
+INSERTION_LIMIT_NS = 3.5
+check-insertion: scripts/check_insertion.tcl
+	mkdir -p $(CHECKS_BUILD)/insertion
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/func.sdc \
+	  CHECK_SPEF="$(CHECK_SPEF_slow)" PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CLOCK_PORT=adc_clk \
+	  CHECK_CLOCK_PAD=u_io_adc_clk/pad CHECK_LIMIT_NS=$(INSERTION_LIMIT_NS) CHECK_REPORT=$(CHECKS_BUILD)/insertion/registers.tsv \
+	  timeout 1200 openroad -no_splash -threads 4 -exit scripts/check_insertion.tcl \
+	  > $(CHECKS_BUILD)/insertion/$(CHECK_STAGE).log 2>&1; status=$$?; \
+	  grep -E '^(insertion|  |PASS|FAIL|Error)' $(CHECKS_BUILD)/insertion/$(CHECK_STAGE).log; \
+	  test $$status -eq 0 && grep -q '^PASS insertion' $(CHECKS_BUILD)/insertion/$(CHECK_STAGE).log \
+	  || { grep -q '^FAIL' $(CHECKS_BUILD)/insertion/$(CHECK_STAGE).log || echo "FAIL insertion delay: no verdict"; exit 1; }
+
+# The outline is sized from the synthesized cells with scan flops and the memories. It rounds the core up to
+# whole rows and sites, which costs up to 1.5 points of utilization at this size, so 2 points below the target pass.
+check-utilization: scripts/check_utilization.py
+	python3 scripts/check_utilization.py --lef $(CHECK_LEFS) --netlist $(RESULTS)/1_2_yosys.v --top $(DESIGN_NAME) \
+	  --def $(CHECK_DEF) --scan-flop-map $(SCAN_FLOP_MAP) --target $(CORE_UTILIZATION_TARGET) --tolerance 2
+
+# supply current of every segment and via of the grid, the ring and the pad straps from the sign-off run
+check-current: scripts/supply_shapes.tcl scripts/check_current.py
+	mkdir -p $(CHECKS_BUILD)/current
+	for net in VDD VSS; do test -f $(CHECK_CURRENT_DIR)/$$net.current.csv \
+	  || { echo "FAIL supply current: no $(CHECK_CURRENT_DIR)/$$net.current.csv, which a sign-off run writes"; exit 1; }; \
+	done
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_DEF) CHECK_SHAPES=$(CHECKS_BUILD)/current/shapes.tsv \
+	  timeout 1200 openroad -no_splash -exit scripts/supply_shapes.tcl > $(CHECKS_BUILD)/current/shapes.log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/current/shapes.log; echo "FAIL supply current: no supply shapes"; exit 1; }
+	python3 scripts/check_current.py --shapes $(CHECKS_BUILD)/current/shapes.tsv --lef $(TECH_LEF_FILE) \
+	  --current VDD $(CHECK_CURRENT_DIR)/VDD.current.csv --current VSS $(CHECK_CURRENT_DIR)/VSS.current.csv \
+	  --report $(CHECKS_BUILD)/current/segments.tsv
+
+# board budgets by pad group, split from the worst path of each group at both corners on extracted parasitics
+check-budget: scripts/budget_paths.tcl scripts/check_budget.py
+	mkdir -p $(CHECKS_BUILD)/budget
+	for corner in slow fast; do \
+	  rm -rf $(CHECKS_BUILD)/budget/$$corner; \
+	  spef=$$(test $$corner = slow && echo "$(CHECK_SPEF_slow)" || echo "$(CHECK_SPEF_fast)"); \
+	  test -n "$$spef" || { echo "FAIL board budgets: no extracted parasitics before routing"; exit 1; }; \
+	  echo "$$corner corner: parasitics from $$spef"; \
+	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$$(test $$corner = slow && echo $(SLOW_LIB_FILES) || echo $(FAST_LIB_FILES))" \
+	    CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$$spef \
+	    CHECK_PATHS=$(CHECKS_BUILD)/budget/$$corner timeout 1200 openroad -no_splash -threads 4 -exit \
+	    scripts/budget_paths.tcl > $(CHECKS_BUILD)/budget/$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS_BUILD)/budget/$$corner.log; echo "FAIL board budgets: no paths at $$corner"; exit 1; }; \
+	done
+	python3 scripts/check_budget.py --spec doc/specification.rst --paths slow $(CHECKS_BUILD)/budget/slow \
+	  --paths fast $(CHECKS_BUILD)/budget/fast

@@ -63,3 +63,11 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# global routing, with antenna repair in the hook in place of the stock one
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# detailed routing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl

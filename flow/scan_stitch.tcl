@@ -130,7 +130,7 @@ for {set c 0} {$c < $chains} {incr c} {
       [$latch findITerm RESET_B] connect $high
       [$latch findITerm D] connect $net
       [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
-      set net [odb::dbNet_create $block scan_lockup_${c}_$lockups]
+      set net [odb::dbNet_create $block scan_lockup_${c}_${lockups}_q]
       [$latch findITerm Q] connect $net
       place_beside $latch $launch
       place_beside $tie $launch

@@ -1,0 +1,186 @@
+import argparse
+import sys
+import time
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("merged")
+parser.add_argument("seal")
+parser.add_argument("output")
+parser.add_argument("summary")
+parser.add_argument("--metal-aim", type=float, default=50.0)
+parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--bond-pad-offset", type=float, default=70.0)
+arguments = parser.parse_args()
+
+start = time.time()
+layout = db.Layout()
+layout.read(arguments.merged)
+top = layout.top_cell()
+dbu = layout.dbu
+die = top.bbox()
+store = db.DeepShapeStore()
+store.threads = arguments.threads
+memories = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("RM_IHPSG13_")]
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def drawn_area(layer):
+    area = 0
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == layer and layout.get_info(index).datatype == 0:
+            area += db.Region(top.begin_shapes_rec(index), store).merged().area()
+    return area / die.area()
+
+
+def drawn_outside_memories(layer):
+    found = db.Region()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == layer and layout.get_info(index).datatype != 22:
+            shapes = top.begin_shapes_rec(index)
+            shapes.unselect_cells(memories)
+            found += db.Region(shapes)
+    return found.merged()
+
+
+# seal ring, flat in the top cell
+seal_layout = db.Layout()
+seal_layout.read(arguments.seal)
+seal_top = seal_layout.top_cell()
+seal_region = db.Region()
+for index in seal_layout.layer_indexes():
+    info = seal_layout.get_info(index)
+    top.shapes(layout.layer(info.layer, info.datatype)).insert(seal_top.begin_shapes_rec(index))
+    if info.datatype == 0:
+        seal_region += db.Region(seal_top.begin_shapes_rec(index))
+
+# Fill stays inside the seal ring, clear of its metal, and off the ring's bevelled corners, whose slanted edges would
+# put fill corners off the manufacturing grid.
+inside = db.Region()
+for polygon in (db.Region(die) - seal_region.merged().sized(um(6.0))).each_merged():
+    if polygon.bbox() != die:
+        inside.insert(polygon.bbox())
+if inside.is_empty():
+    sys.exit("chip_gds: found no area inside the seal ring")
+corner = um(60.0)
+for x, y in ((die.left, die.bottom), (die.left, die.top - corner), (die.right - corner, die.bottom),
+             (die.right - corner, die.top - corner)):
+    inside -= db.Region(db.Box(x, y, x + corner, y + corner).enlarged(um(50.0), um(50.0)))
+
+outlines = db.Region()
+memory_outlines = db.Region()
+for instance in top.each_inst():
+    outlines.insert(instance.bbox())
+    if instance.cell_index in memories:
+        memory_outlines.insert(instance.bbox())
+outlines.merge()
+
+
+def lay_tiles(region, layer, width, height, pitch_x, pitch_y, offset_y=0.0):
+    tile = layout.create_cell(f"FILL_{layer}")
+    tile.shapes(layout.layer(layer, 22)).insert(db.Box(0, 0, um(width), um(height)))
+    holder = layout.create_cell(f"FILL_HOLDER_{layer}")
+    holder.fill_region(region, tile.cell_index(), db.Box(0, 0, um(width), um(height)), db.Vector(um(pitch_x), 0),
+                       db.Vector(0, um(pitch_y)), db.Point(0, um(offset_y)), None, db.Vector(0, 0), None)
+    laid = db.Region()
+    laid.insert(holder.begin_shapes_rec(layout.layer(layer, 22)))
+    top.shapes(layout.layer(layer, 22)).insert(laid)
+    holder.delete()
+    tile.delete()
+    return laid
+
+
+report = []
+
+
+def note(name, layer, laid):
+    drawn = drawn_area(layer)
+    added = laid.area() / die.area()
+    if added == 0:
+        sys.exit(f"chip_gds: no {name} fill was laid")
+    report.append(f"{name:10s} {100 * drawn:6.2f} % drawn {100 * added:6.2f} % fill {100 * (drawn + added):6.2f} % in all")
+    print(report[-1], f"({time.time() - start:.0f} s)", flush=True)
+
+
+# Device layers may not lie over a cell, so Activ and GatPoly fill only where no instance stands. The margin keeps
+# them clear of the cells' wells and implants. GatPoly bars take the strip outside the bond pads, and Activ squares
+# the rest.
+device_room = inside - outlines.sized(um(1.5))
+outer_strip = db.Region(die) - db.Region(die).sized(um(-arguments.bond_pad_offset))
+activ_fill = lay_tiles(device_room - outer_strip.sized(um(1.1)), 1, 4.8, 4.8, 5.8, 5.8)
+note("Activ", 1, activ_fill)
+gatpoly_fill = lay_tiles((device_room & outer_strip) - activ_fill.sized(um(1.1)), 5, 5.0, 1.4, 6.2, 2.5)
+note("GatPoly", 5, gatpoly_fill)
+
+# Metal1 fill runs between the cell rails, one bar a row, on the rows' pitch from the die's origin.
+metal1_room = inside - drawn_outside_memories(8).sized(um(0.6)) - memory_outlines.sized(um(0.6))
+metal1_fill = lay_tiles(metal1_room, 8, 5.0, 2.0, 5.6, 3.78, 0.89)
+note("Metal1", 8, metal1_fill)
+
+# Metal2 to Metal5: dashes 2 um wide and at most 4.4 um long along each layer's routing direction, cut to the free
+# room and cleared of slivers under 1 um. The logic in the middle of the core routes sparsely while the memories
+# and pads are dense, so the pitch of the dashes across the routing direction is chosen tile by tile to bring each
+# 200 um tile near the aim. The memories' own metal reaches Metal4, so they take no fill below Metal5.
+aim = arguments.metal_aim / 100.0
+tile = um(200.0)
+stripe = um(2.0)
+dash_share = 4.4 / 5.0
+memory_boxes = [(instance.cell_index, instance.bbox()) for instance in top.each_inst() if instance.cell_index in memories]
+memory_density = {}
+for index in {index for index, _ in memory_boxes}:
+    cell = layout.cell(index)
+    for layer in (10, 30, 50, 67):
+        area = sum(db.Region(cell.begin_shapes_rec(shapes)).merged().area() for shapes in layout.layer_indexes()
+                   if layout.get_info(shapes).layer == layer and layout.get_info(shapes).datatype == 0)
+        memory_density[index, layer] = area / cell.bbox().area()
+
+for name, layer, vertical in (("Metal2", 10, True), ("Metal3", 30, False), ("Metal4", 50, True), ("Metal5", 67, False)):
+    drawn = drawn_outside_memories(layer)
+    room = inside - drawn.sized(um(0.6))
+    if layer != 67:
+        room -= memory_outlines.sized(um(0.6))
+    stripes = db.Region()
+    for x in range(die.left, die.right, tile):
+        for y in range(die.bottom, die.top, tile):
+            box = db.Box(x, y, min(x + tile, die.right), min(y + tile, die.top))
+            free = room.area(box)
+            if free == 0:
+                continue
+            present = drawn.area(box) + sum(memory_density[index, layer] * (outline & box).area()
+                                            for index, outline in memory_boxes if outline.overlaps(box))
+            share = (aim * box.area() - present) / free
+            if share < 0.05:
+                continue
+            pitch = max(um(2.6), um(round(2.0 * dash_share / share, 2)))
+            inner = box.enlarged(-um(0.3), -um(0.3))
+            if vertical:
+                for left in range(inner.left, inner.right - stripe, pitch):
+                    stripes.insert(db.Box(left, inner.bottom, left + stripe, inner.top))
+            else:
+                for bottom in range(inner.bottom, inner.top - stripe, pitch):
+                    stripes.insert(db.Box(inner.left, bottom, inner.right, bottom + stripe))
+    cuts = db.Region()
+    for offset in range(die.bottom if vertical else die.left, die.top if vertical else die.right, um(5.0)):
+        if vertical:
+            cuts.insert(db.Box(die.left, offset + um(4.4), die.right, offset + um(5.0)))
+        else:
+            cuts.insert(db.Box(offset + um(4.4), die.bottom, offset + um(5.0), die.top))
+    pieces = (room & stripes) - cuts
+    pieces = pieces.sized(-um(0.5)).sized(um(0.5)).rectilinear().with_area(um(1.0) * um(2.0), None, False)
+    top.shapes(layout.layer(layer, 22)).insert(pieces)
+    note(name, layer, pieces)
+
+# top metals: 5 by 10 um, 3 um from other metal
+for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
+    room = inside - drawn_outside_memories(layer).sized(um(3.0))
+    note(name, layer, lay_tiles(room, layer, 5.0, 10.0, 10.0, 16.0))
+
+with open(arguments.summary, "w") as out:
+    out.write("\n".join(report) + "\n")
+
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(arguments.output, options)
