@@ -130,7 +130,7 @@ module artvin_tb;
   bit outputs_checked = 1'b0;
   longint port_quiet_first = NEVER;
   longint port_quiet_last = NEVER;
-  longint cut_allowed_first = NEVER;
+  longint cut_allowed_first = 0;
   longint cut_allowed_last = NEVER;
 
   function automatic int slot(longint t);
