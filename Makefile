@@ -188,3 +188,10 @@ check-budget: scripts/budget_paths.tcl scripts/check_budget.py
 	done
 	python3 scripts/check_budget.py --spec doc/specification.rst --paths slow $(CHECKS_BUILD)/budget/slow \
 	  --paths fast $(CHECKS_BUILD)/budget/fast
+
+# the whole chip from a clean checkout to GDS, the sign-off command on it, and the project's own checks
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/$(DESIGN_NAME).toml -j 4; status=$$?; \
+	$(MAKE) --no-print-directory checks; checks=$$?; \
+	test $$status -eq 0 -a $$checks -eq 0

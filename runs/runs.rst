@@ -42,3 +42,12 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - router 0; kit deck not finished
      - 0.956 before the tree and repair
      - ``2026-12-21-signoff-1.rst``
+   * - routed chip, sign-off run 2
+     - GDS with seal ring and fill, whole sign-off
+     - +0.660 (sign-off, all modes and corners)
+     - 0
+     - +0.053
+     - none
+     - 7 fill rules (about 96,000 markers), none on the design's shapes
+     - 1.044 (53.6% with the SRAMs)
+     - ``2026-12-21-signoff-2.rst``
