@@ -169,7 +169,7 @@ for name, layer, vertical in (("Metal2", 10, True), ("Metal3", 30, False), ("Met
         else:
             cuts.insert(db.Box(offset + um(4.4), die.bottom, offset + um(5.0), die.top))
     pieces = (room & stripes) - cuts
-    pieces = pieces.sized(-um(0.5)).sized(um(0.5)).rectilinear().with_area(um(1.0) * um(2.0), None, False)
+    pieces = (pieces.sized(-um(0.5)).sized(um(0.5)) & pieces).rectilinear().with_area(um(1.0) * um(2.0), None, False)
     top.shapes(layout.layer(layer, 22)).insert(pieces)
     note(name, layer, pieces)
 

@@ -51,6 +51,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/pad_supply.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# sign-off's extraction reads some long nets from the memories about 5% over the flow's
+export CAP_MARGIN = 20
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 

@@ -49,3 +49,19 @@ connect_by_abutment
 
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_io_* -offset [list 5.0 [expr {-$::env(IO_BONDPAD_SIZE)}]]
 remove_io_rows
+
+# Signal ports move from the bond pads' TopMetal2 to their Metal5, which the pad stack joins, so that no signal
+# stands on the top metals that carry the supplies.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  foreach pin [$bterm getBPins] {
+    set boxes [$pin getBoxes]
+    if {[llength $boxes] != 1 || [[[lindex $boxes 0] getTechLayer] getName] ne "TopMetal2"} continue
+    set box [lindex $boxes 0]
+    set lower [odb::dbBPin_create $bterm]
+    odb::dbBox_create $lower $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $lower setPlacementStatus [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+  }
+}
