@@ -56,4 +56,8 @@ Excerpts::
 
 Figures: synthesized cells 52,319, die 8.17 mm2 (2,858 um square), core 4.48 mm2, cell area 1.044 mm2, utilization 53.6%, wire length 3.41 m, power 59.9 mW, search map margin 29 bins.
 
+The project's supply current check on this run's current files passes: 12.4% of the technology LEF's DC limit at worst, on a Metal1 rail, with the pads at 2% and 748,152 segments and vias judged::
+
+  PASS supply current: 12.4% of the DC current limit at worst, 0.055 mA on VSS Metal1 at (362.75, 1428.84) to (372.00, 1428.84), 0.44 um wide (rails), over 748152 segments and vias
+
 What followed: the crossings are listed with their schemes, the testbench waits for the power-up reset before it judges the port, and each remaining item stands in signoff/pending with its fix. Not rerun since: the whole command on a layout with those fixes.

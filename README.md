@@ -20,6 +20,7 @@ Figures come from the runs named in `runs/runs.rst`; the sign-off figures are fr
 | search map at 1,023 chips | ceil(2,046 / 48) = 43 periods | 87,978 cycles, margin 29 bins | bench `workload` |
 | core utilization | 52% | outline set at 52% (core 2,116.8 um, die 2,858 um); 53.6% routed with repair cells | sign-off run 2 |
 | static IR drop per rail | at most 3% | 0.25% (3.0 mV) on the workload | sign-off run 2 |
+| supply pads, ring and straps against the technology LEF's DC current limits | within the limits | 12.4% of the limit at worst (a Metal1 rail), pads 2% (`make check-current` on run 2's currents) | sign-off run 2 |
 | signals on Metal1 to Metal5 | no signal above Metal5 | routed signals pass; the 42 bond-pad ports sit on TopMetal2 (open) | sign-off run 2 |
 | DRC and LVS with seal ring and fill | no error, no waiver | LVS passes; DRC marks only the metal fill (tile width and grid, open) | sign-off run 2 |
 | testbench, coverage, mutants | all runs pass, 90% lines and branches, the bars | ten runs pass; coverage passes; 30 of 30 and 19 of 20 mutants caught | sign-off run 2 |
