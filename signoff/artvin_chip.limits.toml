@@ -129,3 +129,8 @@ min = 1023
 figure = "search_map_margin"
 value = "(2 * bench_code_chips - 1) - (bench_map_cycles / (2 * bench_code_chips) - 1) * 8 * bench_lanes"
 min = 0
+
+# outline at RTL freeze: a 2,858 um square die, from the frozen netlist at 52% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8168164
