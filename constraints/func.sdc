@@ -39,9 +39,8 @@ set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_mosi]
 set_output_delay -clock spi_sclk -max 15.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # spi_cs_n resets the slave's shift register and is synchronized into the core, so like rst_n it gets a one-period
-# bound from the pad to every register and to the enable of the miso driver, and no hold check
+# bound from the pad to every register, and no hold check
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [all_registers]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_pins u_io_spi_miso/c2p_en]
 set_false_path -hold -from [get_ports spi_cs_n]
 
 # status outputs

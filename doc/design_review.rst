@@ -1,7 +1,7 @@
 Artvin-DEI design review
 ========================
 
-The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review and R10 to R14 from a second one. Later changes to the architecture are reviewed the same way and added here.
+The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, and R15 from the electrical check of sign-off run 2. Later changes to the architecture are reviewed the same way and added here.
 
 The test column names runs of the testbench unless it says otherwise.
 
@@ -84,3 +84,8 @@ The test column names runs of the testbench unless it says otherwise.
      - medium
      - A record starts only in a cycle whose nibble a rising ``res_clk`` edge takes. The interface manual states it under Records and the result port.
      - every run, since the testbench's receiver pairs each rising-edge nibble with the next falling-edge nibble
+   * - R15
+     - Sign-off run 2's electrical check: the three-state ``spi_miso`` pad drives 10.25 pF, the 10 pF board load and its own 0.25 pF, beyond its delay tables. Every three-state and bidirectional pad of the kit has tables that end at 10 pF.
+     - high
+     - ``spi_miso`` uses sg13g2_IOPadOut16mA, whose tables reach 15 pF, and is driven low while ``spi_cs_n`` is high. The interface manual states it under SPI, with the three-state buffer a shared MISO line needs on the board. The RTL changes after freeze for this reason.
+     - every run (the testbench fails where ``spi_miso`` is not low with ``spi_cs_n`` high), the four-state check of make signoff, and the electrical check of the next sign-off run

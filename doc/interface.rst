@@ -70,7 +70,7 @@ All signal pins are on 3.3 V pads. Inputs are sampled on the rising edge of the 
    * - ``spi_miso``
      - out
      - west
-     - SPI data out, high impedance while ``spi_cs_n`` is high
+     - SPI data out, driven low while ``spi_cs_n`` is high
    * - ``scan_en``, ``test_mode``
      - in
      - east
@@ -259,6 +259,8 @@ SPI
 ---
 
 The slave works in mode 0: ``spi_mosi`` is taken on the rising ``spi_sclk`` edge and ``spi_miso`` changes on the falling edge, most significant bit first. A frame starts when ``spi_cs_n`` falls with ``spi_sclk`` low, and ``spi_cs_n`` must be high for at least 50 ns between frames.
+
+``spi_miso`` is driven at all times and is low while ``spi_cs_n`` is high; it goes low after ``spi_cs_n`` rises, when the host no longer samples it. It is not three-state, because the kit's three-state and bidirectional pads are characterized only up to 10 pF, below the 10 pF board load with the pad's own 0.25 pF, so their delay could not be timed at the specified load. The output pad sg13g2_IOPadOut16mA is characterized up to 15 pF. A board that shares the MISO line between several slaves needs a three-state buffer enabled by ``spi_cs_n``.
 
 .. list-table::
    :header-rows: 1

@@ -227,7 +227,7 @@ No port accepts a transfer while the logic behind it is in reset. During the sof
 Pads
 ----
 
-Inputs use sg13g2_IOPadIn. ``mod_code``, ``mod_clk``, ``res_data``, ``res_valid`` and ``res_clk`` use sg13g2_IOPadOut30mA, ``irq``, ``lock`` and ``scan_out`` use sg13g2_IOPadOut16mA, and ``spi_miso`` uses sg13g2_IOPadTriOut16mA, which is in high impedance while ``spi_cs_n`` is high. Supplies use sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss. Position 1 is the west end of the south and north sides and the south end of the east and west sides. The south order is that of the previous part, so that its boards can be reused, and must not change.
+Inputs use sg13g2_IOPadIn. ``mod_code``, ``mod_clk``, ``res_data``, ``res_valid`` and ``res_clk`` use sg13g2_IOPadOut30mA, ``irq``, ``lock`` and ``scan_out`` use sg13g2_IOPadOut16mA, and so does ``spi_miso``, which is driven low while ``spi_cs_n`` is high. The plan's three-state pad for ``spi_miso`` is not used: every three-state and bidirectional pad of the kit has delay tables that end at 10 pF, below the 10 pF board load with the pad's own 0.25 pF, while sg13g2_IOPadOut16mA reaches 15 pF (review R15). Supplies use sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss. Position 1 is the west end of the south and north sides and the south end of the east and west sides. The south order is that of the previous part, so that its boards can be reused, and must not change.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +544,7 @@ The following decisions go beyond the architecture as it was first planned.
 RTL freeze
 ----------
 
-The RTL is frozen at commit e24540b, the last change to ``rtl/``, after the testbench passed all ten runs, coverage reached its bars (90% of lines and branches) and the mutant check caught 30 of 30 mutants and 19 of 20 in control logic. The outline follows from the frozen netlist: 0.956 mm2 of cells with scan flip-flops and 1.357 mm2 of SRAM at 52% give a core of 2,116.8 um and a die of 2,858 um, larger than the 2,240 um that the 80-pad ring alone needs, so utilization sets the die. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit e24540b, the last change to ``rtl/``, after the testbench passed all ten runs, coverage reached its bars (90% of lines and branches) and the mutant check caught 30 of 30 mutants and 19 of 20 in control logic. The outline follows from the frozen netlist: 0.956 mm2 of cells with scan flip-flops and 1.357 mm2 of SRAM at 52% give a core of 2,116.8 um and a die of 2,858 um, larger than the 2,240 um that the 80-pad ring alone needs, so utilization sets the die. Later RTL changes need a reason from a report, a review or a failing test, and each has a row in the review table. After freeze, ``spi_miso`` moved from a three-state pad to sg13g2_IOPadOut16mA (R15, from the electrical check of sign-off run 2); the core lost its ``spi_miso`` enable output and nothing else changed.
 
 Verification
 ------------

@@ -37,7 +37,6 @@ module artvin_chip (
   logic        core_spi_sclk;
   logic        core_spi_mosi;
   logic        core_spi_miso;
-  logic        core_spi_miso_oe;
   logic        core_scan_en;
   logic        core_test_mode;
   logic [3:0]  core_scan_in;
@@ -125,7 +124,7 @@ module artvin_chip (
   sg13g2_IOPadIn u_io_spi_cs_n (.pad(spi_cs_n), .p2c(core_spi_cs_n));
   sg13g2_IOPadIn u_io_spi_sclk (.pad(spi_sclk), .p2c(core_spi_sclk));
   sg13g2_IOPadIn u_io_spi_mosi (.pad(spi_mosi), .p2c(core_spi_mosi));
-  sg13g2_IOPadTriOut16mA u_io_spi_miso (.pad(spi_miso), .c2p(core_spi_miso), .c2p_en(core_spi_miso_oe));
+  sg13g2_IOPadOut16mA u_io_spi_miso (.pad(spi_miso), .c2p(core_spi_miso));
   (* keep *) sg13g2_IOPadIOVdd u_io_w_iovdd2 ();
   (* keep *) sg13g2_IOPadIOVss u_io_w_iovss2 ();
   (* keep *) sg13g2_IOPadVdd u_io_w_vdd2 ();
@@ -147,7 +146,6 @@ module artvin_chip (
     .spi_sclk     (core_spi_sclk),
     .spi_mosi     (core_spi_mosi),
     .spi_miso     (core_spi_miso),
-    .spi_miso_oe  (core_spi_miso_oe),
     .scan_en      (core_scan_en),
     .test_mode    (core_test_mode),
     .scan_in      (core_scan_in),

@@ -8,7 +8,6 @@ module spi_slave (
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
-  output logic        spi_miso_oe,
   output logic        bus_write,
   output logic        bus_read,
   output logic [6:0]  bus_address,
@@ -79,8 +78,8 @@ module spi_slave (
     end
   end
 
+  // spi_miso is always driven: the frame reset holds it low while spi_cs_n is high
   assign spi_miso = miso;
-  assign spi_miso_oe = ~spi_cs_n;
 
   // completed command, data and request
   // reset by rst_n alone, so that a spi_cs_n rise right after the last bit cannot

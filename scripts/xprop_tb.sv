@@ -90,10 +90,8 @@ module xprop_tb;
         check("irq", irq);
         check("lock", lock);
         check("scan_out", scan_out, 4);
-        check("spi_miso enable", dut.u_io_spi_miso.c2p_en);
-        if (!spi_cs_n) begin
-          check("spi_miso", spi_miso);
-        end else if (spi_miso !== 1'bz) begin
+        check("spi_miso", spi_miso);
+        if (spi_cs_n && spi_miso !== 1'b0) begin
           if (unknown < 20) $display("%t: spi_miso is %b while spi_cs_n is high", $realtime, spi_miso);
           unknown++;
         end

@@ -164,7 +164,7 @@ module artvin_tb;
     check_records();
   end
 
-  // spi_miso is judged from the second falling edge with spi_cs_n high, because both can change in one time step
+  // spi_miso is judged low from the second falling edge with spi_cs_n high, because both can change in one time step
   bit select_was_high = 1'b0;
 
   always @(negedge adc_clk) begin
@@ -174,7 +174,7 @@ module artvin_tb;
       if ($isunknown({mod_code, mod_clk, res_clk, res_valid, irq, lock})) fail("unknown value on an output pin");
       if (res_valid === 1'b1 && $isunknown(res_data)) fail("unknown value on res_data while res_valid is high");
       if (scan_out !== 4'h0) fail("scan_out not low with test_mode low");
-      if (select_was_high && spi_cs_n === 1'b1 && spi_miso !== 1'bz) fail("spi_miso driven while spi_cs_n is high");
+      if (select_was_high && spi_cs_n === 1'b1 && spi_miso !== 1'b0) fail("spi_miso not driven low while spi_cs_n is high");
       // mod_code is timed as a multicycle path, so its changes are held to the cycle after mod_clk rises
       if (edge_count > 0 && code_history[slot(edge_count)] != code_history[slot(edge_count - 1)] && !chip_history[slot(edge_count)])
         fail("mod_code changed on a core edge that does not follow a rising mod_clk edge");
