@@ -29,9 +29,13 @@ export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_dllr* sg13g2_dlh*
 export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
                        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
-# floorplan
+# floorplan: the outline is frozen with the RTL (specification, RTL freeze). The core is 2,116.8 um square, 70 rows
+# of 30.24 um, from 0.956 mm2 of cells with scan flops and 1.357 mm2 of SRAM at 52%. It starts 370 um in from the
+# die edge (bond pad 70, seal ring offset 70, pad 180, core ring space 50), rounded up to the site and row grid.
 export CORE_UTILIZATION_TARGET = 52
 export CORE_RING_SPACE = 50
+export DIE_AREA = 0 0 2858 2858
+export CORE_AREA = 370.08 370.44 2486.88 2487.24
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

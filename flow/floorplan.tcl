@@ -20,21 +20,12 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
 
-# square core at the target utilization, on a whole number of rows and sites
-set grid 30.24
-set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set core_side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization) / $grid) * $grid}]
-
-# pad ring outside the core, with room for the core ring and the pad connections
-set core_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(IO_LENGTH) + $::env(CORE_RING_SPACE)}]
-set core_x0 [expr {ceil($core_offset / 0.48) * 0.48}]
-set core_y0 [expr {ceil($core_offset / 3.78) * 3.78}]
-set die_side [expr {ceil($core_side + 2 * max($core_x0, $core_y0))}]
-
-set ::env(DIE_AREA) [format "0 0 %.0f %.0f" $die_side $die_side]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_x0 $core_y0 [expr {$core_x0 + $core_side}] [expr {$core_y0 + $core_side}]]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f um square, die %.0f um square" \
-  $cell_area $macro_area $core_side $die_side]
+# the outline is fixed in the settings; the utilization it gives this netlist is reported, and the flow check
+# judges it against the target
+scan "$::env(CORE_AREA)" "%f %f %f %f" core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "cells %.0f um2, macros %.0f um2, core %s, die %s: %.1f%% utilization" \
+  $cell_area $macro_area $::env(CORE_AREA) $::env(DIE_AREA) [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # the divider's output buffer carries the forwarded clocks, and buffer removal must leave it
 set_dont_touch [get_cells u_core/u_modulator/u_clock_out]
