@@ -1,6 +1,6 @@
 // eqcheck takes a Liberty pad cell for a box, which would stop scan_en and test_mode at their pads. The signal
-// pads are modelled as the buffers that their Liberty functions describe, and the supply and three-state pads
-// stay boxes.
+// pads are modelled as the buffers that their Liberty functions describe, and the supply pads stay
+// boxes.
 
 module sg13g2_IOPadIn (input pad, output p2c);
   assign p2c = pad;
@@ -12,10 +12,6 @@ endmodule
 
 module sg13g2_IOPadOut30mA (input c2p, output pad);
   assign pad = c2p;
-endmodule
-
-(* blackbox *)
-module sg13g2_IOPadTriOut16mA (input c2p, input c2p_en, output pad);
 endmodule
 
 (* blackbox *)
