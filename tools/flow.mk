@@ -12,12 +12,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(abspath $(FLOW_BUILD)) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(NUM_CORES)
 
 # A stage's stamp holds the checksums of its input files and the values of its settings. It is rewritten only
-# when these change, so a stage reruns on new content and never on a new date alone.
+# when these change, so a stage reruns on new content and never on a new date alone. The scratch file carries the
+# shell's process number, because the CI steps check the same stamps side by side.
 define stamp
 $(STAMPS)/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2); printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 .PHONY: FORCE
