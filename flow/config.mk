@@ -64,6 +64,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SRAM_BUFFERS_TCL = $(FLOW_DIR)/sram_buffers.tcl
+# the macro halo and a little more
+export SRAM_BUFFER_OFFSET = 12
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
@@ -77,3 +80,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # detailed routing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
+
+# ECO on the routed design: a hold margin that leaves ends at the flow's margin alone
+export ECO_HOLD_SLACK_MARGIN = 0.02

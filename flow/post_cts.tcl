@@ -26,6 +26,8 @@ foreach inst [concat [list $root] $resized] {
 }
 puts "forwarded clocks: [llength $resized] buffers behind u_clock_out, all now [$strong getName]"
 
+source $::env(SRAM_BUFFERS_TCL)
+
 # the constraints again, now with the tree built and the clocks propagated
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
