@@ -387,7 +387,9 @@ The static drop stays within 3% per rail under the sustained workload, which is 
 Board timing budgets
 --------------------
 
-The table splits each board figure of the interface manual (Pin timing) between the pad cell, the core routing and the clock insertion. It is a first estimate and is refined against flat timing on extracted parasitics. Pad delays are those of the kit's pad Liberty at the slow corner (1.08 V, 3.0 V, 125 C) into 10 pF, with a 0.37 ns input pad at the fast corner. All margins assume a 50% duty cycle of ``adc_clk`` at its pad, because the divided clocks toggle on the falling edge, so a duty cycle error comes off the code and result margins.
+The table splits each board figure of the interface manual (Pin timing) between the pad cell, the core routing and the clock insertion, and gives each part its share. The parts are measured by flat timing of the routed layout on the sign-off extraction, at the slow corner (1.08 V, 3.0 V, 125 C) and the fast corner (1.32 V, 3.6 V, -40 C), for setup and hold. Every part must stay within its share at both corners, and the margin that the parts leave must agree with the flat slack within 20 ps.
+
+Each part is counted as it enters the data path against its capture clock, so the insertion of a capture clock counts negative. Where the capture clock is forwarded (``mod_clk``, ``res_clk``), each part is the difference between the data path and the clock's own path through the divider and its pad, and the shares bound that difference. The pad cell part runs between the port and the pad's core pin. It contains the board driver of the constraints, sg13g2_buf_4 into the pad pin's 0.22 pF, which gives a slew of about 0.4 ns at the pad at the slow corner, and the 10 pF board load of an output. Core routing contains the clock-to-output of a launching register and any hold delay cells. Clock insertion counts from the port of the clock, board driver and pad included. The shares bound the setup side, and hold is held by the flat slack alone. The scan outputs are not timed in functional mode, because ``test_mode`` low holds them.
 
 .. list-table::
    :header-rows: 1
@@ -400,34 +402,48 @@ The table splits each board figure of the interface manual (Pin timing) between 
      - margin
    * - ADC input (``adc_data``, ``adc_ovr``)
      - changes 1.0 to 4.5 ns after the ``adc_clk`` edge at the pad
-     - input 0.71 ns
-     - under 0.5 ns to the capture registers
-     - capture clock 1.0 to 2.5 ns after the pad edge
-     - about 4.9 ns of setup. With the capture clock at its latest, hold is short by up to 1.2 ns, which delay cells on the data path next to the capture registers make up.
+     - up to 1.3 ns
+     - up to 1.6 ns, hold delay cells included
+     - up to 2.5 ns to the capture registers
+     - 10 ns less the board figure, the parts, setup time and uncertainty
    * - code output (``mod_code``)
      - valid 8 ns before the rising ``mod_clk`` edge, held 1 ns, into 10 pF
-     - 4.19 ns on both ``mod_code`` and ``mod_clk``, which cancel but for OCV
-     - both from the south band to adjacent south pads
-     - code register and divider within 500 ps of their mean
-     - 15 ns of validity leave 7 ns for the difference between the two paths, and 4 ns on the hold side
+     - up to 1.0 ns between ``mod_code`` and ``mod_clk``
+     - up to 0.5 ns between the code register and the divider's output
+     - up to 1.0 ns between the code register and the divider
+     - 15 ns of validity less 8 ns, and 1 ns on the hold side
    * - result output (``res_data``, ``res_valid``)
      - valid 3 ns before each ``res_clk`` edge, held 1 ns, into 10 pF
-     - 4.19 ns rising and 3.92 ns falling on data and clock alike
-     - data from the north channel. ``res_clk`` comes from the divider across the core and arrives later, which uses the hold side.
-     - result registers and divider within 500 ps of their mean
-     - 5 ns between a data transition and the next edge leave 2 ns on the setup side, of which about 1.5 ns go to skew, OCV and uncertainty, and 4 ns on the hold side
-   * - SPI (``spi_*``)
-     - 15 ns input and output delay at 20 MHz
-     - input 0.71 ns, ``spi_miso`` 4.46 ns
-     - short, at the west pads
-     - own tree from the ``spi_sclk`` pad
-     - 10 ns from the falling ``spi_sclk`` edge to valid ``spi_miso``, of which about 4.8 ns remain for the tree, clock to output and routing
+     - up to 1.0 ns between data and ``res_clk``
+     - up to 1.0 ns between data and ``res_clk``
+     - up to 1.0 ns between the result registers and the divider
+     - 5 ns between a data transition and the next edge less 3 ns, and 1 ns on the hold side
+   * - SPI input (``spi_mosi``)
+     - changes up to 15 ns after the falling ``spi_sclk`` edge at 20 MHz
+     - up to 1.3 ns
+     - up to 1.5 ns
+     - up to 2.5 ns to the shift register
+     - 50 ns less 15 ns and the parts
+   * - SPI output (``spi_miso``)
+     - valid 15 ns before the rising ``spi_sclk`` edge at 20 MHz, into 10 pF
+     - up to 5.0 ns
+     - up to 1.5 ns
+     - up to 3.0 ns from the falling ``spi_sclk`` edge
+     - 25 ns less 15 ns, 0.3 ns uncertainty and the parts
    * - status outputs (``irq``, ``lock``)
-     - valid by the next core edge at the pad
-     - 4.35 ns
-     - short, at the west pads
-     - up to 3.5 ns
-     - 10 ns less 0.3 ns uncertainty, 3.5 ns insertion and the pad leave 1.85 ns for clock to output and routing
+     - valid by the next core edge at the pad, into 10 pF
+     - up to 4.8 ns
+     - up to 2.4 ns
+     - up to 2.5 ns
+     - 10 ns less 0.3 ns uncertainty and the parts
+   * - scan input (``scan_in``)
+     - changes 1.0 to 4.5 ns after the ``adc_clk`` edge at the pad
+     - up to 1.3 ns
+     - up to 1.5 ns
+     - up to 2.5 ns to the first flip-flop of each chain
+     - 10 ns less the board figure, the parts, setup time and uncertainty
+
+The measured split of each sign-off run is kept in its run record, and the project's budget check in ``make signoff`` judges it.
 
 Sizes and margins
 -----------------
@@ -591,3 +607,5 @@ In every run the testbench also checks that ``mod_code`` changes only on the cor
      - R2, R7
 
 All ten runs pass in sign-off's bench check, from three random starts and from all ones, in about 8 s of simulation. Every record, R14's receiver rule included, is checked in every run.
+
+The mutant check catches 30 of 30 mutants and 19 of 20 in control logic. The survivor holds ``consume`` at 0 in the map drain's load condition (``load = held && (!drain_valid || consume)``). It is equivalent at every pin and register. While the FIFO has room the drain moves one record every two cycles in both designs, because the next read waits for the held word to be loaded, so a held word meets a full record register only in the cycle after a stall. The only stall is a full FIFO, and the result port frees at most one slot every 16 cycles, so after each stall the original loads the next word one cycle earlier but writes it into the FIFO in the same cycle as the mutant. The FIFO writes, their data, ``drain_last`` and the drain's frame flag are the same in every cycle, and nothing that software or the pins can see depends on the two internal cycles of difference. With the mutant applied, the traces of every output pin in all ten runs were identical to those of the RTL.

@@ -13,18 +13,34 @@ proc fail {message} {
   exit 1
 }
 
-# extracted parasitics where given, else estimated from the placement
+# Extracted parasitics after routing, estimated ones on a placed design. A bond pad meets its pad cell's pin by
+# abutment, so the extraction has no wire on a port's net and the pad pin's capacitance alone loads the board driver.
 if {$::env(CHECK_SPEF) ne ""} {
+  if {![file readable $::env(CHECK_SPEF)]} {
+    fail "no extracted parasitics $::env(CHECK_SPEF), which a sign-off run writes"
+  }
   read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted parasitics from [file tail $::env(CHECK_SPEF)]"
+  set parasitics "extracted parasitics from $::env(CHECK_SPEF)"
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found \d+ unannotated drivers} $annotation]} { fail "no report of the parasitics' annotation" }
+  set bond_pad_nets 0
   foreach line [split $annotation \n] {
     if {![regexp {^ (\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} { fail "cannot find the unannotated driver $name" }
+    if {$pin ne ""} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net $name
+    } else {
+      fail "cannot find the unannotated driver $name"
+    }
+    if {[get_ports -quiet $net] ne ""} {
+      incr bond_pad_nets
+      continue
+    }
     if {[get_property $pin clocks] ne ""} { fail "clock net driven by $name has no parasitics" }
   }
+  set parasitics "$parasitics, $bond_pad_nets port nets without wire"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
@@ -40,8 +56,14 @@ foreach candidate [all_clocks] {
   }
 }
 if {$clock eq ""} { fail "no clock is defined on the port $port_name" }
-set pad [get_pins -quiet $::env(CHECK_CLOCK_PAD)]
-if {$pad eq ""} { fail "no pad pin $::env(CHECK_CLOCK_PAD)" }
+
+# the pad cell on the port's net, and its pin towards the core
+set pad ""
+foreach pin [get_pins -of_objects [get_nets $port_name]] {
+  set core [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  if {[llength $core] == 1} { lassign [list $pin $core] pad core_pin }
+}
+if {$pad eq ""} { fail "no pad cell on the port $port_name" }
 
 # The kit's flops and memories take their clock on the rising edge of the clock pin, and its latches close on
 # the rising edge of GATE_N or the falling edge of GATE. The pad edge behind that pin edge follows from the
@@ -97,6 +119,14 @@ dict for {pad_edge entries} $measured {
   if {[lindex $late 2] > [lindex $worst 2]} { set worst $late }
 }
 if {$count == 0} { fail "no register is clocked from $port_name" }
+
+# The SDC's board driver drives the pad pin. Its slew there sets the input pad's delay, most of all on the
+# falling edge.
+foreach edge {rise fall} {
+  puts [format "  %s pad edge: slew %.3f ns at %s, pad cell %.3f ns to %s" $edge [get_property $pad slew_max_$edge] \
+    [get_full_name $pad] [expr {[get_property $core_pin arrival_max_$edge] - [get_property $pad arrival_max_$edge]}] \
+    [get_full_name $core_pin]]
+}
 
 set line [format "insertion delay %.3f ns from the %s pad at %s, limit %.1f ns" \
   [lindex $worst 2] $port_name [lindex $worst 0] $limit]
