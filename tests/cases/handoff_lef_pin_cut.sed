@@ -1,0 +1,1 @@
+/^  PIN adc_clk$/,/^  END adc_clk$/d
