@@ -30,7 +30,7 @@ DESIGN_SETTINGS = DESIGN_NAME PLATFORM ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FA
 FLOORPLAN_SETTINGS = $(DESIGN_SETTINGS) SCAN_FLOP_MAP DIE_AREA CORE_AREA CORE_RING_SPACE REMOVE_ABC_BUFFERS \
   SOUTH_BAND_HEIGHT NORTH_CHANNEL_HEIGHT MACRO_CHANNEL_LIMIT MACRO_PLACE_HALO
 PLACE_SETTINGS = PLACE_DENSITY DONT_BUFFER_PORTS CAP_MARGIN
-CTS_SETTINGS = CTS_CLUSTER_SIZE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN
+CTS_SETTINGS = CTS_CLUSTER_SIZE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SRAM_BUFFER_OFFSET
 GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_ANTENNA_REPAIR CAP_MARGIN
 ROUTE_SETTINGS = FILL_CELLS
 
@@ -65,7 +65,7 @@ $(RESULTS)/3_place.def $(REPORTS)/3_place_func_slow.rpt &: $(STAMPS)/place_repor
 	  PLACE_TIMING=$(abspath $(REPORTS)/3_place_func_slow.rpt) FUNC_SDC=$(CURDIR)/constraints/func.sdc
 
 # clock tree, with the constraints read again on the built tree and repair after it
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(POST_CTS_TCL),$(CTS_SETTINGS)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(POST_CTS_TCL) $(SRAM_BUFFERS_TCL),$(CTS_SETTINGS)))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 
@@ -107,8 +107,67 @@ $(REPORTS)/5_grt_timing.txt: $(STAMPS)/grt_report
 # which sign-off's extraction does not, so the final report reads the parasitics without those nets
 $(eval $(call stamp,final_report,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/report_layout.tcl \
   $(MODE_SDC_FILES),$(DESIGN_SETTINGS)))
+core_spef = awk '/^\*D_NET/ {block = $$0 ORS; keep = 1; inside = 1; next} \
+  inside {block = block $$0 ORS; if (/\*D bondpad_/) keep = 0; if (/^\*END/) {if (keep) printf "%s", block; inside = 0}; next} \
+  {print}' $(1) > $(2)
+
 $(REPORTS)/6_final_timing.txt: $(STAMPS)/final_report
-	awk '/^\*D_NET/ {block = $$0 ORS; keep = 1; inside = 1; next} \
-	  inside {block = block $$0 ORS; if (/\*D bondpad_/) keep = 0; if (/^\*END/) {if (keep) printf "%s", block; inside = 0}; next} \
-	  {print}' $(RESULTS)/6_final.spef > $(RESULTS)/6_final_core.spef
+	$(call core_spef,$(RESULTS)/6_final.spef,$(RESULTS)/6_final_core.spef)
 	$(call layout_report,6_final,$(RESULTS)/6_final.odb,$(abspath $(RESULTS)/6_final_core.spef))
+$(RESULTS)/6_final_core.spef: $(REPORTS)/6_final_timing.txt ;
+$(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb ;
+
+# ECO on the routed design
+# The ECO repairs what the routed design still violates and writes 6_1_fill.odb of a flow variant of its own,
+# from which the stock final stage writes 6_final.odb, .def, .v and .spef there. The GDS is made from that DEF.
+# ECO_SIGNOFF names a sign-off run whose extracted parasitics it then reads in place of the flow's.
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(ECO_VARIANT)
+ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SDC_DIR ?= constraints
+ECO_SDC_FILES = $(addprefix $(ECO_SDC_DIR)/,func.sdc shift.sdc common.sdc)
+ifneq ($(ECO_SIGNOFF),)
+ECO_SPEF_SLOW = $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_FAST = $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+else
+ECO_SPEF_SLOW = $(RESULTS)/6_final_core.spef
+ECO_SPEF_FAST = $(RESULTS)/6_final_core.spef
+endif
+
+eco_run = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_DB=$(abspath $(2)) \
+  ECO_SPEF_SLOW=$(abspath $(3)) ECO_SPEF_FAST=$(abspath $(4)) ECO_SDC_DIR=$(abspath $(ECO_SDC_DIR)) \
+  ECO_REPORT=$(abspath $(ECO_REPORTS)/$(1).rpt)
+
+$(eval $(call stamp,$(ECO_VARIANT),$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+  flow/eco.tcl $(ECO_SDC_FILES) $(FASTROUTE_TCL),$(DESIGN_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) \
+  $(ROUTE_SETTINGS) SETUP_SLACK_MARGIN SLEW_MARGIN ECO_HOLD_SLACK_MARGIN))
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $@
+	$(call eco_run,6_eco,$(RESULTS)/6_final.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST)) ECO_RESULT=$(abspath $@)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# An ECO that found nothing to repair takes the flow's final files as they are, and saves a second extraction.
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef &: \
+  $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	if grep -q '^nothing to repair' $(ECO_REPORTS)/6_eco.rpt; then \
+	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(ECO_RESULTS)/; \
+	else $(ORFS_ECO) do-6_report; fi
+
+# The result is checked again on its own extracted parasitics. Violations left fail the step and remove the
+# table of figures before and after, so that the check runs again next time.
+$(ECO_REPORTS)/6_eco_timing.txt: $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.odb
+	$(call core_spef,$(ECO_RESULTS)/6_final.spef,$(ECO_RESULTS)/6_final_core.spef)
+	$(call eco_run,6_eco_final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final_core.spef,$(ECO_RESULTS)/6_final_core.spef) \
+	  ECO_CHECK_ONLY=1
+	grep -h -A5 '^before\|^after' $(ECO_REPORTS)/6_eco.rpt $(ECO_REPORTS)/6_eco_final.rpt > $@
+	grep -h 'violations\|cells:\|nets routed\|run time\|nothing' $(ECO_REPORTS)/6_eco.rpt $(ECO_REPORTS)/6_eco_final.rpt >> $@
+	@cat $@
+	@grep -qx '0 violations' $(ECO_REPORTS)/6_eco_final.rpt \
+	  || { rm $@; echo "eco: violations left, see $(ECO_REPORTS)/6_eco_final_paths.txt"; exit 1; }
+
+.PHONY: eco
+eco: $(ECO_REPORTS)/6_eco_timing.txt

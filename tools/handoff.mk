@@ -1,0 +1,122 @@
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES = func shift
+HANDOFF_LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
+HANDOFF_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+HANDOFF_LIBS_typ_1p20V_25C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+HANDOFF_RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+HANDOFF_RCX_slow_1p08V_125C = $(HANDOFF_RCX_DIR)/ihp-sg13g2.max.magic.rules
+HANDOFF_RCX_typ_1p20V_25C = $(HANDOFF_RCX_DIR)/ihp-sg13g2.nom.magic.rules
+HANDOFF_RCX_fast_1p32V_m40C = $(HANDOFF_RCX_DIR)/ihp-sg13g2.min.magic.rules
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_VIEW = $(HANDOFF)/$(DESIGN_NAME)
+
+HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_power.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef $(HANDOFF_VIEW)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEW)_$(mode).sdc)
+
+.PHONY: handoff-views
+handoff-views: $(HANDOFF)/readback.txt
+
+# chip GDS, with pad ring, seal ring and fill, as the flow assembled it
+$(HANDOFF_VIEW).gds: $(HANDOFF_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# abstract, netlists and extracted parasitics, from laypnr's own database
+$(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_power.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/extracted_$(corner).spef) &: \
+  $(HANDOFF_RESULTS)/6_final.odb flow/write_views.tcl
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
+	VIEW_DB=$< VIEW_LEF=$(HANDOFF_VIEW).lef VIEW_NETLIST=$(HANDOFF_VIEW).v \
+	  VIEW_POWER_NETLIST=$(HANDOFF_VIEW)_power.v \
+	  VIEW_EXTRACTIONS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RCX_$(corner)) $(HANDOFF_WORK)/extracted_$(corner).spef)" \
+	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 flow/write_views.tcl > $(HANDOFF_LOGS)/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/views.log; exit 1; }
+
+# laypnr counts the pin metal of each bond pad and pad cell into the net between them, about 1.5 pF, which
+# sign-off's extraction does not see. Every capacitance of those nets is set to zero, their resistance stays.
+$(HANDOFF_VIEW)_%.spef: $(HANDOFF_WORK)/extracted_%.spef
+	awk 'NR == FNR {if (/^\*D_NET/) net = $$2; if (/\*D bondpad_/) pad[net] = 1; next} \
+	  /^\*D_NET/ {clear = ($$2 in pad); section = ""; if (clear) $$3 = 0} \
+	  clear && /^\*(CAP|RES|END)/ {section = $$1} \
+	  clear && section == "*CAP" && /^[0-9]/ {$$NF = 0} \
+	  {print}' $< $< > $@.new
+	grep -q '^\*D_NET' $@.new && mv $@.new $@
+
+# each mode's constraints, written back by the timer at the slow corner
+$(HANDOFF_VIEW)_%.sdc: $(HANDOFF_RESULTS)/6_final.odb constraints/%.sdc constraints/common.sdc flow/write_timing_views.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	VIEW_DB=$< VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_SDC=constraints/$*.sdc VIEW_SDC_OUT=$@ \
+	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 flow/write_timing_views.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+
+# Models are written from the functional constraints without the board driver, because the clock port's
+# driving cell would otherwise count into every arc.
+$(HANDOFF_WORK)/model/func.sdc: constraints/func.sdc constraints/common.sdc
+	mkdir -p $(@D)
+	cp constraints/func.sdc $@
+	sed '/^set_driving_cell/d' constraints/common.sdc > $(@D)/common.sdc
+
+# one model a corner, each in a session with only that corner's libraries
+$(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW)_%.spef $(HANDOFF_WORK)/model/func.sdc \
+  flow/write_timing_views.tcl
+	VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_$*)" VIEW_SDC=$(HANDOFF_WORK)/model/func.sdc VIEW_SPEF=$(HANDOFF_VIEW)_$*.spef \
+	  VIEW_MODEL=$@ VIEW_MODEL_LIBRARY=$(DESIGN_NAME)_$* \
+	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 flow/write_timing_views.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
+
+# read-back
+# Each view is read once by a tool that uses it, and any failure fails the step. The slow corner's model is
+# timed in a wrapper against flat timing of the same ports, both from the constraints the model was written with.
+HANDOFF_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(ADDITIONAL_LEFS)
+HANDOFF_READ = $(HANDOFF)/readback
+HANDOFF_SLOW = slow_1p08V_125C
+
+define readback
+	$(2) > $(HANDOFF_READ)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(netlist|abstract|supplies|constraints|parasitics|model|gds|PASS|FAIL)' $(HANDOFF_READ)/$(1).log; \
+	test $$status -eq 0 && grep -q '^PASS' $(HANDOFF_READ)/$(1).log \
+	  || { grep -m 5 -E '^(Error|\[ERROR)' $(HANDOFF_READ)/$(1).log; echo "FAIL read-back $(1): see $(HANDOFF_READ)/$(1).log"; exit 1; }
+endef
+
+readback_corner = $(call readback,func_$(1),READ_LIBS="$(HANDOFF_LIBS_$(1))" READ_NETLIST=$(HANDOFF_VIEW).v \
+  READ_TOP=$(DESIGN_NAME) READ_SDC=$(HANDOFF_VIEW)_func.sdc READ_SPEF=$(HANDOFF_VIEW)_$(1).spef \
+  READ_MODEL=$(HANDOFF_VIEW)_$(1).lib READ_OUT=$(HANDOFF_READ)/func_$(1) \
+  timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
+
+$(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_WORK)/model/func.sdc \
+  scripts/read_views.tcl scripts/read_timing.tcl scripts/read_gds.py scripts/model_ports.py
+	rm -rf $(HANDOFF_READ) $@
+	mkdir -p $(HANDOFF_READ)
+	$(call readback,netlist,READ_LEFS="$(HANDOFF_LEFS)" READ_CHIP_LEF=$(HANDOFF_VIEW).lef READ_NETLIST=$(HANDOFF_VIEW).v \
+	  READ_TOP=$(DESIGN_NAME) READ_DEF=$(HANDOFF_RESULTS)/6_final.def \
+	  READ_BOND_PADS=$$(grep -c '^ *- [^ ]* bondpad_70x70 ' $(HANDOFF_RESULTS)/6_final.def) \
+	  timeout 1200 openroad -no_splash -threads 2 -exit scripts/read_views.tcl)
+	$(call readback,power_netlist,READ_LEFS="$(HANDOFF_LEFS)" READ_NETLIST=$(HANDOFF_VIEW)_power.v READ_TOP=$(DESIGN_NAME) \
+	  READ_SUPPLIES=1 timeout 1200 openroad -no_splash -threads 2 -exit scripts/read_views.tcl)
+	$(call readback_corner,slow_1p08V_125C)
+	$(call readback_corner,typ_1p20V_25C)
+	$(call readback_corner,fast_1p32V_m40C)
+	$(call readback,shift_$(HANDOFF_SLOW),READ_LIBS="$(HANDOFF_LIBS_$(HANDOFF_SLOW))" READ_NETLIST=$(HANDOFF_VIEW).v \
+	  READ_TOP=$(DESIGN_NAME) READ_SDC=$(HANDOFF_VIEW)_shift.sdc READ_SPEF=$(HANDOFF_VIEW)_$(HANDOFF_SLOW).spef \
+	  READ_OUT=$(HANDOFF_READ)/shift_$(HANDOFF_SLOW) timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
+	$(call readback,flat_ports,READ_LIBS="$(HANDOFF_LIBS_$(HANDOFF_SLOW))" READ_NETLIST=$(HANDOFF_VIEW).v \
+	  READ_TOP=$(DESIGN_NAME) READ_SDC=$(HANDOFF_WORK)/model/func.sdc READ_SPEF=$(HANDOFF_VIEW)_$(HANDOFF_SLOW).spef \
+	  READ_OUT=$(HANDOFF_READ)/flat_ports READ_SLACKS=$(HANDOFF_READ)/flat_ports.tsv \
+	  timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
+	python3 scripts/model_ports.py wrapper --netlist $(HANDOFF_VIEW).v --top $(DESIGN_NAME) --module $(DESIGN_NAME)_model \
+	  --out $(HANDOFF_READ)/model_wrapper.v
+	$(call readback,model_ports,READ_LIBS=$(HANDOFF_VIEW)_$(HANDOFF_SLOW).lib READ_NETLIST=$(HANDOFF_READ)/model_wrapper.v \
+	  READ_TOP=$(DESIGN_NAME)_model READ_SDC=$(HANDOFF_WORK)/model/func.sdc READ_OUT=$(HANDOFF_READ)/model_ports \
+	  READ_SLACKS=$(HANDOFF_READ)/model_ports.tsv timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
+	python3 scripts/model_ports.py compare --flat $(HANDOFF_READ)/flat_ports.tsv --model $(HANDOFF_READ)/model_ports.tsv \
+	  --report $(HANDOFF_READ)/model_vs_flat_$(HANDOFF_SLOW).tsv
+	$(call readback,gds,timeout 1200 python3 scripts/read_gds.py --gds $(HANDOFF_VIEW).gds --def $(HANDOFF_RESULTS)/6_final.def)
+	grep -h -E '^(netlist|abstract|supplies|constraints|parasitics|model|gds|PASS)' $(HANDOFF_READ)/*.log > $@.new
+	cat $(HANDOFF_READ)/model_vs_flat_$(HANDOFF_SLOW).tsv >> $@.new
+	mv $@.new $@
