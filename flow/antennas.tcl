@@ -2,7 +2,7 @@
 # check of its load. Slew and capacitance are repaired once more on the global routes.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design -cap_margin $::env(CAP_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
 
