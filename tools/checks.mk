@@ -48,8 +48,8 @@ MACRO_MODELS = $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v \
 
 $(CHECKS_BUILD)/netlist/%.v: scripts/write_netlist.tcl FORCE
 	mkdir -p $(@D)
-	NETLIST_DB=$(RESULTS)/$*.odb NETLIST=$@ $(LAYOUT) -exit -no_splash scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
-	  || { tail -3 $(@:.v=.log); echo "FAIL: no netlist from $(RESULTS)/$*.odb"; exit 1; }
+	NETLIST_DB=$(CHECK_RESULTS)/$*.odb NETLIST=$@ $(LAYOUT) -exit -no_splash scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	  || { tail -3 $(@:.v=.log); echo "FAIL: no netlist from $(CHECK_RESULTS)/$*.odb"; exit 1; }
 
 # The lock-up latch is left out here and modelled in scripts/scan_cells.v, which updates it in the nonblocking
 # region. The models have no clock gate, which that file holds too.
