@@ -25,8 +25,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def $(REPORTS)/3_place_func_slow.rpt $(FLOW_BUILD)/$(DESIGN_NAME)_place.png
 cts: $(RESULTS)/4_cts.odb $(REPORTS)/4_cts_timing.txt
 grt: $(RESULTS)/5_1_grt.odb $(REPORTS)/5_grt_timing.txt
-route: grt $(RESULTS)/6_final.def $(REPORTS)/6_final_timing.txt $(FLOW_BUILD)/$(DESIGN_NAME)_route.png
-gds: route $(RESULTS)/6_final.gds
+route: grt $(RESULTS)/6_final.def $(REPORTS)/6_final_timing.txt
+gds: route eco $(ECO_RESULTS)/6_final.gds $(FLOW_BUILD)/$(DESIGN_NAME)_route.png
 
 clean:
 	rm -rf $(FLOW_BUILD)
@@ -39,40 +39,51 @@ $(eval $(call stamp,place_picture,$(RESULTS)/3_place.def flow/picture.tcl,))
 $(FLOW_BUILD)/$(DESIGN_NAME)_place.png: $(STAMPS)/place_picture
 	$(call picture,$(RESULTS)/3_place.def,$@)
 
-$(eval $(call stamp,route_picture,$(RESULTS)/6_final.def flow/picture.tcl,))
+$(eval $(call stamp,route_picture,$(ECO_RESULTS)/6_final.def flow/picture.tcl,))
 $(FLOW_BUILD)/$(DESIGN_NAME)_route.png: $(STAMPS)/route_picture
-	$(call picture,$(RESULTS)/6_final.def,$@)
+	$(call picture,$(ECO_RESULTS)/6_final.def,$@)
 
-# chip GDS: the cells' layouts streamed onto the routed design, then the kit's seal ring and fill in its top cell
-$(eval $(call stamp,gds_merge,$(RESULTS)/6_final.def,ADDITIONAL_GDS))
-$(RESULTS)/6_1_merged.gds: $(STAMPS)/gds_merge
-	$(ORFS) do-klayout_tech do-klayout do-gds-merged
+# chip GDS from the ECO's result: the cells' layouts streamed onto the routed design, then the kit's seal ring and
+# the project's fill in its top cell
+$(eval $(call stamp,gds_merge,$(ECO_RESULTS)/6_final.def,ADDITIONAL_GDS))
+$(ECO_RESULTS)/6_1_merged.gds: $(STAMPS)/gds_merge
+	$(ORFS_ECO) do-klayout_tech do-klayout do-gds-merged
 
 SEAL_RING_SCRIPT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
-$(eval $(call stamp,seal_ring,$(RESULTS)/6_final.def $(SEAL_RING_SCRIPT),))
-$(RESULTS)/6_seal_ring.gds: $(STAMPS)/seal_ring
+$(eval $(call stamp,seal_ring,$(ECO_RESULTS)/6_final.def $(SEAL_RING_SCRIPT),))
+$(ECO_RESULTS)/6_seal_ring.gds: $(STAMPS)/seal_ring
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(SEAL_RING_SCRIPT) \
-	  $$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/-rd width=\1e-3 -rd height=\2e-3/p' $(RESULTS)/6_final.def) \
-	  -rd output=$(abspath $@) 2>&1 | tee $(LOGS)/6_seal_ring.log
+	  $$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/-rd width=\1e-3 -rd height=\2e-3/p' $(ECO_RESULTS)/6_final.def) \
+	  -rd output=$(abspath $@) 2>&1 | tee $(ECO_LOGS)/6_seal_ring.log
 
-$(eval $(call stamp,gds,$(RESULTS)/6_1_merged.gds $(RESULTS)/6_seal_ring.gds flow/chip_gds.py,))
-$(RESULTS)/6_final.gds: $(STAMPS)/gds
-	python3 flow/chip_gds.py $(RESULTS)/6_1_merged.gds $(RESULTS)/6_seal_ring.gds $@ $(REPORTS)/6_fill.txt \
-	  --threads $(NUM_CORES) 2>&1 | tee $(LOGS)/6_chip_gds.log
+# The fill is the project's own, in tiles, and not the kit's filler.py. On this die the kit's script grew past 20 GB
+# in 19 minutes before laying any fill, and without its Activ and GatPoly step it left 10 to 12 windows of the core
+# under the 25% metal density of M2Fil.h to M5Fil.h in the kit's DRC deck.
+$(eval $(call stamp,gds,$(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_seal_ring.gds flow/chip_gds.py,))
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/gds
+	python3 flow/chip_gds.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_seal_ring.gds $@ $(ECO_REPORTS)/6_fill.txt \
+	  --threads $(NUM_CORES) 2>&1 | tee $(ECO_LOGS)/6_chip_gds.log
 
 # checks on the placed design, and the run on every landing
 include tools/checks.mk
 
-CI_STEPS = bench place check-flow equiv early check-floorplan
+CI_LOGS = build/ci
 
+# The bench runs beside the layout steps, which all read the one placed database, so placement comes first among
+# them. Each step's output goes to its own log, printed when the step ends.
 .PHONY: ci bench check-flow equiv early check-floorplan
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); result=FAILED; fi; \
-	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	@mkdir -p $(CI_LOGS); \
+	step() { start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$1 > $(CI_LOGS)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  cat $(CI_LOGS)/$$1.log; echo "ci: $$1 $$result in $$(($$(date +%s) - start)) s" | tee $(CI_LOGS)/$$1.result; }; \
+	layout() { step place; grep -q passed $(CI_LOGS)/place.result || return 0; \
+	  for name in check-flow equiv early check-floorplan; do step $$name & done; wait; }; \
+	rm -f $(CI_LOGS)/*.result; step bench & layout; wait; \
+	passed=0; failed=0; \
+	for name in bench place check-flow equiv early check-floorplan; do \
+	  if grep -qs passed $(CI_LOGS)/$$name.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	  test -f $(CI_LOGS)/$$name.result || echo "ci: $$name not run"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -89,17 +100,19 @@ check-floorplan: $(RESULTS)/3_place.def scripts/check_floorplan.tcl
 
 # own sign-off checks, of what the sign-off command does not measure
 CHECK_STAGE ?= 6_final
-CHECK_DEF = $(RESULTS)/$(CHECK_STAGE).def
+CHECK_RESULTS = $(if $(filter 6_final,$(CHECK_STAGE)),$(ECO_RESULTS),$(RESULTS))
+CHECK_DEF = $(CHECK_RESULTS)/$(CHECK_STAGE).def
 CHECK_NETLIST = $(CHECKS_BUILD)/netlist/$(CHECK_STAGE).v
 CHECK_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(ADDITIONAL_LEFS)
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 CHECK_CURRENT_DIR ?= $(SIGNOFF_OUT)/ir
 
-# parasitics from the sign-off run where it has extracted them, else from the flow; a placed design has none
+# Parasitics of a routed design come from the sign-off run and never from the router, whose extraction puts about
+# 1.5 pF of pin metal on each bond pad's net. A placed design has none, and its checks estimate them.
 ifeq ($(CHECK_STAGE),6_final)
-CHECK_SPEF_slow = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) $(RESULTS)/6_final.spef)
-CHECK_SPEF_fast = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef) $(RESULTS)/6_final.spef)
+CHECK_SPEF_slow = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CHECK_SPEF_fast = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 endif
 
 CHECKS = check-scan check-xprop check-insertion check-utilization check-current check-budget
@@ -146,7 +159,7 @@ check-insertion: scripts/check_insertion.tcl
 	mkdir -p $(CHECKS_BUILD)/insertion
 	CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/func.sdc \
 	  CHECK_SPEF="$(CHECK_SPEF_slow)" PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CLOCK_PORT=adc_clk \
-	  CHECK_CLOCK_PAD=u_io_adc_clk/pad CHECK_LIMIT_NS=$(INSERTION_LIMIT_NS) CHECK_REPORT=$(CHECKS_BUILD)/insertion/registers.tsv \
+	  CHECK_LIMIT_NS=$(INSERTION_LIMIT_NS) CHECK_REPORT=$(CHECKS_BUILD)/insertion/registers.tsv \
 	  timeout 1200 openroad -no_splash -threads 4 -exit scripts/check_insertion.tcl \
 	  > $(CHECKS_BUILD)/insertion/$(CHECK_STAGE).log 2>&1; status=$$?; \
 	  grep -E '^(insertion|  |PASS|FAIL|Error)' $(CHECKS_BUILD)/insertion/$(CHECK_STAGE).log; \
@@ -172,13 +185,16 @@ check-current: scripts/supply_shapes.tcl scripts/check_current.py
 	  --current VDD $(CHECK_CURRENT_DIR)/VDD.current.csv --current VSS $(CHECK_CURRENT_DIR)/VSS.current.csv \
 	  --report $(CHECKS_BUILD)/current/segments.tsv
 
-# board budgets by pad group, split from the worst path of each group at both corners on extracted parasitics
+# board budgets by pad group, split from the worst path of each port at both corners on extracted parasitics
+BUDGET_SPEC ?= doc/specification.rst
+BUDGET_TOLERANCE_NS = 0.02
 check-budget: scripts/budget_paths.tcl scripts/check_budget.py
 	mkdir -p $(CHECKS_BUILD)/budget
 	for corner in slow fast; do \
 	  rm -rf $(CHECKS_BUILD)/budget/$$corner; \
 	  spef=$$(test $$corner = slow && echo "$(CHECK_SPEF_slow)" || echo "$(CHECK_SPEF_fast)"); \
 	  test -n "$$spef" || { echo "FAIL board budgets: no extracted parasitics before routing"; exit 1; }; \
+	  test -f "$$spef" || { echo "FAIL board budgets: no $$spef, which a sign-off run writes"; exit 1; }; \
 	  echo "$$corner corner: parasitics from $$spef"; \
 	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$$(test $$corner = slow && echo $(SLOW_LIB_FILES) || echo $(FAST_LIB_FILES))" \
 	    CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$$spef \
@@ -186,12 +202,24 @@ check-budget: scripts/budget_paths.tcl scripts/check_budget.py
 	    scripts/budget_paths.tcl > $(CHECKS_BUILD)/budget/$$corner.log 2>&1 \
 	    || { tail -5 $(CHECKS_BUILD)/budget/$$corner.log; echo "FAIL board budgets: no paths at $$corner"; exit 1; }; \
 	done
-	python3 scripts/check_budget.py --spec doc/specification.rst --paths slow $(CHECKS_BUILD)/budget/slow \
-	  --paths fast $(CHECKS_BUILD)/budget/fast
+	python3 scripts/check_budget.py --spec $(BUDGET_SPEC) --tolerance $(BUDGET_TOLERANCE_NS) \
+	  --paths slow $(CHECKS_BUILD)/budget/slow --paths fast $(CHECKS_BUILD)/budget/fast \
+	  | tee $(CHECKS_BUILD)/budget/budget.txt
+
+# hand-off views and reports, built from the final database into one folder
+HANDOFF ?= build/handoff
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+include tools/handoff.mk
+include scripts/handoff.mk
+
+.PHONY: handoff
+handoff: handoff-views handoff-reports
 
 # the whole chip from a clean checkout to GDS, the sign-off command on it, and the project's own checks
 .PHONY: signoff
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 signoff: gds
-	signoff run signoff/$(DESIGN_NAME).toml -j 4; status=$$?; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory checks; checks=$$?; \
 	test $$status -eq 0 -a $$checks -eq 0

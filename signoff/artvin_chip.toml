@@ -3,10 +3,11 @@ design = "designs/artvin_chip.json"
 patience = 3
 
 [vars]
-layout = "build/flow/results/ihp-sg13g2/artvin_chip/base"
+synthesis = "build/flow/results/ihp-sg13g2/artvin_chip/base"
+layout = "build/flow/results/ihp-sg13g2/artvin_chip/eco"
 
 [files]
-synth = "$layout/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
