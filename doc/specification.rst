@@ -403,7 +403,7 @@ Each part is counted as it enters the data path against its capture clock, so th
    * - ADC input (``adc_data``, ``adc_ovr``)
      - changes 1.0 to 4.5 ns after the ``adc_clk`` edge at the pad
      - up to 1.3 ns
-     - up to 1.6 ns, hold delay cells included
+     - up to 2.5 ns, hold delay cells included
      - up to 2.5 ns to the capture registers
      - 10 ns less the board figure, the parts, setup time and uncertainty
    * - code output (``mod_code``)
@@ -439,9 +439,11 @@ Each part is counted as it enters the data path against its capture clock, so th
    * - scan input (``scan_in``)
      - changes 1.0 to 4.5 ns after the ``adc_clk`` edge at the pad
      - up to 1.3 ns
-     - up to 1.5 ns
+     - up to 2.5 ns, hold delay cells included
      - up to 2.5 ns to the first flip-flop of each chain
      - 10 ns less the board figure, the parts, setup time and uncertainty
+
+On the ADC and scan inputs the core routing carries the hold delay cells that make up the capture clock's insertion against the 1.0 ns board hold, so its share equals the clock's. With the pad cell and the core routing at their shares and no clock insertion at all, these inputs still keep 1.1 ns of setup margin (10 ns less 4.5, 1.3, 2.5, 0.3 ns of uncertainty and about 0.3 ns of setup time).
 
 The measured split of each sign-off run is kept in its run record, and the project's budget check in ``make signoff`` judges it.
 

@@ -51,3 +51,30 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - 7 fill rules (about 96,000 markers), none on the design's shapes
      - 1.044 (53.6% with the SRAMs)
      - ``2026-12-21-signoff-2.rst``
+   * - routed chip, sign-off run 3
+     - GDS with seal ring and fill, whole sign-off
+     - +0.386 (sign-off, all modes and corners)
+     - 0
+     - +0.066
+     - none
+     - 0 (fill in 5 um tiles)
+     - 1.046
+     - ``2026-12-21-signoff-3.rst``
+   * - fill, the kit's generator against the project's tiles
+     - GDS, sign-off DRC and LVS
+     -
+     -
+     -
+     -
+     - kit's Metal2 to Metal5: 10 to 12 windows under 25% (M2Fil.h to M5Fil.h)
+     -
+     - ``2026-12-21-fill.rst``
+   * - ECO stage, nothing to repair, and a scratch repair
+     - routed database, incremental routing
+     - +0.373 (flow, func slow)
+     - 0
+     - +0.065
+     - none
+     - router 0 after the scratch repair
+     -
+     - ``2026-12-21-eco.rst``
