@@ -15,7 +15,7 @@ foreach memory [$block getInsts] {
     set net [$pin getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
 
-    set name [string map {/ _ [ _ ] {}} "[$memory getName]_[[$pin getMTerm] getName]"]
+    set name [string trim [regsub -all {[^A-Za-z0-9_]+} "[$memory getName]_[[$pin getMTerm] getName]" _] _]
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set buffered [odb::dbNet_create $block ${name}_buffered]
     foreach load [$net getITerms] {

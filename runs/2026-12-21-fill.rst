@@ -17,7 +17,7 @@ The kit ships a fill generator with its KLayout scripts. It was run from the ins
      - whole-die density met on every layer; sign-off DRC: 10 to 12 windows of 800 um under the 25% of M2Fil.h, M3Fil.h, M4Fil.h and M5Fil.h, all in the middle of the core, no other marker; LVS passed
    * - the kit's Metal1, TopMetal1 and TopMetal2, the project's tiles on the rest
      - 16.6 minutes for the kit's part
-     - density met on every layer; its sign-off DRC run had not finished when this record was written
+     - density met on every layer; its sign-off DRC run stopped before it finished, so it was not judged
    * - the project's tiles on every layer
      - about 10 minutes at four threads
      - sign-off run 3: no DRC marker, LVS passed
