@@ -17,7 +17,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_masters $::env(VIEW_NETLIST)
 write_verilog -include_pwr_gnd $::env(VIEW_POWER_NETLIST)
 
-# parasitics at each corner, from the kit's rules for its minimum, nominal and maximum interconnect
+# parasitics
 foreach {rules spef} $::env(VIEW_EXTRACTIONS) {
   extract_parasitics -ext_model_file $rules
   write_spef $spef

@@ -6,10 +6,12 @@ HANDOFF_LIBS_typ_1p20V_25C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.li
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-HANDOFF_RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-HANDOFF_RCX_slow_1p08V_125C = $(HANDOFF_RCX_DIR)/ihp-sg13g2.max.magic.rules
-HANDOFF_RCX_typ_1p20V_25C = $(HANDOFF_RCX_DIR)/ihp-sg13g2.nom.magic.rules
-HANDOFF_RCX_fast_1p32V_m40C = $(HANDOFF_RCX_DIR)/ihp-sg13g2.min.magic.rules
+# The platform's extraction rules are nominal. The slow and fast corners take their capacitance times 1.12 and
+# 0.88, as sign-off derives its corners.
+HANDOFF_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_CAP_slow_1p08V_125C = 1.12
+HANDOFF_CAP_typ_1p20V_25C = 1.0
+HANDOFF_CAP_fast_1p32V_m40C = 0.88
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_VIEW = $(HANDOFF)/$(DESIGN_NAME)
@@ -27,23 +29,22 @@ $(HANDOFF_VIEW).gds: $(HANDOFF_RESULTS)/6_final.gds
 	cp $< $@
 
 # abstract, netlists and extracted parasitics, from laypnr's own database
-$(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_power.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/extracted_$(corner).spef) &: \
+$(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_power.v $(HANDOFF_WORK)/extracted.spef &: \
   $(HANDOFF_RESULTS)/6_final.odb flow/write_views.tcl
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
 	VIEW_DB=$< VIEW_LEF=$(HANDOFF_VIEW).lef VIEW_NETLIST=$(HANDOFF_VIEW).v \
 	  VIEW_POWER_NETLIST=$(HANDOFF_VIEW)_power.v \
-	  VIEW_EXTRACTIONS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RCX_$(corner)) $(HANDOFF_WORK)/extracted_$(corner).spef)" \
+	  VIEW_EXTRACTIONS="$(HANDOFF_RCX_RULES) $(HANDOFF_WORK)/extracted.spef" \
 	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 flow/write_views.tcl > $(HANDOFF_LOGS)/views.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/views.log; exit 1; }
 
 # laypnr counts the pin metal of each bond pad and pad cell into the net between them, about 1.5 pF, which
 # sign-off's extraction does not see. Every capacitance of those nets is set to zero, their resistance stays.
-$(HANDOFF_VIEW)_%.spef: $(HANDOFF_WORK)/extracted_%.spef
-	awk 'NR == FNR {if (/^\*D_NET/) net = $$2; if (/\*D bondpad_/) pad[net] = 1; next} \
-	  /^\*D_NET/ {clear = ($$2 in pad); section = ""; if (clear) $$3 = 0} \
-	  clear && /^\*(CAP|RES|END)/ {section = $$1} \
-	  clear && section == "*CAP" && /^[0-9]/ {$$NF = 0} \
+$(HANDOFF_VIEW)_%.spef: $(HANDOFF_WORK)/extracted.spef
+	awk -v scale=$(HANDOFF_CAP_$*) 'NR == FNR {if (/^\*D_NET/) net = $$2; if (/\*D bondpad_/) pad[net] = 1; next} \
+	  /^\*D_NET/ {clear = ($$2 in pad); section = ""; $$3 = clear ? 0 : $$3 * scale} \
+	  /^\*(CAP|RES|END|CONN)/ {section = $$1} \
+	  section == "*CAP" && /^[0-9]/ {$$NF = clear ? 0 : $$NF * scale} \
 	  {print}' $< $< > $@.new
 	grep -q '^\*D_NET' $@.new && mv $@.new $@
 
