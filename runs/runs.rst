@@ -78,3 +78,21 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - router 0 after the scratch repair
      -
      - ``2026-12-21-eco.rst``
+   * - clean checkout of 171949a, sign-off run 4
+     - whole sign-off, stopped after 45 minutes
+     - not reached
+     -
+     -
+     - 1 track on 1 gcell edge
+     - not reached
+     - 1.050
+     - stopped because the read-pin buffers' names carried escaped slashes, on which OpenSTA's SPEF reader stopped in the hand-off read-back; the layout equals run 5's, names aside (``2026-12-21-signoff-5.rst``)
+   * - clean checkout of ba897f7, sign-off run 5, ``make signoff``
+     - GDS with seal ring and fill, whole sign-off and the own checks: SIGNOFF PASS
+     - +0.235 (sign-off, all modes and corners)
+     - 0
+     - +0.059
+     - 1 track on 1 gcell edge
+     - 0
+     - 1.050 (53.7% with the SRAMs)
+     - ``2026-12-21-signoff-5.rst``

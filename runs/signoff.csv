@@ -1,0 +1,19 @@
+name,figure,value
+artvin_chip,bench_code_chips,1023
+artvin_chip,bench_lanes,6
+artvin_chip,bench_map_cycles,87978
+artvin_chip,cell_area_um2,1.04982e+06
+artvin_chip,core_area_um2,4.48084e+06
+artvin_chip,die_area_um2,8.16816e+06
+artvin_chip,excepted_endpoints,35636
+artvin_chip,exceptions,13
+artvin_chip,hold_slack_ns,0.058756
+artvin_chip,max_delays_ns,10
+artvin_chip,multicycles,3
+artvin_chip,period_ns,10
+artvin_chip,power_mw,60.0312
+artvin_chip,search_map_margin,29
+artvin_chip,setup_slack_ns,0.234548
+artvin_chip,synth_cells,52186
+artvin_chip,timed_endpoints,59321
+artvin_chip,wire_length_um,3.438e+06

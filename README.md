@@ -1,55 +1,61 @@
 # Artvin-DEI
 
-Artvin-DEI is a multi-reflection laser interferometry processor, a standalone IHP SG13G2 chip at 100 MHz. It phase-modulates an external laser with a programmable m-sequence of 127 to 1,023 chips, samples a balanced photodetector through a 14-bit ADC at 100 MSPS, and recovers up to eight reflections: in search mode it builds a delay map of the whole code in two SRAM buffers, and in tracking mode eight channels follow one reflection each and report carrier phase and fractional delay once per code period. Results leave as 64-bit records on a 4-bit double data rate port, and a host controls the chip over SPI. The chip is one flat level, `artvin_chip`, with an 80-pad ring, six SRAMs and about 52,000 cells at 6 lanes a channel.
+Artvin-DEI is a multi-reflection laser interferometry processor, a standalone IHP SG13G2 chip at 100 MHz. It phase-modulates an external laser with a programmable m-sequence of 127 to 1,023 chips, samples a balanced photodetector through a 14-bit ADC at 100 MSPS, and recovers up to eight reflections: in search mode it builds a delay map of the whole code in two SRAM buffers, and in tracking mode eight channels follow one reflection each and report carrier phase and fractional delay once per code period. Results leave as 64-bit records on a 4-bit double data rate port, and a host controls the chip over SPI. The chip is one flat level, `artvin_chip`, with an 80-pad ring, six SRAMs and about 52,000 cells at 6 lanes a channel, on a 2,858 um square die.
 
 ![routed chip](doc/images/artvin_chip_route.png)
 
-The picture is the routed chip of sign-off run 2 (`flow/picture.tcl` on the final DEF, scaled to 400 pixels with ImageMagick).
+The picture is the routed chip of sign-off run 5 (`flow/picture.tcl` on the final DEF, scaled to 400 pixels with ImageMagick).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its design is that of commit ba897f7; the commits after it change the hand-off views' parasitics, the documents and the run records, and none of the sign-off inputs. The chip is signed off: one `make signoff` from a clean checkout of commit ba897f7 gave SIGNOFF PASS with 28 checks passed, and the project's six own checks passed on the same layout. The lock check was not applicable in that clean clone, which stands outside the project's working tree; it passes in the working tree.
+
+It contains the RTL and its testbench and reference model, the constraints of the functional and scan shift modes, the flow from RTL through synthesis, scan, floorplan, power grid, placement, clock tree, routing and the ECO stage to the chip GDS with pad ring, seal ring and fill, the sign-off configuration, the project's own sign-off checks, the hand-off views and reports (`make handoff`), the specification, interface manual, review table and integration notes, and the run records.
+
+Open in this release: no power-up sequence has been simulated, and the kit states no order of the 1.2 V and 3.3 V supplies; sign-off does not analyse the I/O supplies, so their current per pad is not measured; the hand-off timing models leave out the reset and select bounds of `rst_n`, `sync_in` and `spi_cs_n`; the kit's fill generator could serve Metal1, TopMetal1 and TopMetal2 but is not used (see `runs/2026-12-21-fill.rst`). Each is listed in the integration notes.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`; the sign-off figures are from run 2 on the routed chip of this commit's flow. The chip is **not signed off**: the last whole sign-off run ended SIGNOFF FAIL with 24 checks passed, and every open item stands in `signoff/pending`.
+Every figure below comes from sign-off run 5, a whole `make signoff` from a clean checkout of commit ba897f7, unless the run column names another. `runs/signoff.csv` holds that run's figures, and `runs/2026-12-21-signoff-5.rst` its record.
 
-| target | specification | measured | run |
+| target | specification | measured | sign-off run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 0.3 ns setup and 0.05 ns hold uncertainty, both modes, hold also fast | 10 ns | setup slack +0.660 ns, hold slack +0.053 ns, every mode and corner | sign-off run 2 |
-| board budgets at the pins | interface specification | met in sign-off's timing; the project's per-group split still reads spi_miso and irq short (open) | sign-off run 2 |
-| clock insertion from the adc_clk pad, slow corner | at most 3.5 ns | 1.48 to 1.98 ns on the rising edge; 3.91 ns on the falling edge to the mod_clk divider (open) | first routed chip |
-| port registers against their mean arrival | within 500 ps | port skew 0.54 ns at sign-off's 3% or 500 ps with macros, passed | sign-off run 2 |
-| cell count | about 30,000, corrected to about 52,000 | 52,319 synthesized at 6 lanes | sign-off run 2 |
-| search map at 1,023 chips | ceil(2,046 / 48) = 43 periods | 87,978 cycles, margin 29 bins | bench `workload` |
-| core utilization | 52% | outline set at 52% (core 2,116.8 um, die 2,858 um); 53.6% routed with repair cells | sign-off run 2 |
-| static IR drop per rail | at most 3% | 0.25% (3.0 mV) on the workload | sign-off run 2 |
-| supply pads, ring and straps against the technology LEF's DC current limits | within the limits | 12.4% of the limit at worst (a Metal1 rail), pads 2% (`make check-current` on run 2's currents) | sign-off run 2 |
-| signals on Metal1 to Metal5 | no signal above Metal5 | routed signals pass; the 42 bond-pad ports sit on TopMetal2 (open) | sign-off run 2 |
-| DRC and LVS with seal ring and fill | no error, no waiver | LVS passes; DRC marks only the metal fill (tile width and grid, open) | sign-off run 2 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, the bars | ten runs pass; coverage passes; 30 of 30 and 19 of 20 mutants caught | sign-off run 2 |
-
-## Status
-
-RTL freeze: commit e24540b, with the outline derived at 52% from the frozen netlist (see the specification).
-
-Closed: specification, interface and review table; reference model; full RTL; the chip testbench, which checks every map bin and tracking record bit for bit against the model; the flow from RTL to the assembled GDS with pad ring, seal ring and fill; the floorplan, flow and equivalence checks in CI; the project's own sign-off scripts.
-
-Open, each in `signoff/pending` with its figure: the bond-pad ports' layer, the metal fill's DRC rules, the spi_miso pad and two SRAM read pins against their capacitance limits, the gate-level simulation after the testbench's reset fix, the falling-edge insertion delay of the mod_clk divider, and the per-group budget script against sign-off's timing.
+| core clock at the slow corner, 5% OCV, 0.3 ns setup and 0.05 ns hold uncertainty, both modes, hold also fast | 10 ns | setup slack +0.235 ns, hold slack +0.059 ns, 42 of 42 slack items in both modes at three corners | 5 |
+| board budgets at the pins, every mode and corner | interface specification | met; the per-group split into pad cell, core routing and clock insertion agrees with flat slack within 1 ps and every part is within its share (`make check-budget`) | 5 |
+| clock insertion from the adc_clk pad, slow corner | at most 3.5 ns | 1.55 to 2.01 ns on the rising edge to 8,269 registers, 2.44 ns on the falling edge to the mod_clk divider (`make check-insertion`) | 5 |
+| port registers against their mean clock arrival, slow corner | 0.5 ns (core_clk), 1.5 ns (spi_sclk) | 0.143 ns and 0.487 ns | 5 |
+| cell count | about 30,000, corrected to about 52,000 | 52,186 synthesized at 6 lanes | 5 |
+| search map at 1,023 chips | ceil(2,046 / 48) = 43 periods | 87,978 cycles, margin 29 bins | 5 (bench `workload`) |
+| core utilization | 52% at RTL freeze | 51.7% of the frozen outline at synthesis with scan flops; 53.7% placed with the tree, repair and read-pin buffers | 5 |
+| die area | at most 8,168,164 um2 | 8,168,164 um2 (2,858 um square) | 5 |
+| static IR drop per rail on the sustained workload | at most 3% | 0.25% (2.99 mV) on VDD, 0.26% (3.16 mV) on VSS | 5 |
+| supply pads, ring and straps against the technology LEF's DC current limits | within the limits | 13.2% of the limit at worst, on a Metal1 rail (`make check-current`) | 5 |
+| signals on Metal1 to Metal5 | no signal above Metal5 | routing check 6 of 6 | 5 |
+| DRC and LVS of the assembled chip with pad ring, seal ring and fill | no error, no waiver | DRC clean (3 of 3), LVS 25 of 25 | 5 |
+| power on the sustained workload, typical corner | | 60.0 mW, 20.8 mW of it in the pads | 5 |
+| testbench on RTL and netlists, coverage, mutants | all runs pass, 90% of lines and branches, the bars | 10 runs pass on the RTL, 20 of 20 on both netlists; coverage passes; 30 of 30 mutants and 19 of 20 in control logic (the survivor is equivalent at the pins, see the specification) | 5 |
+| scan shift through every chain, four-state outputs after reset | every bit out after the chain length, no unknown | 4 chains of 2,085 cycles; 800 samples of each control output, none unknown (`make check-scan check-xprop`) | 5 |
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks beside the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. On a clean clone with an empty HOME it passed all six steps in 1,043 s under the load of two layout runs (commit 171949a).
 
 | target | result |
 |---|---|
 | `make synth floorplan place` | synthesized netlist, floorplan with pad ring, macros, power grid and scan, placed design in `build/flow` |
+| `make cts grt route` | clock tree, global and detailed routing, with the flow's timing report by mode and corner |
+| `make eco` | the ECO stage on the routed design: repair of what still violates, incremental routing, the final files |
+| `make gds` | the chip GDS with seal ring and fill, from the ECO stage's result |
 | `make ci` | the CI run above |
-| `make gds` | the assembled chip GDS with seal ring and fill in `build/flow` |
-| `make signoff` | the chip from a clean checkout to GDS, the sign-off command, and the project's own checks (`make checks`) |
+| `make signoff` | the chip from a clean checkout to GDS, the sign-off command, and the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | the hand-off views (GDS, LEF, netlists, SPEF and Liberty by corner, SDC by mode), each read back, and the pad list, timing and IR reports, in `build/handoff` |
 
-The project needs the installed sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator and KLayout. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed in `tools/README.rst`. `build/` may be a link to a cache folder; every result in it is rebuilt by make from the committed files.
+The project needs the installed sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, OpenSTA, Verilator and KLayout. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed in `tools/README.rst`. `build/` may be a link to a cache folder; every result in it is rebuilt by make from the committed files.
 
 ## Documents
 
-- `doc/specification.rst`: the chip's specification, floorplan, clocking, sizes and margins
+- `doc/specification.rst`: the chip's specification, floorplan, clocking, board timing budgets, sizes and margins
 - `doc/interface.rst`: pins, registers, records and arithmetic, for verification
 - `doc/design_review.rst`: review findings and the test or run that covers each
-- `doc/integration.rst`: notes for chip integration and the hand-off views
+- `doc/integration.rst`: pad list, bonding, supplies, clocks, board timing, scan and the hand-off views, for chip integration
 - `runs/`: the table of runs and a record of each run that decided something
