@@ -48,7 +48,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make gds` | the chip GDS with seal ring and fill, from the ECO stage's result |
 | `make ci` | the CI run above |
 | `make signoff` | the chip from a clean checkout to GDS, the sign-off command, and the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | the hand-off views (GDS, LEF, netlists, SPEF and Liberty by corner, SDC by mode), each read back, and the pad list, timing and IR reports, in `build/handoff` |
+| `make handoff` | after `make signoff`, whose reports and checks it reads: the hand-off views (GDS, LEF, netlists, SPEF and Liberty by corner, SDC by mode), each read back, and the pad list, timing and IR reports, in `build/handoff` |
 
 The project needs the installed sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, OpenSTA, Verilator and KLayout. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed in `tools/README.rst`. `build/` may be a link to a cache folder; every result in it is rebuilt by make from the committed files.
 
