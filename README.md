@@ -38,7 +38,7 @@ Every figure below comes from sign-off run 5, a whole `make signoff` from a clea
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks beside the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. On a clean clone with an empty HOME it passed all six steps in 1,043 s under the load of two layout runs (commit 171949a).
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks beside the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. On a clean clone of commit f506487 with an empty HOME it passed all six steps in 961 s, beside one layout run.
 
 | target | result |
 |---|---|
