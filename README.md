@@ -8,11 +8,16 @@ The picture is the routed chip of sign-off run 5 (`flow/picture.tcl` on the fina
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its design is that of commit ba897f7; the commits after it change the hand-off views' parasitics, the documents and the run records, and none of the sign-off inputs. The chip is signed off: one `make signoff` from a clean checkout of commit ba897f7 gave SIGNOFF PASS with 28 checks passed, and the project's six own checks passed on the same layout. The lock check was not applicable in that clean clone, which stands outside the project's working tree; it passes in the working tree.
+Release 1.0 is the commit tagged `v1.0`. Its design is that of commit ba897f7. The commits after it change the hand-off views' parasitics, the documents and the run records, and none of the sign-off inputs. The chip is signed off: one `make signoff` from a clean checkout of commit ba897f7 gave SIGNOFF PASS with 28 checks passed, and the project's six own checks passed on the same layout. The lock check was not applicable in that clean clone, which stands outside the project's working tree, and it passes in the working tree.
 
 It contains the RTL and its testbench and reference model, the constraints of the functional and scan shift modes, the flow from RTL through synthesis, scan, floorplan, power grid, placement, clock tree, routing and the ECO stage to the chip GDS with pad ring, seal ring and fill, the sign-off configuration, the project's own sign-off checks, the hand-off views and reports (`make handoff`), the specification, interface manual, review table and integration notes, and the run records.
 
-Open in this release: no power-up sequence has been simulated, and the kit states no order of the 1.2 V and 3.3 V supplies; sign-off does not analyse the I/O supplies, so their current per pad is not measured; the hand-off timing models leave out the reset and select bounds of `rst_n`, `sync_in` and `spi_cs_n`; the kit's fill generator could serve Metal1, TopMetal1 and TopMetal2 but is not used (see `runs/2026-12-21-fill.rst`). Each is listed in the integration notes.
+Open in this release, each listed in the integration notes:
+
+- No power-up sequence has been simulated, and the kit states no order of the 1.2 V and 3.3 V supplies.
+- Sign-off does not analyse the I/O supplies, so their current per pad is not measured.
+- The hand-off timing models leave out the bounds of `rst_n`, `sync_in` and `spi_cs_n`, and read 1.3 to 1.6 ns optimistic on them.
+- The kit's fill generator could serve Metal1, TopMetal1 and TopMetal2 but is not used (see `runs/2026-12-21-fill.rst`).
 
 ## Targets and results
 
