@@ -7,7 +7,8 @@ check-flow: $(RESULTS)/3_place.odb scripts/check_flow.tcl
 
 # equivalence of the placed netlist, scan flops and chains included, with the RTL
 EQUIV_DIR = $(FLOW_BUILD)/equiv
-DESIGN_FILES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(DESIGN_NAME).json)
+DESIGN_JSON ?= designs/$(DESIGN_NAME).json
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))
 
 # reference with the pads and memories as cells, and without the scan outputs
 $(EQUIV_DIR)/in/ref.v: designs/$(DESIGN_NAME).json $(DESIGN_FILES) flow/config.mk

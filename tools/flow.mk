@@ -136,6 +136,8 @@ ECO_SPEF_SLOW = $(RESULTS)/6_final_core.spef
 ECO_SPEF_FAST = $(RESULTS)/6_final_core.spef
 endif
 
+# A functional ECO names its own variant and builds its database by its own rules.
+ifeq ($(FUNCTIONAL_ECO),)
 eco_run = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_DB=$(abspath $(2)) \
   ECO_SPEF_SLOW=$(abspath $(3)) ECO_SPEF_FAST=$(abspath $(4)) ECO_SDC_DIR=$(abspath $(ECO_SDC_DIR)) \
   ECO_REPORT=$(abspath $(ECO_REPORTS)/$(1).rpt)
@@ -171,3 +173,4 @@ $(ECO_REPORTS)/6_eco_timing.txt: $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_fi
 
 .PHONY: eco
 eco: $(ECO_REPORTS)/6_eco_timing.txt
+endif
