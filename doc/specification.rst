@@ -382,6 +382,8 @@ Power
 
 The core ring is on TopMetal1 and TopMetal2. The standard-cell grid uses the Metal1 rails with straps on TopMetal1 and TopMetal2. Over the SRAMs, Metal5 straps cross the macros' Metal4 supply pins and join TopMetal1. The grid is fed only from the core supply pads on the north, east and west sides, and the south band is reached through the ring and through the straps from the east and west pads nearest the south corners. Ring, strap and via widths follow the technology LEF's DCCURRENTDENSITY at the estimated core current.
 
+The I/O supplies are held to the same limits, with a bound on their current taken from the pads' share of the workload's power in the sign-off power analysis. All of that power is taken as drawn from IOVDD at 3.3 V and returned through IOVSS, with 10% added for the higher switching current at 3.6 V. The whole current is assumed to pass through each supply pad and through each cross-section of the I/O ring, and to flow in any one layer alone. This bounds every split between the nine supply pad pairs and between the layers. A supply pad is judged at the pin that joins its bond pad. The ring is judged on the supply bands that the abutted pad and filler cells carry on Metal3 to TopMetal2, at its narrowest cross-section between each pair of neighbouring supply pads of the same net. The I/O LEF does not show the inside of the corner cells or the joins between layers within a pad cell, and these are not judged.
+
 The static drop stays within 3% per rail under the sustained workload, which is 36 mV on the 1.2 V core supply.
 
 Board timing budgets
@@ -610,4 +612,4 @@ In every run the testbench also checks that ``mod_code`` changes only on the cor
 
 All ten runs pass in sign-off's bench check, from three random starts and from all ones, in about 8 s of simulation. Every record, R14's receiver rule included, is checked in every run.
 
-The mutant check catches 30 of 30 mutants and 19 of 20 in control logic. The survivor holds ``consume`` at 0 in the map drain's load condition (``load = held && (!drain_valid || consume)``). It is equivalent at every pin and register. While the FIFO has room the drain moves one record every two cycles in both designs, because the next read waits for the held word to be loaded, so a held word meets a full record register only in the cycle after a stall. The only stall is a full FIFO, and the result port frees at most one slot every 16 cycles, so after each stall the original loads the next word one cycle earlier but writes it into the FIFO in the same cycle as the mutant. The FIFO writes, their data, ``drain_last`` and the drain's frame flag are the same in every cycle, and nothing that software or the pins can see depends on the two internal cycles of difference. With the mutant applied, the traces of every output pin in all ten runs were identical to those of the RTL.
+The mutant check catches 30 of 30 mutants and 19 of 20 in control logic. The survivor holds ``consume`` at 0 in the map drain's load condition (``load = held && (!drain_valid || consume)``). What was shown is that the pins and the FIFO's writes are the same as those of the RTL in every cycle. The drain's own registers are not: after a stall the original loads the next word one cycle earlier than the mutant. While the FIFO has room the drain moves one record every two cycles in both designs, because the next read waits for the held word to be loaded, so a held word meets a full record register only in the cycle after a stall. The only stall is a full FIFO, and the result port frees at most one slot every 16 cycles, so after each stall the original loads the next word one cycle earlier but writes it into the FIFO in the same cycle as the mutant. The FIFO writes, their data, ``drain_last`` and the drain's frame flag are the same in every cycle, and nothing that software or the pins can see depends on the two internal cycles of difference. With the mutant applied, the traces of every output pin in all ten runs were identical to those of the RTL.
