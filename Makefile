@@ -18,6 +18,7 @@ PICTURE_LEF_FILES = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2
                     $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(ADDITIONAL_LEFS)
 
 include tools/flow.mk
+include tools/eco1.mk
 
 .PHONY: synth floorplan place cts grt route gds clean
 synth: $(RESULTS)/1_synth.odb
@@ -39,19 +40,22 @@ $(eval $(call stamp,place_picture,$(RESULTS)/3_place.def flow/picture.tcl,))
 $(FLOW_BUILD)/$(DESIGN_NAME)_place.png: $(STAMPS)/place_picture
 	$(call picture,$(RESULTS)/3_place.def,$@)
 
+# stamps of a variant other than the release 1.0 ECO carry its name
+VARIANT_STAMP = $(if $(filter eco,$(ECO_VARIANT)),,$(ECO_VARIANT)_)
+
 $(eval $(call stamp,route_picture,$(ECO_RESULTS)/6_final.def flow/picture.tcl,))
 $(FLOW_BUILD)/$(DESIGN_NAME)_route.png: $(STAMPS)/route_picture
 	$(call picture,$(ECO_RESULTS)/6_final.def,$@)
 
 # chip GDS from the ECO's result: the cells' layouts streamed onto the routed design, then the kit's seal ring and
 # the project's fill in its top cell
-$(eval $(call stamp,gds_merge,$(ECO_RESULTS)/6_final.def,ADDITIONAL_GDS))
-$(ECO_RESULTS)/6_1_merged.gds: $(STAMPS)/gds_merge
+$(eval $(call stamp,$(VARIANT_STAMP)gds_merge,$(ECO_RESULTS)/6_final.def,ADDITIONAL_GDS))
+$(ECO_RESULTS)/6_1_merged.gds: $(STAMPS)/$(VARIANT_STAMP)gds_merge
 	$(ORFS_ECO) do-klayout_tech do-klayout do-gds-merged
 
 SEAL_RING_SCRIPT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
-$(eval $(call stamp,seal_ring,$(ECO_RESULTS)/6_final.def $(SEAL_RING_SCRIPT),))
-$(ECO_RESULTS)/6_seal_ring.gds: $(STAMPS)/seal_ring
+$(eval $(call stamp,$(VARIANT_STAMP)seal_ring,$(ECO_RESULTS)/6_final.def $(SEAL_RING_SCRIPT),))
+$(ECO_RESULTS)/6_seal_ring.gds: $(STAMPS)/$(VARIANT_STAMP)seal_ring
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(SEAL_RING_SCRIPT) \
 	  $$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/-rd width=\1e-3 -rd height=\2e-3/p' $(ECO_RESULTS)/6_final.def) \
 	  -rd output=$(abspath $@) 2>&1 | tee $(ECO_LOGS)/6_seal_ring.log
@@ -59,8 +63,8 @@ $(ECO_RESULTS)/6_seal_ring.gds: $(STAMPS)/seal_ring
 # The fill is the project's own, in tiles, and not the kit's filler.py. On this die the kit's script grew past 20 GB
 # in 19 minutes before laying any fill, and without its Activ and GatPoly step it left 10 to 12 windows of the core
 # under the 25% metal density of M2Fil.h to M5Fil.h in the kit's DRC deck.
-$(eval $(call stamp,gds,$(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_seal_ring.gds flow/chip_gds.py,))
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/gds
+$(eval $(call stamp,$(VARIANT_STAMP)gds,$(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_seal_ring.gds flow/chip_gds.py,))
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/$(VARIANT_STAMP)gds
 	python3 flow/chip_gds.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_seal_ring.gds $@ $(ECO_REPORTS)/6_fill.txt \
 	  --threads $(NUM_CORES) 2>&1 | tee $(ECO_LOGS)/6_chip_gds.log
 
@@ -69,9 +73,9 @@ include tools/checks.mk
 
 CI_LOGS = build/ci
 
-# The bench runs beside the layout steps, which all read the one placed database, so placement comes first among
-# them. Each step's output goes to its own log, printed when the step ends.
-.PHONY: ci bench check-flow equiv early check-floorplan
+# The benches of release 1.0 and of the release 1.1 patch run beside the layout steps, which all read the one placed
+# database, so placement comes first among them. Each step's output goes to its own log, printed when the step ends.
+.PHONY: ci bench bench-$(ECO1) check-flow equiv early check-floorplan
 ci:
 	@mkdir -p $(CI_LOGS); \
 	step() { start=$$(date +%s); \
@@ -79,9 +83,9 @@ ci:
 	  cat $(CI_LOGS)/$$1.log; echo "ci: $$1 $$result in $$(($$(date +%s) - start)) s" | tee $(CI_LOGS)/$$1.result; }; \
 	layout() { step place; grep -q passed $(CI_LOGS)/place.result || return 0; \
 	  for name in check-flow equiv early check-floorplan; do step $$name & done; wait; }; \
-	rm -f $(CI_LOGS)/*.result; step bench & layout; wait; \
+	rm -f $(CI_LOGS)/*.result; step bench & step bench-$(ECO1) & layout; wait; \
 	passed=0; failed=0; \
-	for name in bench place check-flow equiv early check-floorplan; do \
+	for name in bench bench-$(ECO1) place check-flow equiv early check-floorplan; do \
 	  if grep -qs passed $(CI_LOGS)/$$name.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
 	  test -f $(CI_LOGS)/$$name.result || echo "ci: $$name not run"; fi; \
 	done; \
@@ -90,6 +94,9 @@ ci:
 
 bench:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j 4
+
+bench-$(ECO1): $(ECO1_SRC)/applied
+	signoff run signoff/$(DESIGN_NAME)_$(ECO1).toml --only lock,design,bench,mutants,coverage -j 4
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $<
@@ -168,12 +175,13 @@ check-insertion: scripts/check_insertion.tcl
 
 # The outline is sized from the synthesized cells with scan flops and the memories. It rounds the core up to
 # whole rows and sites, which costs up to 1.5 points of utilization at this size, so 2 points below the target pass.
+UTILIZATION_NETLIST ?= $(RESULTS)/1_2_yosys.v
 check-utilization: scripts/check_utilization.py
-	python3 scripts/check_utilization.py --lef $(CHECK_LEFS) --netlist $(RESULTS)/1_2_yosys.v --top $(DESIGN_NAME) \
+	python3 scripts/check_utilization.py --lef $(CHECK_LEFS) --netlist $(UTILIZATION_NETLIST) --top $(DESIGN_NAME) \
 	  --def $(CHECK_DEF) --scan-flop-map $(SCAN_FLOP_MAP) --target $(CORE_UTILIZATION_TARGET) --tolerance 2
 
 # supply current of every segment and via of the grid, the ring and the pad straps from the sign-off run
-check-current: scripts/supply_shapes.tcl scripts/check_current.py
+check-current: scripts/supply_shapes.tcl scripts/check_current.py scripts/check_io_current.py
 	mkdir -p $(CHECKS_BUILD)/current
 	for net in VDD VSS; do test -f $(CHECK_CURRENT_DIR)/$$net.current.csv \
 	  || { echo "FAIL supply current: no $(CHECK_CURRENT_DIR)/$$net.current.csv, which a sign-off run writes"; exit 1; }; \
@@ -184,6 +192,8 @@ check-current: scripts/supply_shapes.tcl scripts/check_current.py
 	python3 scripts/check_current.py --shapes $(CHECKS_BUILD)/current/shapes.tsv --lef $(TECH_LEF_FILE) \
 	  --current VDD $(CHECK_CURRENT_DIR)/VDD.current.csv --current VSS $(CHECK_CURRENT_DIR)/VSS.current.csv \
 	  --report $(CHECKS_BUILD)/current/segments.tsv
+	python3 scripts/check_io_current.py --shapes $(CHECKS_BUILD)/current/shapes.tsv --lef $(TECH_LEF_FILE) \
+	  --figures $(SIGNOFF_OUT)/report.json --report $(CHECKS_BUILD)/current/io_ring.tsv
 
 # board budgets by pad group, split from the worst path of each port at both corners on extracted parasitics
 BUDGET_SPEC ?= doc/specification.rst
@@ -219,7 +229,17 @@ handoff: handoff-views handoff-reports
 .PHONY: signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
-signoff: gds
+signoff: gds eco1-gds
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory checks; checks=$$?; \
-	test $$status -eq 0 -a $$checks -eq 0
+	signoff run signoff/$(DESIGN_NAME)_$(ECO1).toml -j 4 $(SIGNOFF_ARGS); eco_status=$$?; \
+	$(MAKE) --no-print-directory checks-$(ECO1); eco_checks=$$?; \
+	test $$status -eq 0 -a $$checks -eq 0 -a $$eco_status -eq 0 -a $$eco_checks -eq 0
+
+# the project's own checks on the release 1.1 layout, with its sign-off run's files and the patched RTL
+ECO1_CHECKS = ECO_VARIANT=$(ECO1) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_$(ECO1) \
+  CHECKS_BUILD=build/checks-$(ECO1) DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO1).json \
+  UTILIZATION_NETLIST=$(ECO1_RESULTS)/1_2_yosys.v
+.PHONY: checks-$(ECO1)
+checks-$(ECO1): $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) checks
