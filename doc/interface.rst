@@ -185,12 +185,45 @@ After each period the loop engine updates every enabled channel from the period'
 #. Phase. The angle a of (Pr_I, Pr_Q) is found by CORDIC, with 2^16 units per turn. If Pr_I < 0 the start is x = -Pr_I, y = -Pr_Q, z = 32768, otherwise x = Pr_I, y = Pr_Q, z = 0. Then for i = 0 to 13, with x and y updated together from their old values: if y >= 0, x += y >>> i, y -= x >>> i and z += a_i, otherwise x -= y >>> i, y += x >>> i and z -= a_i. The angles a_0 to a_13 are 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. a = z mod 2^16. x and y need 29 bits.
 #. Carrier loop. e = a - F[15:0], taken as a 16-bit signed value. R becomes sat24(R + ((e << 8) >>> ``LOOP.KI``)), then F becomes F + (R >>> 8) + (e >>> ``LOOP.KP``) modulo 2^32, using the new R. e is sign-extended before each shift.
 #. Delay loop. The measured delay is m = pb x 8192 + 2q, where pb is the prompt bin of the period that was measured. err = m - D, wrapped into [-N x 8192, N x 8192). D becomes D + (err >>> ``LOOP.KD``), wrapped into [0, 2N x 8192). Because the error is taken against the measured window and not against round(D), D settles on the true fractional delay.
-#. Lock. The channel is locked when |Pr| >= ``LOCK_THRESHOLD``.
+#. Lock. A channel that is not locked becomes locked when |Pr| >= ``LOCK_THRESHOLD``. A locked channel stays locked while |Pr| >= ``LOCK_THRESHOLD`` - ``LOCK_HYSTERESIS``, where the difference is taken as 0 when ``LOCK_HYSTERESIS`` is the larger, and is unlocked otherwise. The channel's own lock bit, as the previous update or event left it, selects the threshold (see Lock hysteresis).
 #. Record. A tracking record with the new F and D is queued, in channel order.
 
 All eight updates land within 32 cycles of the end of the period. The estimate D as it stands 32 cycles after the end of a period sets the window of the period after next: the channel's second code generator is moved to the new window during the current period and takes over at the next epoch. A delay change therefore reaches the window two periods after the period that was measured.
 
 A disabled channel makes no update and no record, its lock bit is 0 and its estimate holds. ``CHANNEL_ENABLE`` is read at each epoch. In search mode every channel takes part.
+
+Lock hysteresis
+~~~~~~~~~~~~~~~
+
+With one threshold, a channel whose |Pr| lies near ``LOCK_THRESHOLD`` may change its lock bit every period, and the ``lock`` pin and ``IRQ_STATUS.LOCK_CHANGE`` follow it. ``LOCK_HYSTERESIS`` (release 1.1) lowers the threshold at which a locked channel is released, so that a channel whose |Pr| stays between ``LOCK_THRESHOLD`` - ``LOCK_HYSTERESIS`` and ``LOCK_THRESHOLD`` keeps the bit it had. When ``LOCK_HYSTERESIS`` is ``LOCK_THRESHOLD`` or more, the lower threshold is 0 and a locked channel stays locked until one of the events below clears its bit.
+
+The reset value of ``LOCK_HYSTERESIS`` is 0, which makes both thresholds ``LOCK_THRESHOLD``. The chip then behaves as release 1.0, cycle for cycle at every pin. Release 1.0 has no ``LOCK_HYSTERESIS``: its address 0x12 reads as 0 and ignores writes.
+
+The lock bit is the state of the decision, and only the loop update and the events in the table change it. ``STATUS`` bits 15:8 and the locked bit of each tracking record show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``LOCK_THRESHOLD`` or ``LOCK_HYSTERESIS`` written while tracking
+     - A write changes no lock bit by itself. Each update reads both registers within the first 32 cycles after the epoch that ends the measured period. A write that the core takes 32 or more cycles after an epoch, and before the next epoch, applies to the update made at that next epoch and to every later one. A write taken within the first 32 cycles after an epoch may reach that epoch's update for some channels and not for others, so the host writes outside that window when the result must be defined.
+   * - channel disabled
+     - Its lock bit is 0 from the end of the first period for which it is disabled, and it gets no update.
+   * - channel enabled again
+     - It starts unlocked, and locks at the first update whose |Pr| is ``LOCK_THRESHOLD`` or more.
+   * - ``CH_DELAY`` written
+     - The lock bit is kept. The next update decides with the threshold that the kept bit selects.
+   * - soft reset
+     - Every lock bit is cleared with the rest of the datapath state, so every channel starts unlocked. ``LOCK_THRESHOLD`` and ``LOCK_HYSTERESIS`` keep their values.
+   * - ``rst_n``
+     - Every lock bit is cleared, ``LOCK_THRESHOLD`` returns to 0x10000 and ``LOCK_HYSTERESIS`` to 0.
+   * - mode change to search
+     - Search mode makes no loop update, so the lock bits hold their values and the ``lock`` pin is low. A disabled channel's bit is still cleared.
+   * - mode change back to tracking
+     - The first update decides from the held bits, so a channel that was locked when tracking stopped is released only below the lower threshold.
+   * - restart
+     - The discarded periods make no update and the lock bits hold.
 
 Restart
 ~~~~~~~
@@ -380,6 +413,11 @@ Addresses are word addresses. Fields not listed read as 0.
      - read
      - 0
      - [15:0] maps completed since the datapath reset
+   * - 0x12
+     - ``LOCK_HYSTERESIS``
+     - read, write
+     - 0
+     - [26:0], release 1.1 (see Lock hysteresis)
    * - 0x18 + c
      - ``CH_DELAY``
      - read, write
