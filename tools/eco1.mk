@@ -10,6 +10,7 @@ ECO1_LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(ECO1)
 ECO1_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
 ECO1_RTL_FILES = $(ECO1_SRC)/rtl/artvin_pkg.sv $(filter-out %/artvin_pkg.sv,$(addprefix $(ECO1_SRC)/,$(wildcard rtl/*.sv)))
 ORFS_ECO1 = $(ORFS) FLOW_VARIANT=$(ECO1)
+RELEASE_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/eco
 
 $(eval $(call stamp,eco1_src,$(ECO1_PATCH) $(ECO1_SOURCES),))
 $(ECO1_SRC)/applied: $(STAMPS)/eco1_src
@@ -28,24 +29,24 @@ $(ECO1_RESULTS)/1_2_yosys.v: $(STAMPS)/eco1_synth
 	  $(SYNTHESIS) tools/synth.tcl $@ $(ECO1_REPORTS) 2>&1 | tee $(ECO1_LOGS)/1_2_synthesis.log
 
 # the patch: changed cones of the new netlist, cut where the routed design has the same function
-$(eval $(call stamp,eco1_patch,$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(ECO1_RESULTS)/1_2_yosys.v \
+$(eval $(call stamp,eco1_patch,$(RELEASE_RESULTS)/6_final.v $(RELEASE_RESULTS)/6_final.def $(ECO1_RESULTS)/1_2_yosys.v \
   scripts/eco_patch.py,SLOW_LIB_FILES SCAN_FLOP_MAP))
 $(ECO1_RESULTS)/patch.tsv: $(STAMPS)/eco1_patch
-	python3 scripts/eco_patch.py --routed $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
+	python3 scripts/eco_patch.py --routed $(RELEASE_RESULTS)/6_final.v --def $(RELEASE_RESULTS)/6_final.def \
 	  --new $(ECO1_RESULTS)/1_2_yosys.v --liberty $(SLOW_LIB_FILES) --scan-map $(SCAN_FLOP_MAP) \
 	  --keep 'u_io_scan_out_*' --patch $@ --report $(ECO1_REPORTS)/patch.txt 2>&1 | tee $(ECO1_LOGS)/patch.log
 
 # the patch laid into the routed database, placed, stitched, repaired and routed again
-$(eval $(call stamp,eco1_layout,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/patch.tsv \
+$(eval $(call stamp,eco1_layout,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(ECO1_RESULTS)/patch.tsv \
   flow/functional_eco.tcl $(ECO_SDC_FILES) $(FASTROUTE_TCL),$(DESIGN_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) \
   ECO_HOLD_SLACK_MARGIN))
 $(ECO1_RESULTS)/6_1_fill.odb: $(STAMPS)/eco1_layout
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
 	rm -f $@
 	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_DB=$(abspath $(ECO_RESULTS)/6_final.odb) ECO_PATCH=$(abspath $(ECO1_RESULTS)/patch.tsv) \
+	  ECO_DB=$(abspath $(RELEASE_RESULTS)/6_final.odb) ECO_PATCH=$(abspath $(ECO1_RESULTS)/patch.tsv) \
 	  ECO_SDC_DIR=$(abspath $(ECO_SDC_DIR)) ECO_REPORT=$(abspath $(ECO1_REPORTS)/6_eco.rpt) ECO_RESULT=$(abspath $@)
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 
 $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef &: \
   $(ECO1_RESULTS)/6_1_fill.odb
@@ -68,7 +69,7 @@ $(ECO1_REPORTS)/6_eco_timing.txt: $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/6
 .PHONY: eco1 eco1-gds
 eco1: $(ECO1_REPORTS)/6_eco_timing.txt
 
-eco1-gds: eco1
+eco1-gds: eco1 $(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO1)_route.png $(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO1)_patch.png
 	$(MAKE) --no-print-directory ECO_VARIANT=$(ECO1) FUNCTIONAL_ECO=1 $(ECO1_RESULTS)/6_final.gds
 
 $(eval $(call stamp,eco1_route_picture,$(ECO1_RESULTS)/6_final.def flow/picture.tcl,))
