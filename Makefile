@@ -47,6 +47,11 @@ $(eval $(call stamp,route_picture,$(ECO_RESULTS)/6_final.def flow/picture.tcl,))
 $(FLOW_BUILD)/$(DESIGN_NAME)_route.png: $(STAMPS)/route_picture
 	$(call picture,$(ECO_RESULTS)/6_final.def,$@)
 
+# the release 1.1 ECO's cells over the region they occupy, from the DEFs of both releases
+$(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO1)_patch.png: $(ECO1_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(ECO_RESULTS)/6_final.def --result $(ECO1_RESULTS)/6_final.def \
+	  --lef $(CELL_LEF_FILE) --scale 1.5 --output $@
+
 # chip GDS from the ECO's result: the cells' layouts streamed onto the routed design, then the kit's seal ring and
 # the project's fill in its top cell
 $(eval $(call stamp,$(VARIANT_STAMP)gds_merge,$(ECO_RESULTS)/6_final.def,ADDITIONAL_GDS))
@@ -229,7 +234,7 @@ handoff: handoff-views handoff-reports
 .PHONY: signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
-signoff: gds eco1-gds
+signoff: gds eco1-gds eco1-frozen
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory checks; checks=$$?; \
 	signoff run signoff/$(DESIGN_NAME)_$(ECO1).toml -j 4 $(SIGNOFF_ARGS); eco_status=$$?; \

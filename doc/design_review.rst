@@ -1,7 +1,7 @@
 Artvin-DEI design review
 ========================
 
-The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, and R15 from the electrical check of sign-off run 2. Later changes to the architecture are reviewed the same way and added here.
+The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, R15 from the electrical check of sign-off run 2, and R16 from the change of release 1.1. Later changes to the architecture are reviewed the same way and added here.
 
 The test column names runs of the testbench unless it says otherwise.
 
@@ -89,3 +89,8 @@ The test column names runs of the testbench unless it says otherwise.
      - high
      - ``spi_miso`` uses sg13g2_IOPadOut16mA, whose tables reach 15 pF, and is driven low while ``spi_cs_n`` is high. The interface manual states it under SPI, with the three-state buffer a shared MISO line needs on the board. The RTL changes after freeze for this reason.
      - every run (the testbench fails where ``spi_miso`` is not low with ``spi_cs_n`` high), the four-state check of make signoff, and the electrical check of the next sign-off run
+   * - R16
+     - With one threshold, a tracking channel whose |Pr| lies near ``LOCK_THRESHOLD`` changes its lock bit from one period to the next, every 20.46 us at 1,023 chips, so the ``lock`` pin and ``IRQ_STATUS.LOCK_CHANGE`` chatter and a host that enables that interrupt is interrupted every period.
+     - medium
+     - Release 1.1 adds ``LOCK_HYSTERESIS`` (0x12), which lowers the threshold at which a locked channel is released. Its reset value of 0 keeps the behaviour of release 1.0. The change is confined to the loop engine's lock decision and the register file, so no separate architecture review was held; the interface manual's table of cases under Lock hysteresis states each case that meets it.
+     - release 1.1 runs ``hysteresis`` and ``hysteresis_events``, the ten release 1.0 runs on the patched RTL, the pin comparison of the 1.0 bench on both RTLs (``make eco1-pins``), and sign-off's equivalence check of the ECO's netlist

@@ -613,3 +613,14 @@ In every run the testbench also checks that ``mod_code`` changes only on the cor
 All ten runs pass in sign-off's bench check, from three random starts and from all ones, in about 8 s of simulation. Every record, R14's receiver rule included, is checked in every run.
 
 The mutant check catches 30 of 30 mutants and 19 of 20 in control logic. The survivor holds ``consume`` at 0 in the map drain's load condition (``load = held && (!drain_valid || consume)``). What was shown is that the pins and the FIFO's writes are the same as those of the RTL in every cycle. The drain's own registers are not: after a stall the original loads the next word one cycle earlier than the mutant. While the FIFO has room the drain moves one record every two cycles in both designs, because the next read waits for the held word to be loaded, so a held word meets a full record register only in the cycle after a stall. The only stall is a full FIFO, and the result port frees at most one slot every 16 cycles, so after each stall the original loads the next word one cycle earlier but writes it into the FIFO in the same cycle as the mutant. The FIFO writes, their data, ``drain_last`` and the drain's frame flag are the same in every cycle, and nothing that software or the pins can see depends on the two internal cycles of difference. With the mutant applied, the traces of every output pin in all ten runs were identical to those of the RTL.
+
+Release 1.1
+-----------
+
+Release 1.1 adds lock hysteresis (``LOCK_HYSTERESIS``, interface manual under Lock hysteresis) as a functional ECO on the routed release 1.0 design. The 1.0 RTL, testbench, model, scripts and sign-off configuration stay as they are, so that make rebuilds the 1.0 database exactly: a rebuild from the committed files gave a final DEF byte for byte equal to that of sign-off run 5. The change is the patch ``eco/lock_hysteresis.patch``, which make applies to a copy of the RTL, testbench and model.
+
+The change touches the loop engine's lock decision and the register file, and the core only to wire the new register between them, so it takes no architecture review of its own (review table, R16). The loop engine has one comparator for all channels. It compares |Pr| of the measured channel with ``LOCK_THRESHOLD`` or, if that channel's lock bit is set, with the lower threshold, which a subtractor and a comparison of the two registers give. The register file adds the 27-bit register and its read path.
+
+The ECO synthesizes the patched RTL as for release 1.0 and simulates the routed 1.0 netlist and the new netlist on the same random states of every register, pad and memory output. A register, memory or pad input whose function differs, or which depends on a new register, is changed: the 8 lock bits, 27 bits of the read data register and the inputs of the 27 new flip-flops. Their cones are copied from the new netlist and cut wherever the routed design already has a net with the same function of the same registers and pins and room for one more load within the fanout limit of 8. Gates that then drive nothing are removed. The patched netlist is simulated again, and every one of its 18,563 register, memory and pad inputs must equal the new netlist's, before the layout is touched. Sign-off's equivalence check then proves the routed result against the patched synthesis.
+
+In the layout every 1.0 cell is locked. The new cells start at the mean place of the cells they connect to and are legalized into free sites, with the fillers taken out and put back where no new cell stands. Each new flip-flop joins the scan chain directly behind the nearest flip-flop on the same clock tree, so its chain grows by one, and takes its clock and reset from the nets nearest to the mean place of its module's flip-flops that have fewer than eight loads. Repair works only on the new cells and the nets whose pins changed, and its buffers come on top of the patch. The changed nets are then routed again incrementally, antennas are checked, and the GDS is built by the 1.0 rules. The figures of the run are in the run record of the ECO.

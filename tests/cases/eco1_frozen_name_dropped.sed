@@ -1,0 +1,2 @@
+# the committed exception list of the frozen comparison with its first name gone
+0,/^  "/{/^  "/d}
