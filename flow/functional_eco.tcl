@@ -187,6 +187,22 @@ proc fanout {net} {
   return $count
 }
 
+# Both new scan hops get a delay cell. Hold repair on placement estimates read them up to 0.3 ns slower than
+# routed, and could not mend them on nets driven by the design's own flip-flops.
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+set delays 0
+proc scan_delay {net register} {
+  set name eco1_scan_delay_$::delays
+  incr ::delays
+  set inst [odb::dbInst_create $::block $::delay_master $name]
+  $inst setLocation {*}[$register getLocation]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  return $output
+}
+
 set chains {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![dict exists $original [$inst getName]]} continue
@@ -195,6 +211,39 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL" || $next eq "NULL"} continue
   lappend chains [list $inst [clock_root $clock] $next [[$inst findITerm SCE] getNet]]
 }
+# Each new register takes its clock from the nearest leaf of its tree with room for one more sink, now that its
+# place is known. The patch only named a net of the right tree.
+set leaves [dict create]
+foreach entry $chains {
+  lassign $entry inst root
+  set leaf [[$inst findITerm CLK] getNet]
+  dict set leaves $root [$leaf getName] $leaf
+}
+foreach register $registers {
+  set root [clock_root [[$register findITerm CLK] getNet]]
+  if {![dict exists $leaves $root]} {
+    utl::error FLW 980 "no leaf of the clock tree of [$register getName]"
+  }
+  lassign [$register getLocation] x y
+  set best ""
+  dict for {name leaf} [dict get $leaves $root] {
+    if {[fanout $leaf] >= 8} continue
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 981 "no leaf with room on the clock tree of [$register getName]"
+  }
+  set clock [$register findITerm CLK]
+  $clock disconnect
+  $clock connect [lindex $best 1]
+}
+note "clock: [llength $registers] registers on their nearest leaf with room"
+
 set used {}
 set stitched 0
 foreach register $registers {
@@ -215,13 +264,14 @@ foreach register $registers {
   }
   lassign $best distance previous next enable
   dict set used $previous 1
-  [$register findITerm SCD] connect [$next getNet]
+  set chain [$next getNet]
+  [$register findITerm SCD] connect [scan_delay $chain $register]
   [$register findITerm SCE] connect $enable
   $next disconnect
-  $next connect [[$register findITerm Q] getNet]
+  $next connect [scan_delay [[$register findITerm Q] getNet] $register]
   incr stitched
 }
-note "scan: $stitched registers stitched in behind their nearest register of the same clock"
+note "scan: $stitched registers stitched in behind their nearest register of the same clock, with $delays delay cells"
 
 # repair touches only the new cells and the nets they join
 set kept_nets {}

@@ -115,12 +115,13 @@ start = "$release/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the lock hysteresis is laid into the release 1.0 layout with every one of its cells in place: the gates of the replaced cones are removed, fillers make room for the new cells, and the new flip-flops hang on leaves of the existing clock tree (the names, generated from the layout stage, are in the included exception list)"
 
-# the ECO's own targets, set from the patch: 922 cells and 616 removed gates, 922 new nets and 916 nets of
-# release 1.0 that take a new load. Repair may add buffers on the new nets, up to a tenth of the patch. The router
-# also rewires neighbours of the changed nets, allowed here as many again.
+# the ECO's own targets, set from the patch before the layout run: 922 cells, 616 removed gates, 922 new nets and
+# 916 nets of release 1.0 that take a new load. Each of the 27 new flip-flops brings two scan delay cells, and
+# repair may add buffers on the new nets, up to a tenth of the patch. The router also rewires neighbours of the
+# changed nets, allowed here as many again.
 [[goal]]
 figure = "cells_added"
-max = 1015
+max = 1068
 
 [[goal]]
 figure = "cells_removed"
