@@ -19,6 +19,7 @@ PICTURE_LEF_FILES = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2
 
 include tools/flow.mk
 include tools/eco1.mk
+include tools/pins.mk
 
 .PHONY: synth floorplan place cts grt route gds clean
 synth: $(RESULTS)/1_synth.odb
@@ -78,8 +79,9 @@ include tools/checks.mk
 
 CI_LOGS = build/ci
 
-# The benches of release 1.0 and of the release 1.1 patch run beside the layout steps, which all read the one placed
-# database, so placement comes first among them. Each step's output goes to its own log, printed when the step ends.
+# The benches of release 1.0 and of the release 1.1 patch, and the comparison of the pins of both RTLs under the
+# 1.0 bench, run beside the layout steps, which all read the one placed database, so placement comes first among
+# them. Each step's output goes to its own log, printed when the step ends.
 .PHONY: ci bench bench-$(ECO1) check-flow equiv early check-floorplan
 ci:
 	@mkdir -p $(CI_LOGS); \
@@ -88,9 +90,9 @@ ci:
 	  cat $(CI_LOGS)/$$1.log; echo "ci: $$1 $$result in $$(($$(date +%s) - start)) s" | tee $(CI_LOGS)/$$1.result; }; \
 	layout() { step place; grep -q passed $(CI_LOGS)/place.result || return 0; \
 	  for name in check-flow equiv early check-floorplan; do step $$name & done; wait; }; \
-	rm -f $(CI_LOGS)/*.result; step bench & step bench-$(ECO1) & layout; wait; \
+	rm -f $(CI_LOGS)/*.result; step bench & step bench-$(ECO1) & step $(ECO1)-pins & layout; wait; \
 	passed=0; failed=0; \
-	for name in bench bench-$(ECO1) place check-flow equiv early check-floorplan; do \
+	for name in bench bench-$(ECO1) $(ECO1)-pins place check-flow equiv early check-floorplan; do \
 	  if grep -qs passed $(CI_LOGS)/$$name.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
 	  test -f $(CI_LOGS)/$$name.result || echo "ci: $$name not run"; fi; \
 	done; \
@@ -99,6 +101,8 @@ ci:
 
 bench:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j 4
+
+$(ECO1)-pins: $(ECO1_SRC)/applied
 
 bench-$(ECO1): $(ECO1_SRC)/applied
 	signoff run signoff/$(DESIGN_NAME)_$(ECO1).toml --only lock,design,bench,mutants,coverage -j 4
@@ -224,17 +228,26 @@ check-budget: scripts/budget_paths.tcl scripts/check_budget.py
 # hand-off views and reports, built from the final database into one folder
 HANDOFF ?= build/handoff
 HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 include tools/handoff.mk
 include scripts/handoff.mk
 
-.PHONY: handoff
-handoff: handoff-views handoff-reports
+# release 1.1 by default, from the functional ECO's result and its sign-off run; release 1.0 into a folder of its own
+.PHONY: handoff handoff-1.0 handoff-views-reports
+handoff: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) HANDOFF=build/handoff HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO1).toml \
+	  handoff-views-reports
+
+handoff-1.0:
+	$(MAKE) --no-print-directory HANDOFF=build/handoff-1.0 handoff-views-reports
+
+handoff-views-reports: handoff-views handoff-reports
 
 # the whole chip from a clean checkout to GDS, the sign-off command on it, and the project's own checks
 .PHONY: signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
-signoff: gds eco1-gds eco1-frozen
+signoff: gds eco1-gds eco1-frozen eco1-pins
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory checks; checks=$$?; \
 	signoff run signoff/$(DESIGN_NAME)_$(ECO1).toml -j 4 $(SIGNOFF_ARGS); eco_status=$$?; \

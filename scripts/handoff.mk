@@ -22,7 +22,7 @@ handoff-reports: scripts/pad_list.py scripts/handoff_timing.py scripts/handoff_i
 
 # sign-off timing by mode and corner
 	rm -rf $(HANDOFF)/timing
-	timeout 900 python3 scripts/handoff_timing.py --signoff $(SIGNOFF_OUT) --config signoff/$(DESIGN_NAME).toml \
+	timeout 900 python3 scripts/handoff_timing.py --signoff $(SIGNOFF_OUT) --config $(HANDOFF_CONFIG) \
 	  --spec doc/specification.rst --def $(HANDOFF_RESULTS)/6_final.def --out $(HANDOFF)/timing
 
 # clock insertion and board budgets
