@@ -211,23 +211,23 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL" || $next eq "NULL"} continue
   lappend chains [list $inst [clock_root $clock] $next [[$inst findITerm SCE] getNet]]
 }
-# Each new register takes its clock from the nearest leaf of its tree with room for one more sink, now that its
-# place is known. The patch only named a net of the right tree.
+# Each new register takes its clock from a leaf of its tree near its place, now that the place is known; the patch
+# only named a net of the right tree. The leaves around the register file are full, and the nearest with room lay up
+# to 960 um away, which broke sign-off's clock slew limit. A register with no leaf with room within reach gets a
+# new leaf buffer, of the nearest leaf buffer's size, on that leaf buffer's own branch net, and the buffer takes
+# the other new registers near it.
+set reach [expr {60 * $dbu}]
 set leaves [dict create]
 foreach entry $chains {
   lassign $entry inst root
   set leaf [[$inst findITerm CLK] getNet]
   dict set leaves $root [$leaf getName] $leaf
 }
-foreach register $registers {
-  set root [clock_root [[$register findITerm CLK] getNet]]
-  if {![dict exists $leaves $root]} {
-    utl::error FLW 980 "no leaf of the clock tree of [$register getName]"
-  }
-  lassign [$register getLocation] x y
+
+proc nearest_leaf {leaves x y room} {
   set best ""
-  dict for {name leaf} [dict get $leaves $root] {
-    if {[fanout $leaf] >= 8} continue
+  dict for {name leaf} $leaves {
+    if {$room && [fanout $leaf] >= 8} continue
     set driver [[$leaf getFirstOutput] getInst]
     lassign [$driver getLocation] u v
     set distance [expr {abs($u - $x) + abs($v - $y)}]
@@ -235,14 +235,82 @@ foreach register $registers {
       set best [list $distance $leaf]
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 981 "no leaf with room on the clock tree of [$register getName]"
-  }
-  set clock [$register findITerm CLK]
-  $clock disconnect
-  $clock connect [lindex $best 1]
+  return $best
 }
-note "clock: [llength $registers] registers on their nearest leaf with room"
+
+set new_leaves {}
+set waiting $registers
+while {[llength $waiting]} {
+  set waiting [lassign $waiting register]
+  set clock [$register findITerm CLK]
+  set root [clock_root [$clock getNet]]
+  if {![dict exists $leaves $root]} {
+    utl::error FLW 980 "no leaf of the clock tree of [$register getName]"
+  }
+  lassign [$register getLocation] x y
+  set best [nearest_leaf [dict get $leaves $root] $x $y 1]
+  if {$best ne "" && [lindex $best 0] <= $reach} {
+    $clock disconnect
+    $clock connect [lindex $best 1]
+    continue
+  }
+
+  # a new leaf on the branch of the nearest leaf buffer whose branch has room
+  set branch ""
+  set template ""
+  set best_distance ""
+  dict for {name leaf} [dict get $leaves $root] {
+    set driver [[$leaf getFirstOutput] getInst]
+    set parent [[$driver findITerm A] getNet]
+    if {[fanout $parent] >= 8} continue
+    lassign [$driver getLocation] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set branch $parent
+      set template $driver
+    }
+  }
+  if {$branch eq ""} {
+    utl::error FLW 981 "no branch with room on the clock tree of [$register getName]"
+  }
+  set name eco1_clock_leaf_[llength $new_leaves]
+  set buffer [odb::dbInst_create $block [$template getMaster] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm X] connect $net
+  lappend new_leaves $buffer
+  dict set leaves $root [$net getName] $net
+  $clock disconnect
+  $clock connect $net
+
+  # the new registers nearest to it join it, up to the fanout limit
+  set others {}
+  foreach other $waiting {
+    lassign [$other getLocation] u v
+    lappend others [list [expr {abs($u - $x) + abs($v - $y)}] $other]
+  }
+  set taken {}
+  foreach entry [lsort -integer -index 0 $others] {
+    lassign $entry distance other
+    if {[fanout $net] >= 8 || $distance > 2 * $reach} break
+    [$other findITerm CLK] disconnect
+    [$other findITerm CLK] connect $net
+    lappend taken $other
+  }
+  set rest {}
+  foreach other $waiting {
+    if {[lsearch -exact $taken $other] < 0} {
+      lappend rest $other
+    }
+  }
+  set waiting $rest
+}
+note "clock: [llength $registers] registers on leaves within [expr {$reach / $dbu}] um, [llength $new_leaves] new leaf\
+  buffers on branches of the tree"
 
 set used {}
 set stitched 0
@@ -493,9 +561,9 @@ foreach name [lsort [dict keys $original]] {
   }
 }
 close $out
-set out [open [file rootname $::env(ECO_REPORT)]_registers.txt w]
-foreach register $registers {
-  puts $out [$register getName]
+set out [open [file rootname $::env(ECO_REPORT)]_clock_tree.txt w]
+foreach inst [concat $registers $new_leaves] {
+  puts $out [$inst getName]
 }
 close $out
 note "removed from the design: $count cells, fillers and diodes included"
