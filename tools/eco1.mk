@@ -82,7 +82,7 @@ ECO1_FROZEN = signoff/$(DESIGN_NAME)_$(ECO1).frozen.toml
 .PHONY: eco1-frozen eco1-frozen-update
 $(ECO1_REPORTS)/frozen.toml: $(ECO1_RESULTS)/6_1_fill.odb scripts/frozen_except.py
 	python3 scripts/frozen_except.py --removed $(ECO1_REPORTS)/6_eco_removed.txt \
-	  --registers $(ECO1_REPORTS)/6_eco_registers.txt --output $@
+	  --clock-tree $(ECO1_REPORTS)/6_eco_clock_tree.txt --output $@
 
 eco1-frozen: $(ECO1_REPORTS)/frozen.toml
 	cmp -s $< $(ECO1_FROZEN) || { diff $(ECO1_FROZEN) $< | head -5; \
