@@ -623,4 +623,4 @@ The change touches the loop engine's lock decision and the register file, and th
 
 The ECO synthesizes the patched RTL as for release 1.0 and simulates the routed 1.0 netlist and the new netlist on the same random states of every register, pad and memory output. A register, memory or pad input whose function differs, or which depends on a new register, is changed: the 8 lock bits, 27 bits of the read data register and the inputs of the 27 new flip-flops. Their cones are copied from the new netlist and cut wherever the routed design already has a net with the same function of the same registers and pins and room for one more load within the fanout limit of 8. Gates that then drive nothing are removed. The patched netlist is simulated again, and every one of its 18,563 register, memory and pad inputs must equal the new netlist's, before the layout is touched. Sign-off's equivalence check then proves the routed result against the patched synthesis.
 
-In the layout every 1.0 cell is locked. The new cells start at the mean place of the cells they connect to and are legalized into free sites, with the fillers taken out and put back where no new cell stands. Each new flip-flop takes its clock from the nearest leaf of its tree with fewer than eight sinks, once placed, and its reset from the reset net with room nearest to the mean place of its module's flip-flops. It joins the scan chain directly behind the nearest flip-flop on the same tree, so its chain grows by one, with a delay cell on each of the two new scan hops for hold. Repair works only on the new cells and the nets whose pins changed, and its buffers come on top of the patch. The changed nets are then routed again incrementally, antennas are checked, and the GDS is built by the 1.0 rules. The figures of the run are in the run record of the ECO.
+In the layout every 1.0 cell is locked. The new cells start at the mean place of the cells they connect to and are legalized into free sites, with the fillers taken out and put back where no new cell stands. Each new flip-flop, once placed, takes its clock from a leaf of its tree with fewer than eight sinks within 60 um, or else from a new leaf buffer on the branch of the nearest leaf buffer, which also serves the new flip-flops near it, and its reset from the reset net with room nearest to the mean place of its module's flip-flops. It joins the scan chain directly behind the nearest flip-flop on the same tree, so its chain grows by one, with a delay cell on each of the two new scan hops for hold. Repair works only on the new cells and the nets whose pins changed, and its buffers come on top of the patch. The changed nets are then routed again incrementally, antennas are checked, and the GDS is built by the 1.0 rules. The figures of the run are in the run record of the ECO.

@@ -117,8 +117,8 @@ reason = "the lock hysteresis is laid into the release 1.0 layout with every one
 
 # the ECO's own targets, set from the patch before the layout run: 922 cells, 616 removed gates, 922 new nets and
 # 916 nets of release 1.0 that take a new load. Each of the 27 new flip-flops brings two scan delay cells, and
-# repair may add buffers on the new nets, up to a tenth of the patch. The router also rewires neighbours of the
-# changed nets, allowed here as many again.
+# repair buffers on the new nets and new clock leaf buffers may add up to a tenth of the patch. The router also
+# rewires neighbours of the changed nets, allowed here as many again.
 [[goal]]
 figure = "cells_added"
 max = 1068
