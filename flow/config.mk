@@ -25,7 +25,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
-export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_dllr* sg13g2_dlh*
+# A make called from this one inherits the list and reads this file again, so the cells are added only once.
+OWN_DONT_USE_CELLS = sg13g2_IOPad* sg13g2_dllr* sg13g2_dlh*
+export DONT_USE_CELLS := $(strip $(filter-out $(OWN_DONT_USE_CELLS),$(DONT_USE_CELLS)) $(OWN_DONT_USE_CELLS))
 export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
                        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
