@@ -617,10 +617,26 @@ The mutant check catches 30 of 30 mutants and 19 of 20 in control logic. The sur
 Release 1.1
 -----------
 
-Release 1.1 adds lock hysteresis (``LOCK_HYSTERESIS``, interface manual under Lock hysteresis) as a functional ECO on the routed release 1.0 design. The 1.0 RTL, testbench, model, scripts and sign-off configuration stay as they are, so that make rebuilds the 1.0 database exactly: a rebuild from the committed files gave a final DEF byte for byte equal to that of sign-off run 5. The change is the patch ``eco/lock_hysteresis.patch``, which make applies to a copy of the RTL, testbench and model.
+Release 1.1 adds lock hysteresis (``LOCK_HYSTERESIS``, interface manual under Lock hysteresis) as a functional ECO on the routed release 1.0 design. The 1.0 RTL, testbench, model, flow scripts and sign-off configuration stay as they are, so that make rebuilds the 1.0 database exactly: a rebuild from the committed files gave a final DEF byte for byte equal to that of sign-off run 5. The change is the patch ``eco/lock_hysteresis.patch``, which make applies to a copy of the RTL, testbench and model.
 
 The change touches the loop engine's lock decision and the register file, and the core only to wire the new register between them, so it takes no architecture review of its own (review table, R16). The loop engine has one comparator for all channels. It compares |Pr| of the measured channel with ``LOCK_THRESHOLD`` or, if that channel's lock bit is set, with the lower threshold, which a subtractor and a comparison of the two registers give. The register file adds the 27-bit register and its read path.
 
 The ECO synthesizes the patched RTL as for release 1.0 and simulates the routed 1.0 netlist and the new netlist on the same random states of every register, pad and memory output. A register, memory or pad input whose function differs, or which depends on a new register, is changed: the 8 lock bits, 27 bits of the read data register and the inputs of the 27 new flip-flops. Their cones are copied from the new netlist and cut wherever the routed design already has a net with the same function of the same registers and pins and room for one more load within the fanout limit of 8. Gates that then drive nothing are removed. The patched netlist is simulated again, and every one of its 18,563 register, memory and pad inputs must equal the new netlist's, before the layout is touched. Sign-off's equivalence check then proves the routed result against the patched synthesis.
 
 In the layout every 1.0 cell is locked. The new cells start at the mean place of the cells they connect to and are legalized into free sites, with the fillers taken out and put back where no new cell stands. Each new flip-flop, once placed, takes its clock from a leaf of its tree with fewer than eight sinks within 60 um, or else from a new leaf buffer on the branch of the nearest leaf buffer, which also serves the new flip-flops near it, and its reset from the reset net with room nearest to the mean place of its module's flip-flops. It joins the scan chain directly behind the nearest flip-flop on the same tree, so its chain grows by one, with a delay cell on each of the two new scan hops for hold. Repair works only on the new cells and the nets whose pins changed, and its buffers come on top of the patch. The changed nets are then routed again incrementally, antennas are checked, and the GDS is built by the 1.0 rules. The figures of the run are in the run record of the ECO.
+
+The release 1.1 testbench is the release 1.0 testbench with the register in its register tests and two more runs, written from the interface manual's text on lock hysteresis. Both check every record against the model, which takes the hysteresis, and count each case they mean to reach, so that a run which misses its band fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``hysteresis``
+     - lock held while |Pr| stays between the two thresholds and lost below the lower one, writes of both registers in mid-period and the update each reaches, a ``CH_DELAY`` write while locked, and thresholds set exactly at a repeating |Pr|, with noise, offset and DC removal off so that |Pr| repeats exactly
+   * - ``hysteresis_events``
+     - a channel disabled while locked and enabled again, a hysteresis larger than the threshold, the soft reset in mid-traffic with both registers kept, and a change to search and back with the bits held
+
+Both use the two reflections a few chips apart, and a heterodyne of a quarter turn per sample, so that |Pr| survives a restart. That heterodyne moves the delay estimate by about 0.2 bin and lets it alternate between two prompt bins, so these runs allow 0.3 bin of settling error in place of 0.08. The ten release 1.0 runs also pass on the patched RTL. ``make eco1-pins`` runs the ten release 1.0 runs, unchanged, on the release 1.0 RTL and on the patched RTL and compares every pin at every change. The traces are identical apart from the two reads of address 0x12 in ``spi_sweep``, after the release 1.0 testbench has written it, where release 1.0 answers 0 and release 1.1 the value written, which the comparison checks.
+
+Sign-off's mutant check drew none of its 50 mutants from the new lines in run 6, and caught 30 of 30 and 19 of 20 in control logic, with the survivor of release 1.0. Eleven mutants of the new lines were made by hand and run once on the release 1.1 testbench, outside the committed checks, and each was caught. One of them, ``>=`` made ``>`` in the lock comparison, was caught only after ``hysteresis`` set the thresholds exactly at a repeating |Pr|.
