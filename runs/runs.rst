@@ -87,7 +87,7 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - not reached
      - 1.050
      - stopped because the read-pin buffers' names carried escaped slashes, on which OpenSTA's SPEF reader stopped in the hand-off read-back; the layout equals run 5's, names aside (``2026-12-21-signoff-5.rst``)
-   * - clean checkout of ba897f7, sign-off run 5, ``make signoff``
+   * - clean checkout of ba897f7, sign-off run 5, ``make signoff``, release 1.0 (commit 08d445b)
      - GDS with seal ring and fill, whole sign-off and the own checks: SIGNOFF PASS
      - +0.235 (sign-off, all modes and corners)
      - 0
@@ -96,3 +96,30 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - 0
      - 1.050 (53.7% with the SRAMs)
      - ``2026-12-21-signoff-5.rst``
+   * - release 1.1 ECO, the two layouts before the new leaf buffers, sign-off ``--only`` in the working tree
+     - GDS; the layout checks of sign-off without the bench (figures of the second layout)
+     - +0.376 (flow, func slow)
+     - 0
+     - +0.067 (flow)
+     - none
+     - router 0
+     -
+     - clocks failed: 16, then 57 of 8,371 clock pins over 150 ps of slew at the typical corner, from leaves chosen far from the new flip-flops (``2026-12-21-eco1.rst``)
+   * - release 1.1 ECO with new leaf buffers, sign-off ``--only frozen,clocks,slack,electrical``
+     - routed database and GDS
+     - +0.237 (sign-off, all modes and corners)
+     - 0
+     - +0.059
+     - none
+     - router 0
+     -
+     - frozen 7 of 7, clocks 13 of 13; cells added 1,032, moved 0, nets rerouted 3,096 (``2026-12-21-eco1.rst``)
+   * - clean checkout of 15d163b, sign-off run 6, ``make signoff``: release 1.0 again and release 1.1
+     - both releases from synthesis to GDS, whole sign-off of both and the own checks of both: SIGNOFF PASS twice (release 1.1: commit RELEASE11_COMMIT)
+     - +0.235 (1.0), +0.237 (1.1) (sign-off, all modes and corners)
+     - 0
+     - +0.059 (both)
+     - 1 track on 1 gcell edge (1.0); the ECO routed incrementally
+     - 0 (both)
+     - 1.050 (1.0), 1.056 (1.1)
+     - ``2026-12-21-signoff-6.rst``

@@ -17,3 +17,21 @@ artvin_chip,setup_slack_ns,0.234548
 artvin_chip,synth_cells,52186
 artvin_chip,timed_endpoints,59321
 artvin_chip,wire_length_um,3.438e+06
+artvin_chip_eco1,bench_code_chips,1023
+artvin_chip_eco1,bench_lanes,6
+artvin_chip_eco1,bench_map_cycles,87978
+artvin_chip_eco1,cell_area_um2,1.05569e+06
+artvin_chip_eco1,core_area_um2,4.48084e+06
+artvin_chip_eco1,die_area_um2,8.16816e+06
+artvin_chip_eco1,excepted_endpoints,35798
+artvin_chip_eco1,exceptions,13
+artvin_chip_eco1,hold_slack_ns,0.058756
+artvin_chip_eco1,max_delays_ns,10
+artvin_chip_eco1,multicycles,3
+artvin_chip_eco1,period_ns,10
+artvin_chip_eco1,power_mw,60.2092
+artvin_chip_eco1,search_map_margin,29
+artvin_chip_eco1,setup_slack_ns,0.236563
+artvin_chip_eco1,synth_cells,52637
+artvin_chip_eco1,timed_endpoints,59510
+artvin_chip_eco1,wire_length_um,3.50966e+06
