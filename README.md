@@ -4,46 +4,76 @@ Artvin-DEI is a multi-reflection laser interferometry processor, a standalone IH
 
 ![routed chip](doc/images/artvin_chip_route.png)
 
-The picture is the routed chip of sign-off run 5 (`flow/picture.tcl` on the final DEF, scaled to 400 pixels with ImageMagick).
+The picture is the routed chip of sign-off run 5, release 1.0 (`flow/picture.tcl` on the final DEF, scaled to 400 pixels with ImageMagick). Release 1.1 differs from it only in about a thousand cells, most of them around the register file (`runs/signoff-6/artvin_chip_eco1_patch.png`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its design is that of commit ba897f7. The commits after it change the hand-off views' parasitics, the documents and the run records, and none of the sign-off inputs. The chip is signed off: one `make signoff` from a clean checkout of commit ba897f7 gave SIGNOFF PASS with 28 checks passed, and the project's six own checks passed on the same layout. The lock check was not applicable in that clean clone, which stands outside the project's working tree, and it passes in the working tree.
+| release | commit | design | sign-off |
+|---|---|---|---|
+| 1.0 | 08d445b | ba897f7 | run 5 on a clean checkout of ba897f7, and again in run 6 |
+| 1.1 | RELEASE11_COMMIT | 15d163b | run 6 on a clean checkout of 15d163b |
 
-It contains the RTL and its testbench and reference model, the constraints of the functional and scan shift modes, the flow from RTL through synthesis, scan, floorplan, power grid, placement, clock tree, routing and the ECO stage to the chip GDS with pad ring, seal ring and fill, the sign-off configuration, the project's own sign-off checks, the hand-off views and reports (`make handoff`), the specification, interface manual, review table and integration notes, and the run records.
+A release is named by its commit. The design column gives the commit whose sign-off inputs the release carries. The commits between the two change only documents, records and the hand-off, and for release 1.1 one build fix (69d3b4e), after which a make called from another no longer added the own don't-use cells twice; it leaves every stamp and result of the top-level make as it was.
 
-Open in this release, each listed in the integration notes:
+### Release 1.1
+
+Release 1.1 adds lock hysteresis: the register `LOCK_HYSTERESIS` (0x12) lowers the threshold at which a locked tracking channel is released, so that the `lock` pin and `IRQ_STATUS.LOCK_CHANGE` no longer chatter when |Pr| lies near `LOCK_THRESHOLD`. With its reset value of 0 the chip behaves as release 1.0, cycle for cycle at every pin (interface manual, Lock hysteresis).
+
+Release 1.1 is a functional ECO on the routed release 1.0 design, and release 1.0 stays buildable and signed off as it is. The change is a patch (`eco/lock_hysteresis.patch`) that make applies to a copy of the RTL, testbench and model. `make eco1` synthesizes the patched RTL, copies the changed cones into the release 1.0 database where that design lacks their function, removes the gates that then drive nothing, places the new cells with every release 1.0 cell locked, stitches the new flip-flops into a scan chain, hangs them on the clock tree and routes incrementally; `make eco1-gds` builds its GDS. The ECO has its own sign-off configuration, `signoff/artvin_chip_eco1.toml`, with the same locked limits, a frozen comparison against the release 1.0 layout and goals set from the patch. `runs/2026-12-21-eco1.rst` records the ECO and `runs/2026-12-21-signoff-6.rst` the sign-off of both releases.
+
+Release 1.1 is signed off. One `make signoff` from a clean checkout of commit 15d163b rebuilt release 1.0 and release 1.1 and gave SIGNOFF PASS for both configurations, with 28 checks passed for release 1.0 and 29 for release 1.1 (sign-off run 6), and the project's six own checks passed on both layouts. Release 1.0's rebuilt layout is byte for byte that of run 5. The ECO added 1,032 cells, removed 616, moved none of release 1.0's and rerouted 3,096 nets; sign-off's equivalence check proved the routed netlist against the patched synthesis. `make handoff` builds release 1.1's views, and `make handoff-1.0` release 1.0's.
+
+### Release 1.0
+
+Release 1.0 is commit 08d445b, whose design is that of commit ba897f7. One `make signoff` from a clean checkout of ba897f7 gave SIGNOFF PASS with 28 checks passed, and the project's six own checks passed on the same layout (run 5). Its database is rebuilt exactly from the committed files: a rebuild gave a final DEF byte for byte equal to run 5's.
+
+It contains the RTL and its testbench and reference model, the constraints of the functional and scan shift modes, the flow from RTL through synthesis, scan, floorplan, power grid, placement, clock tree, routing and the ECO stage to the chip GDS with pad ring, seal ring and fill, the sign-off configuration, the project's own sign-off checks, the hand-off views and reports (`make handoff-1.0`), the specification, interface manual, review table and integration notes, and the run records.
+
+### Open
+
+Open in both releases, each listed in the integration notes:
 
 - No power-up sequence has been simulated, and the kit states no order of the 1.2 V and 3.3 V supplies.
-- Sign-off does not analyse the I/O supplies, so their current per pad is not measured.
 - The hand-off timing models leave out the bounds of `rst_n`, `sync_in` and `spi_cs_n`, and read 1.3 to 1.6 ns optimistic on them.
 - The kit's fill generator could serve Metal1, TopMetal1 and TopMetal2 but is not used (see `runs/2026-12-21-fill.rst`).
+- The I/O supply current is measured only as a bound from the pads' power (see the specification), not by an analysis of `IOVDD` and `IOVSS`.
+- In simulation, a `CONTROL.MODE` write that the core took a few cycles later than 32 cycles after the end of a period still took effect in that period, while the testbench, following the interface manual's rule, expected it only for writes taken by then. Neither the manual nor the testbench has been changed yet.
+
+Open in release 1.1:
+
+- The interface manual does not say whether a disabled channel's lock bit is cleared at the end of a period that a restart discards. The model clears it, and no run reaches the case.
+- The ECO stage's repair still shifted or resized four release 1.0 buffers despite their dont-touch mark. The stage put them back before legalization, and the frozen comparison found no moved or resized cell.
+- CI takes about 32 minutes, over its 20-minute aim, because of the release 1.1 testbench's build time (see Building and testing).
 
 ## Targets and results
 
-Every figure below comes from sign-off run 5, a whole `make signoff` from a clean checkout of commit ba897f7, unless the run column names another. `runs/signoff.csv` holds that run's figures, and `runs/2026-12-21-signoff-5.rst` its record.
+Release 1.0's figures come from sign-off run 5, a whole `make signoff` from a clean checkout of commit ba897f7, and run 6 gave the same. Release 1.1's come from sign-off run 6, a whole `make signoff` from a clean checkout of commit 15d163b. `runs/signoff.csv` holds run 6's figures of both configurations, and `runs/2026-12-21-signoff-5.rst` and `runs/2026-12-21-signoff-6.rst` the records.
 
-| target | specification | measured | sign-off run |
+| target | specification | release 1.0 (run 5) | release 1.1 (run 6) |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 0.3 ns setup and 0.05 ns hold uncertainty, both modes, hold also fast | 10 ns | setup slack +0.235 ns, hold slack +0.059 ns, 42 of 42 slack items in both modes at three corners | 5 |
-| board budgets at the pins, every mode and corner | interface specification | met; the per-group split into pad cell, core routing and clock insertion agrees with flat slack within 1 ps and every part is within its share (`make check-budget`) | 5 |
-| clock insertion from the adc_clk pad, slow corner | at most 3.5 ns | 1.55 to 2.01 ns on the rising edge to 8,269 registers, 2.44 ns on the falling edge to the mod_clk divider (`make check-insertion`) | 5 |
-| port registers against their mean clock arrival, slow corner | 0.5 ns (core_clk), 1.5 ns (spi_sclk) | 0.143 ns and 0.487 ns | 5 |
-| cell count | about 30,000, corrected to about 52,000 | 52,186 synthesized at 6 lanes | 5 |
-| search map at 1,023 chips | ceil(2,046 / 48) = 43 periods | 87,978 cycles, margin 29 bins | 5 (bench `workload`) |
-| core utilization | 52% at RTL freeze | 51.7% of the frozen outline at synthesis with scan flops; 53.7% placed with the tree, repair and read-pin buffers | 5 |
-| die area | at most 8,168,164 um2 | 8,168,164 um2 (2,858 um square) | 5 |
-| static IR drop per rail on the sustained workload | at most 3% | 0.25% (2.99 mV) on VDD, 0.26% (3.16 mV) on VSS | 5 |
-| supply pads, ring and straps against the technology LEF's DC current limits | within the limits | 13.2% of the limit at worst, on a Metal1 rail (`make check-current`) | 5 |
-| signals on Metal1 to Metal5 | no signal above Metal5 | routing check 6 of 6 | 5 |
-| DRC and LVS of the assembled chip with pad ring, seal ring and fill | no error, no waiver | DRC clean (3 of 3), LVS 25 of 25 | 5 |
-| power on the sustained workload, typical corner | | 60.0 mW, 20.8 mW of it in the pads | 5 |
-| testbench on RTL and netlists, coverage, mutants | all runs pass, 90% of lines and branches, the bars | 10 runs pass on the RTL, 20 of 20 on both netlists; coverage passes; 30 of 30 mutants and 19 of 20 in control logic (the survivor is equivalent at the pins, see the specification) | 5 |
-| scan shift through every chain, four-state outputs after reset | every bit out after the chain length, no unknown | 4 chains of 2,085 cycles; 800 samples of each control output, none unknown (`make check-scan check-xprop`) | 5 |
+| core clock at the slow corner, 5% OCV, 0.3 ns setup and 0.05 ns hold uncertainty, both modes, hold also fast | 10 ns | setup slack +0.235 ns, hold slack +0.059 ns, 42 of 42 slack items | setup slack +0.237 ns, hold slack +0.059 ns, 42 of 42 slack items |
+| board budgets at the pins, every mode and corner | interface specification | met; the per-group split into pad cell, core routing and clock insertion agrees with flat slack within 1 ps and every part is within its share (`make check-budget`) | met; split and flat slack agree, and every part is within its share |
+| clock insertion from the adc_clk pad, slow corner | at most 3.5 ns | 1.55 to 2.01 ns on the rising edge, 2.44 ns on the falling edge to the mod_clk divider (`make check-insertion`) | 2.44 ns on the falling edge at worst |
+| port registers against their mean clock arrival, slow corner | 0.5 ns (core_clk), 1.5 ns (spi_sclk) | 0.143 ns and 0.487 ns | 0.145 ns and 0.480 ns |
+| clock pin slew, typical corner | at most 150 ps | 65 ps | 69 ps |
+| cell count | about 30,000, corrected to about 52,000 | 52,186 synthesized at 6 lanes | 52,637 synthesized |
+| search map at 1,023 chips | ceil(2,046 / 48) = 43 periods | 87,978 cycles, margin 29 bins (bench `workload`) | the same |
+| core utilization | 52% at RTL freeze | 51.7% at synthesis with scan flops; 53.7% placed with the tree, repair and read-pin buffers | 51.8% at synthesis; 53.8% placed |
+| die area | at most 8,168,164 um2 | 8,168,164 um2 (2,858 um square) | the same outline, frozen |
+| static IR drop per rail on the sustained workload | at most 3% | 0.25% (2.99 mV) on VDD, 0.26% (3.16 mV) on VSS | 0.26% (3.17 mV) at worst |
+| core supply pads, ring and straps against the technology LEF's DC current limits | within the limits | 13.2% of the limit at worst, on a Metal1 rail (`make check-current`) | 13.2%, the same rail |
+| I/O supply pads and ring against the technology LEF's DC current limits | within the limits | 4.9% at the supply pads, 8.7% in the ring, as a bound from the pads' power (run 6, `make check-current`) | 4.9% and 8.7% |
+| signals on Metal1 to Metal5 | no signal above Metal5 | routing check 6 of 6 | 6 of 6 |
+| DRC and LVS of the assembled chip with pad ring, seal ring and fill | no error, no waiver | DRC clean (3 of 3), LVS 25 of 25 | DRC clean (3 of 3), LVS 25 of 25 |
+| power on the sustained workload, typical corner | | 60.0 mW, 20.8 mW of it in the pads | 60.2 mW, 20.8 mW in the pads |
+| testbench on RTL and netlists, coverage, mutants | all runs pass, 90% of lines and branches, the bars | 10 runs pass on the RTL, 20 of 20 on both netlists; coverage passes; 30 of 30 mutants and 19 of 20 in control logic (the survivor leaves the pins unchanged, see the specification) | 12 runs pass on the RTL, 24 of 24 on both netlists; coverage passes; mutants pass, with the same survivor; the pins of both RTLs under the 1.0 bench match (`make eco1-pins`) |
+| scan shift through every chain, four-state outputs after reset | every bit out after the chain length, no unknown | 4 chains of 2,085 cycles; none unknown (`make check-scan check-xprop`) | chains of 2,085, 2,085, 2,112 and 2,085 cycles; none unknown |
+| ECO: the release 1.0 layout kept | ports, pins, pin order, outline, placement and clock tree frozen | | frozen check 7 of 7; 1,032 cells added (goal at most 1,068), 616 removed (616), 0 moved (0), 3,096 nets rerouted (3,676) |
+| ECO: function | the patched RTL | | equivalence of the routed netlist with the patched synthesis, 6 of 6 |
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks beside the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. On a clean clone of commit f506487 with an empty HOME it passed all six steps in 961 s, beside one layout run.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks of both configurations side by side, the comparison of the pins of both RTLs (`make eco1-pins`), and the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. On a clean clone of commit 15d163b with an empty HOME it passed all eight steps in 1,912 s, beside an own-check and hand-off run of another clone; an earlier clone of the same commit, beside a whole sign-off run, took 1,982 s. The release 1.1 bench step takes nearly all of it (1,911 s): the simulator takes about three times as long to translate the patched testbench as release 1.0's (10 minutes against 3.4 in the earlier clone), and the mutant check builds it again. CI therefore misses its 20-minute aim. It leaves nothing out; the release 1.1 mutants could move to `make signoff` to regain the aim.
 
 | target | result |
 |---|---|
@@ -51,9 +81,13 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make cts grt route` | clock tree, global and detailed routing, with the flow's timing report by mode and corner |
 | `make eco` | the ECO stage on the routed design: repair of what still violates, incremental routing, the final files |
 | `make gds` | the chip GDS with seal ring and fill, from the ECO stage's result |
+| `make eco1` | release 1.1: the patch applied to a copy (`build/eco1/src`), its synthesis, the functional patch, the ECO on the release 1.0 database and the check of its final files |
+| `make eco1-gds` | release 1.1's GDS with seal ring and fill, and its pictures |
+| `make eco1-pins` | the ten release 1.0 runs on both RTLs, every pin compared |
+| `make eco1-frozen` | the committed exception list of the frozen comparison checked against the ECO's own (`eco1-frozen-update` renews it) |
 | `make ci` | the CI run above |
-| `make signoff` | the chip from a clean checkout to GDS, the sign-off command, and the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | after `make signoff`, whose reports and checks it reads: the hand-off views (GDS, LEF, netlists, SPEF and Liberty by corner, SDC by mode), each read back, and the pad list, timing and IR reports, in `build/handoff` |
+| `make signoff` | both releases from a clean checkout to GDS, the sign-off command on both configurations and the project's own checks on both layouts (`make checks`, `make checks-eco1`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | after `make signoff`, whose reports and checks it reads: release 1.1's hand-off views (GDS, LEF, netlists, SPEF and Liberty by corner, SDC by mode), each read back, and the pad list, timing and IR reports, in `build/handoff`; `make handoff-1.0` does the same for release 1.0 in `build/handoff-1.0` |
 
 The project needs the installed sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, OpenSTA, Verilator and KLayout. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed in `tools/README.rst`. `build/` may be a link to a cache folder; every result in it is rebuilt by make from the committed files.
 
