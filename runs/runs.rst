@@ -115,7 +115,7 @@ One row per run that decided something. Slack figures are at the slow corner in 
      -
      - frozen 7 of 7, clocks 13 of 13; cells added 1,032, moved 0, nets rerouted 3,096 (``2026-12-21-eco1.rst``)
    * - clean checkout of 15d163b, sign-off run 6, ``make signoff``: release 1.0 again and release 1.1
-     - both releases from synthesis to GDS, whole sign-off of both and the own checks of both: SIGNOFF PASS twice (release 1.1: commit RELEASE11_COMMIT)
+     - both releases from synthesis to GDS, whole sign-off of both and the own checks of both: SIGNOFF PASS twice (release 1.1: commit 227df7a)
      - +0.235 (1.0), +0.237 (1.1) (sign-off, all modes and corners)
      - 0
      - +0.059 (both)

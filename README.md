@@ -11,7 +11,7 @@ The picture is the routed chip of sign-off run 5, release 1.0 (`flow/picture.tcl
 | release | commit | design | sign-off |
 |---|---|---|---|
 | 1.0 | 08d445b | ba897f7 | run 5 on a clean checkout of ba897f7, and again in run 6 |
-| 1.1 | RELEASE11_COMMIT | 15d163b | run 6 on a clean checkout of 15d163b |
+| 1.1 | 227df7a | 15d163b | run 6 on a clean checkout of 15d163b |
 
 A release is named by its commit. The design column gives the commit whose sign-off inputs the release carries. The commits between the two change only documents, records and the hand-off, and for release 1.1 one build fix (69d3b4e), after which a make called from another no longer added the own don't-use cells twice; it leaves every stamp and result of the top-level make as it was.
 
