@@ -18,9 +18,10 @@ $(ECO1_SRC)/applied: $(STAMPS)/eco1_src
 	mkdir -p $(ECO1_SRC)
 	cp -r rtl tb model $(ECO1_SRC)/
 	patch -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $(ECO1_PATCH)
-	touch $@
+	cd $(ECO1_SRC) && sha256sum rtl/*.sv > applied
 
-# synthesis of the patched RTL, as for release 1.0
+# synthesis of the patched RTL, as for release 1.0, redone when the patched RTL differs, which the checksums in
+# the applied file show
 $(eval $(call stamp,eco1_synth,$(ECO1_SRC)/applied $(FLOW_SDC_FILES) tools/synth.tcl,DESIGN_NAME SLOW_LIB_FILES))
 $(ECO1_RESULTS)/1_2_yosys.v: $(STAMPS)/eco1_synth
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
