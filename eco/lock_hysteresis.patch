@@ -1,4 +1,5 @@
 diff --git a/model/artvin_model_pkg.sv b/model/artvin_model_pkg.sv
+index e9802d3..b4930b1 100644
 --- a/model/artvin_model_pkg.sv
 +++ b/model/artvin_model_pkg.sv
 @@ -203,10 +203,15 @@ package artvin_model_pkg;
@@ -31,6 +32,7 @@ diff --git a/model/artvin_model_pkg.sv b/model/artvin_model_pkg.sv
  
      static function int window_start(bit [23:0] delay, int bin_count, int lanes);
 diff --git a/rtl/artvin_core.sv b/rtl/artvin_core.sv
+index a77fe89..c6766c6 100644
 --- a/rtl/artvin_core.sv
 +++ b/rtl/artvin_core.sv
 @@ -85,6 +85,7 @@ module artvin_core
@@ -58,6 +60,7 @@ diff --git a/rtl/artvin_core.sv b/rtl/artvin_core.sv
      .sweeps              (sweeps),
      .delay_write         (delay_write),
 diff --git a/rtl/loop_engine.sv b/rtl/loop_engine.sv
+index 318bccf..7f78a53 100644
 --- a/rtl/loop_engine.sv
 +++ b/rtl/loop_engine.sv
 @@ -20,6 +20,7 @@ module loop_engine
@@ -96,6 +99,7 @@ diff --git a/rtl/loop_engine.sv b/rtl/loop_engine.sv
        end
      end
 diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
+index 638d361..5e4aa6f 100644
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
 @@ -25,6 +25,7 @@ module reg_file
@@ -138,6 +142,7 @@ diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
          endcase
        end
 diff --git a/tb/artvin_tb.sv b/tb/artvin_tb.sv
+index e2f6f30..6beb84e 100644
 --- a/tb/artvin_tb.sv
 +++ b/tb/artvin_tb.sv
 @@ -126,6 +126,7 @@ module artvin_tb;
@@ -244,16 +249,16 @@ diff --git a/tb/artvin_tb.sv b/tb/artvin_tb.sv
      for (int c = 0; c < CHANNELS; c++) begin
        window_this[c] = window_next[c];
        window_next[c] = channel[c].delay;
-@@ -1123,6 +1158,8 @@ module artvin_tb;
-       "mode_change": run_mode_change();
-       "sync": run_sync();
-       "spi_sweep": run_spi_sweep();
-+      "hysteresis": run_hysteresis();
-+      "hysteresis_events": run_hysteresis_events();
+@@ -1125,6 +1160,8 @@ module artvin_tb;
+       "mode_change": fork run_mode_change(); join_none
+       "sync": fork run_sync(); join_none
+       "spi_sweep": fork run_spi_sweep(); join_none
++      "hysteresis": fork run_hysteresis(); join_none
++      "hysteresis_events": fork run_hysteresis_events(); join_none
        default: begin
          fail($sformatf("unknown run %s", test_name));
          finish_run(1'b0);
-@@ -1396,7 +1433,7 @@ module artvin_tb;
+@@ -1398,7 +1435,7 @@ module artvin_tb;
      reg_read(ADDR_MAP_COUNT, map_count);
      if (wait_count == 0 || map_count == 0) fail($sformatf("WAIT_COUNT %0d and MAP_COUNT %0d, both above 0 expected", wait_count, map_count));
      expect_read(ADDR_OVR_COUNT, 32'd31, "OVR_COUNT after 31 overrange samples");
@@ -262,7 +267,7 @@ diff --git a/tb/artvin_tb.sv b/tb/artvin_tb.sv
        if (a >= 'h18 && a < 'h30) continue;
        expect_read(7'(a), 32'h0, "unused address");
      end
-@@ -1497,6 +1534,7 @@ module artvin_tb;
+@@ -1499,6 +1536,7 @@ module artvin_tb;
      bring_up();
      set_code(0);
      reg_write(ADDR_MAP, 32'h2);
@@ -270,7 +275,7 @@ diff --git a/tb/artvin_tb.sv b/tb/artvin_tb.sv
      optics_search(7.7);
      set_heterodyne(32'h0147_AE14, 0.0);
      start_optics();
-@@ -1520,6 +1558,7 @@ module artvin_tb;
+@@ -1522,6 +1560,7 @@ module artvin_tb;
      expect_read(ADDR_MAP, 32'h0, "MAP after a frame cut by rst_n");
      expect_read(ADDR_CONTROL, 32'h0, "CONTROL after rst_n");
      expect_read(ADDR_CODE, 32'h3, "CODE after rst_n");
@@ -278,7 +283,7 @@ diff --git a/tb/artvin_tb.sv b/tb/artvin_tb.sv
      expect_read(ADDR_MAP_COUNT, 32'h0, "MAP_COUNT after rst_n");
  
      // rst_n with spi_cs_n high
-@@ -1656,6 +1695,425 @@ module artvin_tb;
+@@ -1658,6 +1697,425 @@ module artvin_tb;
      finish_run(1'b1);
    endtask
  
@@ -704,7 +709,7 @@ diff --git a/tb/artvin_tb.sv b/tb/artvin_tb.sv
    // register access
    task automatic run_spi_sweep();
      bit [31:0] masks [128];
-@@ -1675,6 +2133,7 @@ module artvin_tb;
+@@ -1677,6 +2135,7 @@ module artvin_tb;
      masks[ADDR_DC] = 32'h1F;
      masks[ADDR_LOOP] = 32'hF_0F07;
      masks[ADDR_LOCK_THRESHOLD] = 32'h7FF_FFFF;
@@ -713,6 +718,7 @@ diff --git a/tb/artvin_tb.sv b/tb/artvin_tb.sv
      masks[ADDR_MAP] = 32'h3F;
      masks[ADDR_IRQ_ENABLE] = 32'h3F;
 diff --git a/tb/artvin_tb_pkg.sv b/tb/artvin_tb_pkg.sv
+index 3348c3c..83c6fb5 100644
 --- a/tb/artvin_tb_pkg.sv
 +++ b/tb/artvin_tb_pkg.sv
 @@ -19,6 +19,7 @@ package artvin_tb_pkg;

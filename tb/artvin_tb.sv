@@ -1110,19 +1110,21 @@ module artvin_tb;
   end
 
   // runs
+  // Each run is forked into a process of its own. The simulator inlines every task into the process that calls
+  // it, and one process that held all the runs took most of the bench's build time.
   initial begin
     #1;
     case (test_name)
-      "workload": run_workload();
-      "track": run_track();
-      "short_code": run_short_code();
-      "reset_chip": run_reset_chip();
-      "reset_spi": run_reset_spi();
-      "reset_soft": run_reset_soft();
-      "fifo": run_fifo();
-      "mode_change": run_mode_change();
-      "sync": run_sync();
-      "spi_sweep": run_spi_sweep();
+      "workload": fork run_workload(); join_none
+      "track": fork run_track(); join_none
+      "short_code": fork run_short_code(); join_none
+      "reset_chip": fork run_reset_chip(); join_none
+      "reset_spi": fork run_reset_spi(); join_none
+      "reset_soft": fork run_reset_soft(); join_none
+      "fifo": fork run_fifo(); join_none
+      "mode_change": fork run_mode_change(); join_none
+      "sync": fork run_sync(); join_none
+      "spi_sweep": fork run_spi_sweep(); join_none
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run(1'b0);
