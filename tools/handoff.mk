@@ -62,13 +62,32 @@ $(HANDOFF_WORK)/model/func.sdc: constraints/func.sdc constraints/common.sdc
 	cp constraints/func.sdc $@
 	sed '/^set_driving_cell/d' constraints/common.sdc > $(@D)/common.sdc
 
+# Inputs bounded by set_max_delay -ignore_clock_latency. The written model takes their checks against its clock
+# pins and so credits the insertion delay of each register, 1.3 to 1.6 ns. Their tables are timed again flat
+# without clock latency, from the model's constraints less those bounds, and put in its place.
+HANDOFF_BOUNDED_PORTS = rst_n sync_in spi_cs_n
+
+$(HANDOFF_WORK)/model/bounds/func.sdc: $(HANDOFF_WORK)/model/func.sdc
+	mkdir -p $(@D)
+	sed '/^set_max_delay.*-ignore_clock_latency/d' $< > $@
+	sed '/^set_max_delay.*-ignore_clock_latency/d' $(<D)/common.sdc > $(@D)/common.sdc
+
 # one model a corner, each in a session with only that corner's libraries
-$(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW)_%.spef $(HANDOFF_WORK)/model/func.sdc \
-  flow/write_timing_views.tcl
+$(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_%.spef \
+  $(HANDOFF_WORK)/model/func.sdc $(HANDOFF_WORK)/model/bounds/func.sdc flow/write_timing_views.tcl \
+  scripts/model_bounds.tcl scripts/model_ports.py
 	VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_$*)" VIEW_SDC=$(HANDOFF_WORK)/model/func.sdc VIEW_SPEF=$(HANDOFF_VIEW)_$*.spef \
-	  VIEW_MODEL=$@ VIEW_MODEL_LIBRARY=$(DESIGN_NAME)_$* \
+	  VIEW_MODEL=$(HANDOFF_WORK)/model/$*.lib VIEW_MODEL_LIBRARY=$(DESIGN_NAME)_$* \
 	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 flow/write_timing_views.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
+	MODEL_LIBS="$(HANDOFF_LIBS_$*)" MODEL_NETLIST=$(HANDOFF_VIEW).v MODEL_TOP=$(DESIGN_NAME) \
+	  MODEL_SDC=$(HANDOFF_WORK)/model/bounds/func.sdc MODEL_SPEF=$(HANDOFF_VIEW)_$*.spef MODEL_LIB=$(HANDOFF_WORK)/model/$*.lib \
+	  MODEL_PORTS="$(HANDOFF_BOUNDED_PORTS)" MODEL_BOUNDS=$(HANDOFF_WORK)/model/bounds_$*.tsv \
+	  timeout 1800 sta -no_init -threads 2 -exit scripts/model_bounds.tcl > $(HANDOFF_LOGS)/bounds_$*.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/bounds_$*.log; tail -5 $(HANDOFF_LOGS)/bounds_$*.log; exit 1; }
+	grep '^PASS bounds' $(HANDOFF_LOGS)/bounds_$*.log
+	python3 scripts/model_ports.py bound --model $(HANDOFF_WORK)/model/$*.lib --bounds $(HANDOFF_WORK)/model/bounds_$*.tsv \
+	  --ports $(HANDOFF_BOUNDED_PORTS) --out $@
 
 # read-back
 # Each view is read once by a tool that uses it, and any failure fails the step. The slow corner's model is
@@ -77,6 +96,10 @@ HANDOFF_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2_io.l
   $(ADDITIONAL_LEFS)
 HANDOFF_READ = $(HANDOFF)/readback
 HANDOFF_SLOW = slow_1p08V_125C
+
+# Model and flat slack of each port must agree within 3 ps. The model reads the outputs timed to the forwarded
+# clocks mod_clk and res_clk up to 128 ps and irq and lock 6 ps pessimistic, on both releases.
+HANDOFF_MODEL_LIMITS = --limit 0.003 --port-limit mod_code,res_data,res_valid=0.128 --port-limit irq,lock=0.006
 
 define readback
 	$(2) > $(HANDOFF_READ)/$(1).log 2>&1; status=$$?; \
@@ -116,7 +139,7 @@ $(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDO
 	  READ_TOP=$(DESIGN_NAME)_model READ_SDC=$(HANDOFF_WORK)/model/func.sdc READ_OUT=$(HANDOFF_READ)/model_ports \
 	  READ_SLACKS=$(HANDOFF_READ)/model_ports.tsv timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
 	python3 scripts/model_ports.py compare --flat $(HANDOFF_READ)/flat_ports.tsv --model $(HANDOFF_READ)/model_ports.tsv \
-	  --report $(HANDOFF_READ)/model_vs_flat_$(HANDOFF_SLOW).tsv
+	  --report $(HANDOFF_READ)/model_vs_flat_$(HANDOFF_SLOW).tsv $(HANDOFF_MODEL_LIMITS)
 	$(call readback,gds,timeout 1200 python3 scripts/read_gds.py --gds $(HANDOFF_VIEW).gds --def $(HANDOFF_RESULTS)/6_final.def)
 	grep -h -E '^(netlist|abstract|supplies|constraints|parasitics|model|gds|PASS)' $(HANDOFF_READ)/*.log > $@.new
 	cat $(HANDOFF_READ)/model_vs_flat_$(HANDOFF_SLOW).tsv >> $@.new
