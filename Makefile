@@ -19,6 +19,7 @@ PICTURE_LEF_FILES = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2
 
 include tools/flow.mk
 include tools/eco1.mk
+include tools/eco2.mk
 include tools/pins.mk
 
 .PHONY: synth floorplan place cts grt route gds clean
@@ -79,10 +80,10 @@ include tools/checks.mk
 
 CI_LOGS = build/ci
 
-# The benches of release 1.0 and of the release 1.1 patch, and the comparison of the pins of both RTLs under the
-# 1.0 bench, run beside the layout steps, which all read the one placed database, so placement comes first among
-# them. Each step's output goes to its own log, printed when the step ends.
-.PHONY: ci bench bench-$(ECO1) check-flow equiv early check-floorplan
+# The benches of release 1.0 and of the patched sources of releases 1.1 and 1.2, and the comparison of the pins of
+# the 1.0 and 1.1 RTLs under the 1.0 bench, run beside the layout steps, which all read the one placed database, so
+# placement comes first among them. Each step's output goes to its own log, printed when the step ends.
+.PHONY: ci bench bench-$(ECO1) bench-$(ECO2) check-flow equiv early check-floorplan
 ci:
 	@mkdir -p $(CI_LOGS); \
 	step() { start=$$(date +%s); \
@@ -90,9 +91,9 @@ ci:
 	  cat $(CI_LOGS)/$$1.log; echo "ci: $$1 $$result in $$(($$(date +%s) - start)) s" | tee $(CI_LOGS)/$$1.result; }; \
 	layout() { step place; grep -q passed $(CI_LOGS)/place.result || return 0; \
 	  for name in check-flow equiv early check-floorplan; do step $$name & done; wait; }; \
-	rm -f $(CI_LOGS)/*.result; step bench & step bench-$(ECO1) & step $(ECO1)-pins & layout; wait; \
+	rm -f $(CI_LOGS)/*.result; step bench & step bench-$(ECO1) & step bench-$(ECO2) & step $(ECO1)-pins & layout; wait; \
 	passed=0; failed=0; \
-	for name in bench bench-$(ECO1) $(ECO1)-pins place check-flow equiv early check-floorplan; do \
+	for name in bench bench-$(ECO1) bench-$(ECO2) $(ECO1)-pins place check-flow equiv early check-floorplan; do \
 	  if grep -qs passed $(CI_LOGS)/$$name.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
 	  test -f $(CI_LOGS)/$$name.result || echo "ci: $$name not run"; fi; \
 	done; \
@@ -106,6 +107,9 @@ $(ECO1)-pins: $(ECO1_SRC)/applied
 
 bench-$(ECO1): $(ECO1_SRC)/applied
 	signoff run signoff/$(DESIGN_NAME)_$(ECO1).toml --only lock,design,bench,mutants,coverage -j 4
+
+bench-$(ECO2): $(ECO2_SRC)/applied
+	signoff run signoff/$(DESIGN_NAME)_$(ECO2).toml --only lock,design,bench,mutants,coverage -j 4
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $<
@@ -232,10 +236,15 @@ HANDOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 include tools/handoff.mk
 include scripts/handoff.mk
 
-# release 1.1 by default, from the functional ECO's result and its sign-off run; release 1.0 into a folder of its own
-.PHONY: handoff handoff-1.0 handoff-views-reports
-handoff: $(ECO1_SRC)/applied
-	$(MAKE) --no-print-directory $(ECO1_CHECKS) HANDOFF=build/handoff HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO1).toml \
+# release 1.2 by default, from the spare-cell ECO's result and its sign-off run; the earlier releases into folders
+# of their own
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-views-reports
+handoff: $(ECO2_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO2_CHECKS) HANDOFF=build/handoff HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO2).toml \
+	  handoff-views-reports
+
+handoff-1.1: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) HANDOFF=build/handoff-1.1 HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO1).toml \
 	  handoff-views-reports
 
 handoff-1.0:
@@ -243,16 +252,50 @@ handoff-1.0:
 
 handoff-views-reports: handoff-views handoff-reports
 
-# the whole chip from a clean checkout to GDS, the sign-off command on it, and the project's own checks
-.PHONY: signoff
+# Release 1.2: release 1.1's sources with the testbench cases of the manual's errata, and spare cells laid into the
+# routed release 1.1 design. Its RTL must stay release 1.1's, because its netlist is release 1.1's synthesis.
+ECO2_SRC = build/$(ECO2)/src
+ECO2_PATCH = eco/errata_tests.patch
+
+$(eval $(call stamp,eco2_src,$(ECO1_PATCH) $(ECO2_PATCH) $(ECO1_SOURCES),))
+$(ECO2_SRC)/applied: $(STAMPS)/eco2_src $(ECO1_SRC)/applied
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb model $(ECO2_SRC)/
+	patch -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $(ECO1_PATCH)
+	patch -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $(ECO2_PATCH)
+	cd $(ECO2_SRC) && sha256sum rtl/*.sv > applied
+	cmp -s $@ $(ECO1_SRC)/applied || { rm $@; echo "FAIL release 1.2 sources: the RTL differs from release 1.1's"; exit 1; }
+
+# Every release from a clean checkout to GDS, the sign-off command on each with the release bars, and the project's
+# own checks on each layout. The releases run side by side: release 1.0's sign-off starts while the ECO stages of
+# releases 1.1 and 1.2 run. Each release's output goes to its own log, printed when it ends.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
-signoff: gds eco1-gds eco1-frozen eco1-pins
-	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory checks; checks=$$?; \
-	signoff run signoff/$(DESIGN_NAME)_$(ECO1).toml -j 4 $(SIGNOFF_ARGS); eco_status=$$?; \
-	$(MAKE) --no-print-directory checks-$(ECO1); eco_checks=$$?; \
-	test $$status -eq 0 -a $$checks -eq 0 -a $$eco_status -eq 0 -a $$eco_checks -eq 0
+SIGNOFF_LOGS = build/signoff-logs
+SIGNOFF_RUN = signoff run --release -j 4 $(SIGNOFF_ARGS)
+release_signoff = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+  $(SIGNOFF_RUN) signoff/$(1).toml > $(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
+  $(MAKE) --no-print-directory $(2) checks > $(SIGNOFF_LOGS)/$(1)_checks.log 2>&1; checks=$$?; \
+  tail -n 3 $(SIGNOFF_LOGS)/$(1).log; grep '^checks:' $(SIGNOFF_LOGS)/$(1)_checks.log; \
+  echo "signoff: $(1) in $$(($$(date +%s) - start)) s"; \
+  test $$status -eq 0 -a $$checks -eq 0
+
+signoff:
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 signoff-1.0 signoff-1.1 signoff-1.2; status=$$?; \
+	echo "signoff: all releases in $$(($$(date +%s) - start)) s"; \
+	test $$status -eq 0
+
+signoff-1.0: gds
+	$(call release_signoff,$(DESIGN_NAME),)
+
+signoff-1.1: eco1-gds eco1-frozen eco1-pins
+	$(call release_signoff,$(DESIGN_NAME)_$(ECO1),$(ECO1_CHECKS))
+
+signoff-1.2: eco2-gds eco2-frozen $(ECO2_SRC)/applied
+	$(call release_signoff,$(DESIGN_NAME)_$(ECO2),$(ECO2_CHECKS))
 
 # the project's own checks on the release 1.1 layout, with its sign-off run's files and the patched RTL
 ECO1_CHECKS = ECO_VARIANT=$(ECO1) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_$(ECO1) \
@@ -261,3 +304,11 @@ ECO1_CHECKS = ECO_VARIANT=$(ECO1) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(D
 .PHONY: checks-$(ECO1)
 checks-$(ECO1): $(ECO1_SRC)/applied
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) checks
+
+# the same on the release 1.2 layout, whose RTL and synthesis are release 1.1's
+ECO2_CHECKS = ECO_VARIANT=$(ECO2) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_$(ECO2) \
+  CHECKS_BUILD=build/checks-$(ECO2) DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO2).json \
+  UTILIZATION_NETLIST=$(ECO1_RESULTS)/1_2_yosys.v
+.PHONY: checks-$(ECO2)
+checks-$(ECO2): $(ECO2_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO2_CHECKS) checks

@@ -1,7 +1,7 @@
 Artvin-DEI design review
 ========================
 
-The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, R15 from the electrical check of sign-off run 2, and R16 from the change of release 1.1. Later changes to the architecture are reviewed the same way and added here.
+The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, R15 from the electrical check of sign-off run 2, R16 from the change of release 1.1, and R17 and R18 from the testbench of release 1.2. Later changes to the architecture are reviewed the same way and added here.
 
 The test column names runs of the testbench unless it says otherwise.
 
@@ -94,3 +94,13 @@ The test column names runs of the testbench unless it says otherwise.
      - medium
      - Release 1.1 adds ``LOCK_HYSTERESIS`` (0x12), which lowers the threshold at which a locked channel is released. Its reset value of 0 keeps the behaviour of release 1.0. The change is confined to the loop engine's lock decision and the register file, so no separate architecture review was held; the interface manual's table of cases under Lock hysteresis states each case that meets it.
      - release 1.1 runs ``hysteresis`` and ``hysteresis_events``, the ten release 1.0 runs on the patched RTL, the pin comparison of the 1.0 bench on both RTLs (``make eco1-pins``), and sign-off's equivalence check of the ECO's netlist
+   * - R17
+     - The interface manual let a mode change take effect 32 cycles after the end of a period. The core decides at the mode strobe, which runs six cycles behind the pins with the lanes, at edge E + 38 of the period that starts at epoch E, from the ``CONTROL`` value held by edge E + 37. A testbench probe at N = 127 found that a write whose 40th rising ``spi_sclk`` edge came 29 to 34 cycles after the epoch (taken at E + 32 to E + 37) still changed the mode in that period, where the manual's rule put every write taken after E + 32 in the next one. A write at 35 cycles or later went to the next period.
+     - medium
+     - No RTL change. The mode, the next windows, the map pass and the loop update all follow the one strobe, so no frame is cut, no record is partial and no period is counted twice. The interface manual states the decision edge, and the ``spi_sclk`` edge that reaches it, under Mode changes, and the testbench predicts every change from it.
+     - ``mode_change`` (mode written with the 40th rising ``spi_sclk`` edge 34 and 35 cycles after an epoch, to tracking and to search, and a change written while a frame is queued, made at the first decision edge after ``FRAME_DONE``)
+   * - R18
+     - The interface manual did not say whether a disabled channel's lock bit is cleared when a restart discards the period. The RTL clears it at the restart that cuts the period short, because the loop engine takes the enables of the ended period at every epoch, restarts included. The release 1.1 model cleared it only at the end of a full period. With channel 1 disabled in a period that ``sync_in`` cut short, the model expected lock bits 07 in the first full period after the restart and the RTL gave 05. With channel 1 enabled again before the restart, the model never cleared the bit and expected the ``lock`` pin high, which the RTL dropped at the restart with ``LOCK_CHANGE`` set.
+     - medium
+     - The RTL's behaviour is kept, because it follows the rule for a full period and the pin ignores a disabled channel. The interface manual states it in the table under Lock hysteresis, and the model clears the bits of the disabled channels at every restart.
+     - ``sync`` (channel 1 disabled in the period that ``sync_in`` cuts short, with the pin and ``LOCK_CHANGE`` still, and enabled again before the restart, with the pin falling and ``LOCK_CHANGE`` set)

@@ -223,7 +223,7 @@ The lock bit is the state of the decision, and only the loop update and the even
    * - mode change back to tracking
      - The first update decides from the held bits, so a channel that was locked when tracking stopped is released only below the lower threshold.
    * - restart
-     - The discarded periods make no update and the lock bits hold.
+     - The discarded periods make no update and the lock bits hold, with one exception. A period that the restart cuts short ends at the restart edge R, so a channel disabled for that period has its lock bit cleared at R, as at the end of a full period. A period stopped by clearing ``CONTROL.RUN`` ends in the same way at the restart that follows. The ``lock`` pin follows the bits and ``CHANNEL_ENABLE`` as at any other time. A channel that is still disabled at R takes no part in the pin, so the pin and ``IRQ_STATUS.LOCK_CHANGE`` do not move. A channel enabled again by a write that the core takes before R is unlocked from R on, so in tracking a high pin falls at R and ``LOCK_CHANGE`` is set.
 
 Restart
 ~~~~~~~
@@ -237,7 +237,11 @@ With ``CONTROL.RUN`` clear the modulator holds ``mod_code`` low, the lanes are i
 Mode changes
 ~~~~~~~~~~~~
 
-A write to ``CONTROL.MODE`` takes effect 32 cycles after the end of a period, and only once no map frame is being queued, so a frame is never cut. ``STATUS.MODE_PENDING`` is set while the change waits. The period in which the change takes effect gives no record and no pass, and the next period is the first in the new mode. A change to tracking discards the partial map, and the first tracking period's window comes from the current D. A change to search starts a new map with pass 0 in that next period.
+The mode changes only at a decision edge, the rising core edge E + 38 of the period that starts at epoch E. The change is made there when ``CONTROL.MODE`` holds the new value from edge E + 37 or earlier, no map frame is being queued (the last frame's ``IRQ_STATUS.FRAME_DONE`` was set at edge E + 37 or earlier) and no completed map waits to be sent, including a map whose last pass is the period that ends at E. Otherwise the change waits for the next decision edge, so a frame is never cut. With ``CONTROL.RUN`` clear the change is made at once.
+
+``CONTROL`` takes a write on the third rising core edge after the 40th rising ``spi_sclk`` edge of its frame. A mode write therefore reaches the period that starts at E when that ``spi_sclk`` edge comes before core edge E + 35, and it waits for the next period when the edge comes after core edge E + 35. Within the synchronizer's setup and hold window around edge E + 35 the write may be taken one edge later, so a host that needs a defined period keeps the 40th rising edge clear of that window.
+
+``STATUS.MODE_PENDING`` is set from the write until the decision edge that makes the change. The period in which the change takes effect gives no record and no pass, and the next period is the first in the new mode. A change to tracking discards the partial map, and the first tracking period's window comes from the current D. A change to search starts a new map with pass 0 in that next period.
 
 Records and the result port
 ---------------------------

@@ -640,3 +640,56 @@ The release 1.1 testbench is the release 1.0 testbench with the register in its 
 Both use the two reflections a few chips apart, and a heterodyne of a quarter turn per sample, so that |Pr| survives a restart. That heterodyne moves the delay estimate by about 0.2 bin and lets it alternate between two prompt bins, so these runs allow 0.3 bin of settling error in place of 0.08. The ten release 1.0 runs also pass on the patched RTL. ``make eco1-pins`` runs the ten release 1.0 runs, unchanged, on the release 1.0 RTL and on the patched RTL and compares every pin at every change. The traces are identical apart from the two reads of address 0x12 in ``spi_sweep``, after the release 1.0 testbench has written it, where release 1.0 answers 0 and release 1.1 the value written, which the comparison checks.
 
 Sign-off's mutant check drew none of its 50 mutants from the new lines in run 6, and caught 30 of 30 and 19 of 20 in control logic, with the survivor of release 1.0. Eleven mutants of the new lines were made by hand and run once on the release 1.1 testbench, outside the committed checks, and each was caught. One of them, ``>=`` made ``>`` in the lock comparison, was caught only after ``hysteresis`` set the thresholds exactly at a repeating |Pr|.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the routed release 1.1 design, so that a later fix of a few gates needs new metal only. Its RTL and netlist are those of release 1.1. Its testbench is that of release 1.1 with the cases of the two errata of the interface manual (review table, R17 and R18), applied as the patch ``eco/errata_tests.patch`` after release 1.1's. Make refuses the release 1.2 sources if their RTL differs from release 1.1's.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix of this RTL is most likely in control logic: a decode of the register file, a comparison or a select in the loop engine, a mode or restart condition, or one more state bit. Each cluster therefore holds one of each of the following, all of drive strength 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - use
+   * - sg13g2_nand2_1, sg13g2_nand3_1
+     - decodes, enables, and with an inverter any AND
+   * - sg13g2_nor2_1, sg13g2_nor3_1
+     - decodes of active-low terms, clears
+   * - sg13g2_a21oi_1
+     - a gated term into an existing condition
+   * - sg13g2_xor2_1
+     - comparisons, inversions under control, parity
+   * - sg13g2_mux2_1
+     - a select of a register bit or a field
+   * - sg13g2_inv_1, sg13g2_buf_1
+     - polarity, a split load, a short delay for hold
+   * - sg13g2_sdfrbpq_1
+     - a new state bit, of the type of every register of the design, so that it can also join a scan chain
+
+The spares should be about 1% of the logic's cells, and every standard cell should lie within about 150 um of a cluster, so that a fix wires no further than a normal net of its block. The 61,897 standard cells of release 1.1 allow 619 spares, or 62 clusters of ten. A hexagonal covering of the cell area less the SRAMs at a radius of 145 um would take about 49 clusters, but the cells stand in an irregular field around the SRAMs and in the channels, and the smallest covering found over candidate centres with free sites, on a 10 um grid and at least 30 um from an SRAM, has 63 clusters. The radius leaves 5 um of the 150 um for legalization. That gives 630 spares, 1.02% of the logic.
+
+Every input is tied low. A cluster has 25 inputs, so four sg13g2_tielo cells drive them at up to seven loads each, within the fanout limit of 8, and mixed so that a fix frees an input by cutting one short tie wire. Outputs are left open. The spare flip-flop is held in reset with its clock, scan enable and scan input tied low. A fix that uses it connects its clock to a leaf with fewer than eight sinks and its reset to the reset net, as the release 1.1 ECO did. Every spare and tie and each tie net is named ``spare_cN_KIND`` (for example ``spare_c12_nand2``, ``spare_c12_tie0_3``, ``spare_c12_low_3``), so that a later ECO finds them by name, and each carries dont_touch.
+
+The stage reads the routed release 1.1 database, locks every one of its cells, takes out the fillers, places each cluster's cells at its centre and legalizes them, and puts back every filler where no new cell stands. It fails if a cell of release 1.1 moved or a net of release 1.1 changed its pins, and it routes only the new tie nets, incrementally, with antenna checks after. The spare check reads the final DEF and fails if a planned spare is missing, an input is not on its cluster's tie net, an output is connected, or a standard cell lies more than 150 um from the nearest placed cluster. Its figures and the sign-off configuration's frozen table and goals are in the run record of the ECO.
+
+Testbench
+~~~~~~~~~
+
+The release 1.2 testbench extends two runs from the interface manual's corrected rules for mode changes and for the lock bit at a restart (review table, R17 and R18). The testbench already has twelve runs, the most that sign-off's bench check takes, so no run is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it adds
+   * - ``mode_change``
+     - mode writes with the 40th rising ``spi_sclk`` edge 34 and 35 cycles after an epoch, the last that reaches the period and the first that does not, to tracking and to search, each with ``MODE_PENDING`` read right after the decision edge, and the change written while a frame is queued made at the first decision edge after ``FRAME_DONE``
+   * - ``sync``
+     - a channel disabled in the period that ``sync_in`` cuts short, whose lock bit is cleared at the restart with the ``lock`` pin and ``LOCK_CHANGE`` still, and the same channel enabled again before the restart, with the pin falling and ``LOCK_CHANGE`` set
+
+Each new check was seen to fail once on a bad input from ``tests/cases``, run by hand with the simulator: the RTL's mode strobe moved one cycle later (``mode_decision_late``) and the testbench's rule put back to 32 cycles (``mode_rule_32``) each gave 18 errors in ``mode_change``, the RTL's frame guard removed (``mode_change_cuts_frame``) 53 errors with "the mode changed while a map frame was being queued", the RTL's enable update skipped at a restart (``restart_keeps_lock_bit``) 3 errors in ``sync``, and the release 1.1 model's lock bits at a restart (``model_restart_keeps_lock_bit``) 5 errors in ``sync``, the failing case of R18. These inputs are not run by make. The testbench does not run a write that the synchronizer takes one edge late near E + 35, a change held back by a completed map that waits to be sent, the ``RUN`` stop case of R18, or the exact edges at which the lock bit and pin move after R.
