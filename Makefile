@@ -22,6 +22,21 @@ include tools/eco1.mk
 include tools/eco2.mk
 include tools/pins.mk
 
+# Release 1.2: release 1.1's sources with the testbench cases of the manual's errata, and spare cells laid into the
+# routed release 1.1 design. Its RTL must stay release 1.1's, because its netlist is release 1.1's synthesis.
+ECO2_SRC = build/$(ECO2)/src
+ECO2_PATCH = eco/errata_tests.patch
+
+$(eval $(call stamp,eco2_src,$(ECO1_PATCH) $(ECO2_PATCH) $(ECO1_SOURCES),))
+$(ECO2_SRC)/applied: $(STAMPS)/eco2_src $(ECO1_SRC)/applied
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb model $(ECO2_SRC)/
+	patch -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $(ECO1_PATCH)
+	patch -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $(ECO2_PATCH)
+	cd $(ECO2_SRC) && sha256sum rtl/*.sv > applied
+	cmp -s $@ $(ECO1_SRC)/applied || { rm $@; echo "FAIL release 1.2 sources: the RTL differs from release 1.1's"; exit 1; }
+
 .PHONY: synth floorplan place cts grt route gds clean
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -84,7 +99,7 @@ CI_LOGS = build/ci
 # the 1.0 and 1.1 RTLs under the 1.0 bench, run beside the layout steps, which all read the one placed database, so
 # placement comes first among them. Each step's output goes to its own log, printed when the step ends.
 .PHONY: ci bench bench-$(ECO1) bench-$(ECO2) check-flow equiv early check-floorplan
-ci:
+ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
 	@mkdir -p $(CI_LOGS); \
 	step() { start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 > $(CI_LOGS)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
@@ -251,21 +266,6 @@ handoff-1.0:
 	$(MAKE) --no-print-directory HANDOFF=build/handoff-1.0 handoff-views-reports
 
 handoff-views-reports: handoff-views handoff-reports
-
-# Release 1.2: release 1.1's sources with the testbench cases of the manual's errata, and spare cells laid into the
-# routed release 1.1 design. Its RTL must stay release 1.1's, because its netlist is release 1.1's synthesis.
-ECO2_SRC = build/$(ECO2)/src
-ECO2_PATCH = eco/errata_tests.patch
-
-$(eval $(call stamp,eco2_src,$(ECO1_PATCH) $(ECO2_PATCH) $(ECO1_SOURCES),))
-$(ECO2_SRC)/applied: $(STAMPS)/eco2_src $(ECO1_SRC)/applied
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r rtl tb model $(ECO2_SRC)/
-	patch -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $(ECO1_PATCH)
-	patch -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $(ECO2_PATCH)
-	cd $(ECO2_SRC) && sha256sum rtl/*.sv > applied
-	cmp -s $@ $(ECO1_SRC)/applied || { rm $@; echo "FAIL release 1.2 sources: the RTL differs from release 1.1's"; exit 1; }
 
 # Every release from a clean checkout to GDS, the sign-off command on each with the release bars, and the project's
 # own checks on each layout. The releases run side by side: release 1.0's sign-off starts while the ECO stages of
