@@ -41,7 +41,7 @@ $(ECO1_RESULTS)/patch.tsv: $(STAMPS)/eco1_patch
 $(eval $(call stamp,eco1_layout,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(ECO1_RESULTS)/patch.tsv \
   flow/functional_eco.tcl $(ECO_SDC_FILES) $(FASTROUTE_TCL),$(DESIGN_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) \
   ECO_HOLD_SLACK_MARGIN))
-$(ECO1_RESULTS)/6_1_fill.odb: $(STAMPS)/eco1_layout
+$(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_1_fill.sdc &: $(STAMPS)/eco1_layout
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
 	rm -f $@
 	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_eco \

@@ -19,7 +19,7 @@ $(ECO2_RESULTS)/clusters.tsv $(ECO2_RESULTS)/spares.tsv &: $(STAMPS)/eco2_plan
 $(eval $(call stamp,eco2_layout,$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.spef \
   $(ECO2_RESULTS)/spares.tsv flow/spare_eco.tcl scripts/spare_plan.py $(ECO_SDC_FILES) $(FASTROUTE_TCL), \
   $(DESIGN_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS)))
-$(ECO2_RESULTS)/6_1_fill.odb: $(STAMPS)/eco2_layout
+$(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.sdc &: $(STAMPS)/eco2_layout
 	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
 	rm -f $@
 	$(call core_spef,$(ECO1_RESULTS)/6_final.spef,$(ECO2_RESULTS)/start_core.spef)

@@ -7,8 +7,9 @@ REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
 STAMPS = $(FLOW_BUILD)/stamps
 
-# the stock flow runs each stage on its own; this file keeps the order between them
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The stock flow runs each stage on its own, and this file keeps the order between them. Its own make runs one job
+# at a time, since its stage targets assume that order even under make -j.
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_BUILD)) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(NUM_CORES)
 
 # A stage's stamp holds the checksums of its input files and the values of its settings. It is rewritten only
@@ -152,8 +153,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/$(ECO_VARIANT)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 # An ECO that found nothing to repair takes the flow's final files as they are, and saves a second extraction.
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef &: \
-  $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
+  $(ECO_RESULTS)/6_final.sdc &: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	if grep -q '^nothing to repair' $(ECO_REPORTS)/6_eco.rpt; then \
 	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(ECO_RESULTS)/; \
