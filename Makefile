@@ -271,10 +271,12 @@ handoff-views-reports: handoff-views handoff-reports
 # own checks on each layout. The releases run side by side: release 1.0's sign-off starts while the ECO stages of
 # releases 1.1 and 1.2 run. Each release's output goes to its own log, printed when it ends.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+# The release bars compare each configuration's figures with runs/signoff.csv and refuse to write it. A new
+# configuration's figures come first from a run without the bars, SIGNOFF_RECORD=1, which is no release sign-off.
+SIGNOFF_RECORD ?=
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff-logs
-SIGNOFF_RUN = signoff run --release -j 4 $(SIGNOFF_ARGS)
+SIGNOFF_RUN = signoff run $(if $(SIGNOFF_RECORD),--record,--release) -j 4 $(SIGNOFF_ARGS)
 release_signoff = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
   $(SIGNOFF_RUN) signoff/$(1).toml > $(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
   $(MAKE) --no-print-directory $(2) checks > $(SIGNOFF_LOGS)/$(1)_checks.log 2>&1; checks=$$?; \
