@@ -35,3 +35,21 @@ artvin_chip_eco1,setup_slack_ns,0.236563
 artvin_chip_eco1,synth_cells,52637
 artvin_chip_eco1,timed_endpoints,59510
 artvin_chip_eco1,wire_length_um,3.50966e+06
+artvin_chip_eco2,bench_code_chips,1023
+artvin_chip_eco2,bench_lanes,6
+artvin_chip_eco2,bench_map_cycles,87978
+artvin_chip_eco2,cell_area_um2,1.06701e+06
+artvin_chip_eco2,core_area_um2,4.48084e+06
+artvin_chip_eco2,die_area_um2,8.16816e+06
+artvin_chip_eco2,excepted_endpoints,35798
+artvin_chip_eco2,exceptions,13
+artvin_chip_eco2,hold_slack_ns,0.058756
+artvin_chip_eco2,max_delays_ns,10
+artvin_chip_eco2,multicycles,3
+artvin_chip_eco2,period_ns,10
+artvin_chip_eco2,power_mw,60.2125
+artvin_chip_eco2,search_map_margin,29
+artvin_chip_eco2,setup_slack_ns,0.237194
+artvin_chip_eco2,synth_cells,52637
+artvin_chip_eco2,timed_endpoints,59510
+artvin_chip_eco2,wire_length_um,3.51998e+06
