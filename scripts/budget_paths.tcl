@@ -22,9 +22,14 @@ if {![regexp {Found \d+ unannotated drivers} $annotation]} {
   exit 1
 }
 set unannotated {}
+set open_outputs 0
 foreach line [split $annotation \n] {
   if {![regexp {^ (\S+)$} $line -> name]} continue
   set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    incr open_outputs
+    continue
+  }
   set net [expr {$pin ne "" ? [get_full_name [get_nets -of_objects $pin]] : $name}]
   if {[get_ports -quiet $net] eq ""} { lappend unannotated $name }
 }

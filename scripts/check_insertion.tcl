@@ -24,9 +24,14 @@ if {$::env(CHECK_SPEF) ne ""} {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found \d+ unannotated drivers} $annotation]} { fail "no report of the parasitics' annotation" }
   set bond_pad_nets 0
+  set open_outputs 0
   foreach line [split $annotation \n] {
     if {![regexp {^ (\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr open_outputs
+      continue
+    }
     if {$pin ne ""} {
       set net [get_full_name [get_nets -of_objects $pin]]
     } elseif {[get_ports -quiet $name] ne ""} {
@@ -40,7 +45,7 @@ if {$::env(CHECK_SPEF) ne ""} {
     }
     if {[get_property $pin clocks] ne ""} { fail "clock net driven by $name has no parasitics" }
   }
-  set parasitics "$parasitics, $bond_pad_nets port nets without wire"
+  set parasitics "$parasitics, $bond_pad_nets port nets without wire, $open_outputs open outputs"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
