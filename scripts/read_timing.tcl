@@ -27,7 +27,8 @@ if {[info exists ::env(READ_SPEF)]} {
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     fail "parasitics: no annotation summary in $annotation"
   }
-  # a driver whose net has no load and no wire (unused memory outputs) has nothing to annotate
+  # a driver whose net has no load and no wire (unused memory outputs), or that has no net at all (the spares'
+  # open outputs), has nothing to annotate
   set dangling 0
   foreach line [split $text \n] {
     if {![string match " *" $line]} {
@@ -38,7 +39,7 @@ if {[info exists ::env(READ_SPEF)]} {
       fail "parasitics: unparsed line in $annotation: $line"
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
       incr dangling
     }
   }
