@@ -123,3 +123,39 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - 0 (both)
      - 1.050 (1.0), 1.056 (1.1)
      - ``2026-12-21-signoff-6.rst``
+   * - release 1.2 spare-cell ECO in the clone of run 6, sign-off ``--only`` on the result
+     - routed database and GDS; every layout check of sign-off, frozen, equivalence and timing
+     - +0.237 (sign-off, all modes and corners)
+     - 0
+     - +0.059
+     - none
+     - router 0, DRC 3 of 3
+     - 1.067
+     - frozen failed clock_tree on the 63 spare flip-flops, then passed 7 of 7 with ``spare_*`` excepted; LVS 25 of 25 (``2026-12-22-eco2.rst``)
+   * - clean checkout of 778ca14, ``make signoff`` with the release bars, and two runs without them for release 1.2's record
+     - all three releases to GDS in 990 s; the release runs stopped at once, since the bars refuse to write the record
+     - +0.237 (1.2, sign-off)
+     - 0
+     - +0.059
+     - none
+     - router 0
+     - 1.067
+     - release 1.2's figures written to ``runs/signoff.csv`` from bench, size, placement, routing, power, timing, frozen and goals (``2026-12-22-signoff-8.rst``)
+   * - clean checkout of 39d875d, sign-off run 7, ``make signoff`` with the release bars
+     - all three releases from synthesis to GDS, whole sign-off of each: SIGNOFF PASS three times; own checks 6 of 6 on releases 1.0 and 1.1, 4 of 6 on release 1.2 (insertion and budgets stopped on the spares' open outputs)
+     - +0.235 (1.0), +0.237 (1.1, 1.2) (sign-off, all modes and corners)
+     - 0
+     - +0.059 (all)
+     - none new; the ECOs routed incrementally
+     - 0 (all)
+     - 1.050, 1.056, 1.067
+     - ``2026-12-22-signoff-8.rst``
+   * - clean checkout of fc746c5, sign-off run 8, ``make signoff`` with the release bars
+     - all three releases from synthesis to GDS, whole sign-off and own checks of each: SIGNOFF PASS three times with the release bars (30, 31 and 31 checks), own checks 6 of 6 on each layout, 5,761 s
+     - +0.235 (1.0), +0.237 (1.1, 1.2) (sign-off, all modes and corners)
+     - 0
+     - +0.059 (all)
+     - none new
+     - 0 (all)
+     - 1.050, 1.056, 1.067
+     - ``2026-12-22-signoff-8.rst``
