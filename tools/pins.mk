@@ -1,15 +1,16 @@
 # release 1.0 bench on the release 1.0 RTL and on the patched copy, every pin compared
 ECO1_SRC ?= build/eco1/src
-PINS_OUT = build/eco1/pins
+PINS_OUT ?= build/eco1/pins
 PINS_JOBS = 4
-PINS_DESIGN = designs/artvin_chip.json
+PINS_DESIGN ?= designs/artvin_chip.json
 PINS_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PINS_DESIGN))
 PINS_BENCH := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(PINS_DESIGN))
 PINS_TESTS ?= $(shell python3 -c 'import json, sys; print(*(a.removeprefix("+test=") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(PINS_DESIGN))
 PINS_TRACES = $(foreach design,base eco,$(addprefix $(PINS_OUT)/$(design)/,$(addsuffix .trace,$(PINS_TESTS))))
 
 $(PINS_OUT)/base/%.trace: PINS_SOURCES = $(PINS_RTL)
-$(PINS_OUT)/eco/%.trace: PINS_SOURCES = $(addprefix $(ECO1_SRC)/,$(PINS_RTL))
+PINS_ECO_RTL ?= $(addprefix $(ECO1_SRC)/,$(PINS_RTL))
+$(PINS_OUT)/eco/%.trace: PINS_SOURCES = $(PINS_ECO_RTL)
 
 # one run a core, each with a time limit, so that a hung run fails its test
 $(PINS_OUT)/%.trace:
@@ -24,7 +25,7 @@ eco1-pins-runs: $(PINS_TRACES)
 
 eco1-pins: scripts/pins_trace.sv scripts/pins_compare.py
 	test -n "$(PINS_TESTS)" || { echo "FAIL pins: no tests in $(PINS_DESIGN)"; exit 1; }
-	for file in $(addprefix $(ECO1_SRC)/,$(PINS_RTL)); do \
+	for file in $(PINS_ECO_RTL); do \
 	  test -f $$file || { echo "FAIL pins: no $$file"; exit 1; }; done
 	rm -rf $(PINS_OUT)
 	mkdir -p $(PINS_OUT)
