@@ -20,6 +20,7 @@ PICTURE_LEF_FILES = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2
 include tools/flow.mk
 include tools/eco1.mk
 include tools/eco2.mk
+include tools/eco3.mk
 include tools/pins.mk
 
 # Release 1.2: release 1.1's sources with the testbench cases of the manual's errata, and spare cells laid into the
@@ -36,6 +37,27 @@ $(ECO2_SRC)/applied: $(STAMPS)/eco2_src $(ECO1_SRC)/applied
 	patch -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $(ECO2_PATCH)
 	cd $(ECO2_SRC) && sha256sum rtl/*.sv > applied
 	cmp -s $@ $(ECO1_SRC)/applied || { rm $@; echo "FAIL release 1.2 sources: the RTL differs from release 1.1's"; exit 1; }
+
+# Release 1.3: release 1.2's sources with the irq polarity patch, whose RTL changes the register file only, and the
+# testbench runs of three corners of the manual's mode and restart rules
+ECO3_TESTS_PATCH = eco/errata_corners.patch
+$(eval $(call stamp,eco3_src,$(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(ECO3_TESTS_PATCH) $(ECO1_SOURCES),))
+$(ECO3_SRC)/applied: $(STAMPS)/eco3_src $(ECO2_SRC)/applied
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO3_SRC)/
+	patch -p1 -d $(ECO3_SRC) --no-backup-if-mismatch < $(ECO3_PATCH)
+	patch -p1 -d $(ECO3_SRC) --no-backup-if-mismatch < $(ECO3_TESTS_PATCH)
+	cd $(ECO3_SRC) && sha256sum rtl/*.sv > applied.tmp
+	diff $(ECO2_SRC)/applied $(ECO3_SRC)/applied.tmp | grep '^[<>]' | grep -v ' rtl/reg_file.sv$$' \
+	  && { echo "FAIL release 1.3 sources: the patch changes RTL beyond the register file"; exit 1; } || true
+	mv $(ECO3_SRC)/applied.tmp $@
+
+# release 1.2 bench on the release 1.2 RTL and on release 1.3's, every pin compared
+.PHONY: eco3-pins
+eco3-pins: $(ECO2_SRC)/applied $(ECO3_SRC)/applied
+	$(MAKE) --no-print-directory PINS_DESIGN=designs/$(DESIGN_NAME)_$(ECO2).json PINS_OUT=build/$(ECO3)/pins \
+	  PINS_ECO_RTL='$$(subst $(ECO2_SRC)/,$(ECO3_SRC)/,$$(PINS_RTL))' eco1-pins
 
 .PHONY: synth floorplan place cts grt route gds clean
 synth: $(RESULTS)/1_synth.odb
@@ -270,7 +292,7 @@ handoff-views-reports: handoff-views handoff-reports
 # Every release from a clean checkout to GDS, the sign-off command on each with the release bars, and the project's
 # own checks on each layout. The releases run side by side: release 1.0's sign-off starts while the ECO stages of
 # releases 1.1 and 1.2 run. Each release's output goes to its own log, printed when it ends.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 # The release bars compare each configuration's figures with runs/signoff.csv and refuse to write it. A new
 # configuration's figures come first from a run without the bars, SIGNOFF_RECORD=1, which is no release sign-off.
 SIGNOFF_RECORD ?=
@@ -299,6 +321,9 @@ signoff-1.1: eco1-gds eco1-frozen eco1-pins
 signoff-1.2: eco2-gds eco2-frozen $(ECO2_SRC)/applied
 	$(call release_signoff,$(DESIGN_NAME)_$(ECO2),$(ECO2_CHECKS))
 
+signoff-1.3: eco3-gds eco3-frozen $(ECO3_SRC)/applied
+	$(call release_signoff,$(DESIGN_NAME)_$(ECO3),$(ECO3_CHECKS))
+
 # the project's own checks on the release 1.1 layout, with its sign-off run's files and the patched RTL
 ECO1_CHECKS = ECO_VARIANT=$(ECO1) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_$(ECO1) \
   CHECKS_BUILD=build/checks-$(ECO1) DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO1).json \
@@ -314,3 +339,11 @@ ECO2_CHECKS = ECO_VARIANT=$(ECO2) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(D
 .PHONY: checks-$(ECO2)
 checks-$(ECO2): $(ECO2_SRC)/applied
 	$(MAKE) --no-print-directory $(ECO2_CHECKS) checks
+
+# the same on the release 1.3 layout, with its own synthesis
+ECO3_CHECKS = ECO_VARIANT=$(ECO3) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_$(ECO3) \
+  CHECKS_BUILD=build/checks-$(ECO3) DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO3).json \
+  UTILIZATION_NETLIST=$(ECO1_RESULTS)/1_2_yosys.v
+.PHONY: checks-$(ECO3)
+checks-$(ECO3): $(ECO3_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO3_CHECKS) checks
