@@ -104,3 +104,28 @@ The test column names runs of the testbench unless it says otherwise.
      - medium
      - The RTL's behaviour is kept, because it follows the rule for a full period and the pin ignores a disabled channel. The interface manual states it in the table under Lock hysteresis, and the model clears the bits of the disabled channels at every restart.
      - ``sync`` (channel 1 disabled in the period that ``sync_in`` cuts short, with the pin and ``LOCK_CHANGE`` still, and enabled again before the restart, with the pin falling and ``LOCK_CHANGE`` set)
+   * - R19
+     - Release 1.2 left three corners of the manual untested: a mode write that the SPI synchronizer takes one edge late near the decision edge, a mode change held back by a completed map that waits to be sent, and a period stopped by clearing ``CONTROL.RUN`` with a channel disabled.
+     - medium
+     - Release 1.3's testbench adds one run for each. ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss until its cause is found.
+     - ``mode_sync_late`` and ``run_stop_disabled`` pass; ``mode_held_by_map`` fails with 3 errors (run record of the release 1.3 ECO)
+   * - R20
+     - The README named a picture and a run record of sign-off run 7 that were never committed.
+     - low
+     - The README names the files of sign-off run 8, whose record also describes run 7.
+     - every path that the README names exists in the repository (checked by listing them on the 1.3 work)
+   * - R21
+     - The hand-off read-back limits were raised to the differences that they judge (5 and 8 ps, and 128 ps on the outputs timed to the forwarded clocks), without a cause for ``adc_ovr``'s hold moving between releases 1.1 and 1.2 or for the forwarded-clock outputs.
+     - medium
+     - Open. The causes are not yet found, so the limits stand as in release 1.2.
+     - none yet
+   * - R22
+     - Only the slow timing model is read back against flat timing, while hold is a target at the fast corner.
+     - medium
+     - Open. The typical and fast models are built the same way but not compared.
+     - none yet
+   * - R23
+     - Boards with an active-low interrupt input need an inverter for ``irq``.
+     - low
+     - Release 1.3 adds ``IRQ_ENABLE.ACTIVE_LOW`` as a metal-only ECO on release 1.2's spares. The manual states the pin's level in reset, until the bit is set, under the soft reset and in scan shift.
+     - ``irq_polarity`` (passes on the release 1.3 RTL, fails on release 1.2's), the ECO's frozen check, the pin comparison of the release 1.2 bench on both RTLs (``make eco3-pins``)

@@ -396,7 +396,7 @@ Addresses are word addresses. Fields not listed read as 0.
      - ``IRQ_ENABLE``
      - read, write
      - 0
-     - [5:0], as ``IRQ_STATUS``
+     - [5:0], as ``IRQ_STATUS``. [7] ``ACTIVE_LOW`` (release 1.3 and later, reads 0 before). [6] reads 0.
    * - 0x0E
      - ``OVR_COUNT``
      - read, write clears
@@ -438,7 +438,9 @@ Addresses are word addresses. Fields not listed read as 0.
      - 0
      - [23:0] R of channel c
 
-``irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_ENABLE`` is set. ``lock`` is high when ``CONTROL.MODE`` is tracking, at least one channel is enabled and every enabled channel is locked. ``OVR_COUNT``, ``DROP_COUNT``, ``WAIT_COUNT``, ``MAP_COUNT``, ``STATUS`` bits 1 to 5 and 8 to 15 and the channel state are datapath state and are cleared by the soft reset.
+``irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_ENABLE`` is set. From release 1.3, ``IRQ_ENABLE.ACTIVE_LOW`` inverts the pin, so that with the bit set ``irq`` is low while an enabled interrupt is pending and high otherwise. Like the enables, the bit is cleared by ``rst_n`` only. ``lock`` is high when ``CONTROL.MODE`` is tracking, at least one channel is enabled and every enabled channel is locked. ``OVR_COUNT``, ``DROP_COUNT``, ``WAIT_COUNT``, ``MAP_COUNT``, ``STATUS`` bits 1 to 5 and 8 to 15 and the channel state are datapath state and are cleared by the soft reset.
+
+The pin's level follows from the bit's reset value. While ``rst_n`` is low, and from its release until the write that sets ``ACTIVE_LOW``, ``irq`` is low, which a board with an active-low interrupt input sees as asserted, so such a board must ignore the pin until its software has set the bit. The soft reset keeps ``ACTIVE_LOW`` and ``IRQ_ENABLE``, and the pin keeps following ``IRQ_STATUS`` during it (``WRITE_IGNORED`` can be set then). In scan shift the flip-flops hold scan data, so ``irq`` toggles and has no meaning until ``rst_n`` has been asserted in functional mode. A write of ``IRQ_ENABLE`` takes effect, for the enables and for ``ACTIVE_LOW`` alike, at the core edge that takes the write, the third rising core edge after the 40th rising ``spi_sclk`` edge of its frame, and the pin changes within the output delay after that edge.
 
 A write to ``CH_DELAY`` sets D, clears F and R of that channel and takes effect at once. A value of 2N x 8192 or more is replaced by 0. The window follows by the rule of the tracking section.
 

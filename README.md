@@ -4,7 +4,7 @@ Artvin-DEI is a multi-reflection laser interferometry processor, a standalone IH
 
 ![routed chip](doc/images/artvin_chip_route.png)
 
-The picture is the routed chip of sign-off run 5, release 1.0 (`flow/picture.tcl` on the final DEF, scaled to 400 pixels with ImageMagick). Release 1.1 differs from it only in about a thousand cells, most of them around the register file (`runs/signoff-6/artvin_chip_eco1_patch.png`), and release 1.2 adds 63 clusters of spare cells (`runs/signoff-7/artvin_chip_eco2_spares.png`).
+The picture is the routed chip of sign-off run 5, release 1.0 (`flow/picture.tcl` on the final DEF, scaled to 400 pixels with ImageMagick). Release 1.1 differs from it only in about a thousand cells, most of them around the register file (`runs/signoff-6/artvin_chip_eco1_patch.png`), and release 1.2 adds 63 clusters of spare cells (`runs/signoff-8/artvin_chip_eco2_spares.png`).
 
 ## Releases
 
@@ -18,6 +18,18 @@ A release is named by its commit. The design column gives the commit whose sign-
 
 Release 1.2 changes the testbench of releases 1.0 and 1.1 in one place: each run is forked into a process of its own, which leaves every run's output as it was and cuts the bench's build time to about a third. Their designs, layouts and figures are unchanged, and run 8 rebuilt and signed off both again.
 
+### Release 1.3 (in progress, not signed off)
+
+Release 1.3 adds `IRQ_ENABLE.ACTIVE_LOW` (bit 7), which makes the `irq` pin active low for boards whose interrupt input is active low (interface manual, Registers). With the bit at its reset value the chip behaves as release 1.2. The change is `eco/irq_polarity.patch`, applied after release 1.2's patches, and `eco/errata_corners.patch` adds three testbench runs of the manual's mode and restart corners. `make eco3` rewires ten spare cells of clusters c37 and c33 of the routed release 1.2 database and routes only the changed nets; `make eco3-gds` builds its GDS, and `signoff/artvin_chip_eco3.toml` has the frozen comparison against release 1.2. `runs/2026-12-22-eco3.rst` records the ECO.
+
+Measured so far, on a rebuild of release 1.2 whose final DEF equals sign-off run 8's: the ECO added, removed, moved and resized no cell and rerouted 27 nets (goal at most 100), with 0 routing and antenna violations; the frozen check passed 12 of 12 items; the `irq` port path went from +1.330 to +0.891 ns setup (func_slow) and from +1.830 to +1.769 ns hold (func_fast), and every other slack is as in release 1.2. Not yet run: the sign-off of release 1.3 (so it has no rows in `runs/signoff.csv` and `make signoff` still builds releases 1.0 to 1.2 only; `make signoff-1.3` runs it), the own checks on its layout, its hand-off views, and a CI step for its bench.
+
+Open in release 1.3:
+
+- `mode_held_by_map` fails on the release 1.2 and 1.3 RTL with 3 errors (`STATUS.MODE_PENDING set with CONTROL.RUN clear` at edge 20655, a map frame cut after 233 of 254 bins at edge 27340). Whether the RTL or the run is wrong is not yet found.
+- The release 1.2 bench's pins differ on the release 1.3 RTL in `spi_sweep`, whose register test writes all ones to the formerly reserved bit 7, and `make eco3-pins` reports two false differences in `hysteresis_events` from its release 1.0 rule for `LOCK_HYSTERESIS` reads.
+- The causes of the read-back differences of the hand-off models (finding F18 of the review table) are not found, and the typical and fast models are not read back.
+
 ### Release 1.2
 
 Release 1.2 adds spare cells for a later metal-only fix and corrects two errata of the interface manual. Its RTL, netlist and behaviour are those of release 1.1.
@@ -26,7 +38,7 @@ Release 1.2 adds spare cells for a later metal-only fix and corrects two errata 
 - The manual's mode-change rule now states the RTL's decision edge, E + 38 of the period that starts at epoch E, and the `spi_sclk` edge that reaches it (interface manual, Mode changes; review table, R17). The RTL is unchanged, because it never cuts a frame, splits a record or counts a period twice.
 - The manual defines the lock bit, the `lock` pin and `IRQ_STATUS.LOCK_CHANGE` of a channel that was disabled in a period that a restart cuts short, from the RTL's behaviour, and the testbench's model now agrees (interface manual, Lock hysteresis; review table, R18).
 
-The spares are an all-layer ECO on the routed release 1.1 database by release 1.1's rules: `make eco2` plans the clusters, places them with every release 1.1 cell locked and fillers taken out only where a spare stands, ties them, routes only the new tie nets incrementally and checks the result; `make eco2-gds` builds its GDS. The testbench cases of the errata are the patch `eco/errata_tests.patch`, applied after release 1.1's, and make refuses release 1.2's sources if their RTL differs from release 1.1's. The configuration `signoff/artvin_chip_eco2.toml` includes the same locked limits and has a frozen comparison against the release 1.1 layout with goals set from the plan. `runs/2026-12-22-eco2.rst` records the ECO and `runs/2026-12-22-signoff-7.rst` the sign-off of all three releases.
+The spares are an all-layer ECO on the routed release 1.1 database by release 1.1's rules: `make eco2` plans the clusters, places them with every release 1.1 cell locked and fillers taken out only where a spare stands, ties them, routes only the new tie nets incrementally and checks the result; `make eco2-gds` builds its GDS. The testbench cases of the errata are the patch `eco/errata_tests.patch`, applied after release 1.1's, and make refuses release 1.2's sources if their RTL differs from release 1.1's. The configuration `signoff/artvin_chip_eco2.toml` includes the same locked limits and has a frozen comparison against the release 1.1 layout with goals set from the plan. `runs/2026-12-22-eco2.rst` records the ECO and `runs/2026-12-22-signoff-8.rst` the sign-off of all three releases, run 7 among them.
 
 Release 1.2 is signed off. One `make signoff` from a clean checkout of commit fc746c5 rebuilt releases 1.0, 1.1 and 1.2 and ran `signoff run --release` on each configuration: SIGNOFF PASS with 30, 31 and 31 checks passed, and the project's six own checks passed on each layout (sign-off run 8). The spare ECO added 882 cells, removed none, moved none of release 1.1's and rerouted 410 nets, and left every slack as it was (setup +0.237 ns, hold +0.059 ns). `make handoff` builds release 1.2's views.
 
