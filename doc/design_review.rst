@@ -107,7 +107,7 @@ The test column names runs of the testbench unless it says otherwise.
    * - R19
      - Release 1.2 left three corners of the manual untested: a mode write that the SPI synchronizer takes one edge late near the decision edge, a mode change held back by a completed map that waits to be sent, and a period stopped by clearing ``CONTROL.RUN`` with a channel disabled.
      - medium
-     - Release 1.3's testbench adds one run for each. ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss until its cause is found.
+     - Release 1.3's testbench adds one run for each. ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss. Read from the RTL, the cause is an erratum: with ``CONTROL.RUN`` clear the change waits for the frame in progress, and a committed map is still sent. The manual does not yet state it.
      - ``mode_sync_late`` and ``run_stop_disabled`` pass; ``mode_held_by_map`` fails with 3 errors (run record of the release 1.3 ECO)
    * - R20
      - The README named a picture and a run record of sign-off run 7 that were never committed.

@@ -67,9 +67,15 @@ run                    result on the release 1.2 and 1.3 RTL
 ``run_stop_disabled``  pass
 ====================== ======================================================================================
 
-``mode_held_by_map`` is a listed miss. Its cause is not yet found: the first error contradicts "With
-``CONTROL.RUN`` clear the change is made at once", but the second may come from the run ending while the drain still
-sends its frame. The run also never reaches a decision edge with no map waiting, because at 127 chips every map waits.
+``mode_held_by_map`` is a listed miss, and the run stays as it is. Reading the map engine gives the cause of both
+errors, which no further run has confirmed. With ``CONTROL.RUN`` clear the mode change still waits until no frame is
+being queued (``mode_change`` requires ``!frame_active`` in every state), so ``STATUS.MODE_PENDING`` stays set until
+the frame in progress is queued, whereas the manual says the change is made at once. A map that was committed and
+waits for the swap is not discarded by clearing ``RUN``: it is swapped in and sent as one more frame after the frame
+in progress, which the manual does not state and the run does not expect, so the run ends during that frame. Both are
+recorded as an erratum of the chip. Neither is a function that the spares can give in metal alone without changing
+the behaviour that releases 1.0 to 1.2 signed off, so the manual is to state the RTL's behaviour, which is still to
+be written. The run never reaches a decision edge with no map waiting, because at 127 chips every map waits.
 
 Pins of the release 1.2 bench
 -----------------------------

@@ -26,7 +26,7 @@ Measured so far, on a rebuild of release 1.2 whose final DEF equals sign-off run
 
 Open in release 1.3:
 
-- `mode_held_by_map` fails on the release 1.2 and 1.3 RTL with 3 errors (`STATUS.MODE_PENDING set with CONTROL.RUN clear` at edge 20655, a map frame cut after 233 of 254 bins at edge 27340). Whether the RTL or the run is wrong is not yet found.
+- `mode_held_by_map` fails on the release 1.2 and 1.3 RTL with 3 errors, an erratum of the chip that is not yet in the manual: with `CONTROL.RUN` clear a mode change still waits until the frame in progress is queued (`STATUS.MODE_PENDING set with CONTROL.RUN clear` at edge 20655), and a committed map that waits for the swap is sent as one more frame (`map frame cut off after 233 of 254 bins` at edge 27340, where the run ends). The cause is read from the RTL, not yet confirmed by a run (`runs/2026-12-22-eco3.rst`).
 - The release 1.2 bench's pins differ on the release 1.3 RTL in `spi_sweep`, whose register test writes all ones to the formerly reserved bit 7, and `make eco3-pins` reports two false differences in `hysteresis_events` from its release 1.0 rule for `LOCK_HYSTERESIS` reads.
 - The causes of the read-back differences of the hand-off models (finding F18 of the review table) are not found, and the typical and fast models are not read back.
 
