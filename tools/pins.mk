@@ -3,6 +3,8 @@ ECO1_SRC ?= build/eco1/src
 PINS_OUT ?= build/eco1/pins
 PINS_JOBS = 4
 PINS_DESIGN ?= designs/artvin_chip.json
+# what may differ between the two runs: hysteresis from release 1.0, active-low from release 1.2
+PINS_RULE ?= hysteresis
 PINS_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PINS_DESIGN))
 PINS_BENCH := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(PINS_DESIGN))
 PINS_TESTS ?= $(shell python3 -c 'import json, sys; print(*(a.removeprefix("+test=") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(PINS_DESIGN))
@@ -32,6 +34,6 @@ eco1-pins: scripts/pins_trace.sv scripts/pins_compare.py
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(PINS_JOBS) eco1-pins-runs; runs=$$?; \
 	echo "pins: $(words $(PINS_TRACES)) runs in $$(($$(date +%s) - start)) s"; \
-	python3 scripts/pins_compare.py --base $(PINS_OUT)/base --eco $(PINS_OUT)/eco --report $(PINS_OUT)/pins.tsv \
+	python3 scripts/pins_compare.py --base $(PINS_OUT)/base --eco $(PINS_OUT)/eco --report $(PINS_OUT)/pins.tsv --rule $(PINS_RULE) \
 	  $(PINS_TESTS); compared=$$?; \
 	test $$runs -eq 0 -a $$compared -eq 0
