@@ -56,7 +56,7 @@ $(ECO3_SRC)/applied: $(STAMPS)/eco3_src $(ECO2_SRC)/applied
 # release 1.2 bench on the release 1.2 RTL and on release 1.3's, every pin compared
 .PHONY: eco3-pins
 eco3-pins: $(ECO2_SRC)/applied $(ECO3_SRC)/applied
-	$(MAKE) --no-print-directory PINS_DESIGN=designs/$(DESIGN_NAME)_$(ECO2).json PINS_OUT=build/$(ECO3)/pins \
+	$(MAKE) --no-print-directory PINS_DESIGN=designs/$(DESIGN_NAME)_$(ECO2).json PINS_OUT=build/$(ECO3)/pins PINS_RULE=active-low \
 	  PINS_ECO_RTL='$$(subst $(ECO2_SRC)/,$(ECO3_SRC)/,$$(PINS_RTL))' eco1-pins
 
 .PHONY: synth floorplan place cts grt route gds clean
@@ -147,6 +147,34 @@ bench-$(ECO1): $(ECO1_SRC)/applied
 
 bench-$(ECO2): $(ECO2_SRC)/applied
 	signoff run signoff/$(DESIGN_NAME)_$(ECO2).toml --only lock,design,bench,mutants,coverage -j 4
+
+bench-$(ECO3): $(ECO3_SRC)/applied
+	signoff run signoff/$(DESIGN_NAME)_$(ECO3).toml --only lock,design,bench,mutants,coverage -j 4
+
+# Release 1.3's runs beyond the sign-off bench, which holds twelve runs at most: ACTIVE_LOW alone (also run at the
+# end of spi_sweep) and the three corners of the manual's mode and restart rules. A listed miss must fail, and the
+# target fails if it passes, so that the list is kept true.
+ECO3_CORNER_RUNS = irq_polarity mode_sync_late mode_held_by_map run_stop_disabled
+ECO3_LISTED_MISSES = mode_held_by_map
+ECO3_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"])' \
+  designs/$(DESIGN_NAME)_$(ECO3).json)
+.PHONY: bench-$(ECO3)-corners
+bench-$(ECO3)-corners: $(ECO3_SRC)/applied
+	mkdir -p build/$(ECO3)/corners
+	failed=0; \
+	for run in $(ECO3_CORNER_RUNS); do \
+	  $(call simulate,artvin_tb,$(KIT_CELL_MODELS) $(ECO3_BENCH_FILES),+test=$$run) > build/$(ECO3)/corners/$$run.log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/$(ECO3)/corners/$$run.log | tail -1); \
+	  test $$status -eq 0 -a "$$verdict" = "BENCH PASS" && result=pass || result=fail; \
+	  case " $(ECO3_LISTED_MISSES) " in *" $$run "*) listed=yes;; *) listed=no;; esac; \
+	  echo "$$run: $$result ($${verdict:-no verdict}), listed miss: $$listed"; \
+	  test $$result = fail && grep -m 3 -E 'ERROR|error' build/$(ECO3)/corners/$$run.log; \
+	  if test $$listed = yes; then \
+	    test $$result = fail -a -n "$$verdict" || { echo "FAIL corners: listed miss $$run gave '$${verdict:-no verdict}'"; failed=1; }; \
+	  else test $$result = pass || failed=1; fi; \
+	done; \
+	test $$failed -eq 0 && echo "PASS corners: every run passes but the listed misses, which fail" \
+	  || { echo "FAIL corners: see build/$(ECO3)/corners"; exit 1; }
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $<

@@ -72,11 +72,7 @@
       "+test=sync",
       "+test=spi_sweep",
       "+test=hysteresis",
-      "+test=hysteresis_events",
-      "+test=irq_polarity",
-      "+test=mode_sync_late",
-      "+test=mode_held_by_map",
-      "+test=run_stop_disabled"
+      "+test=hysteresis_events"
     ]
   },
   "spec": "doc/specification.rst",

@@ -237,11 +237,13 @@ With ``CONTROL.RUN`` clear the modulator holds ``mod_code`` low, the lanes are i
 Mode changes
 ~~~~~~~~~~~~
 
-The mode changes only at a decision edge, the rising core edge E + 38 of the period that starts at epoch E. The change is made there when ``CONTROL.MODE`` holds the new value from edge E + 37 or earlier, no map frame is being queued (the last frame's ``IRQ_STATUS.FRAME_DONE`` was set at edge E + 37 or earlier) and no completed map waits to be sent, including a map whose last pass is the period that ends at E. Otherwise the change waits for the next decision edge, so a frame is never cut. With ``CONTROL.RUN`` clear the change is made at once.
+The mode changes only at a decision edge, the rising core edge E + 38 of the period that starts at epoch E. The change is made there when ``CONTROL.MODE`` holds the new value from edge E + 37 or earlier, no map frame is being queued (the last frame's ``IRQ_STATUS.FRAME_DONE`` was set at edge E + 37 or earlier) and no completed map waits to be sent, including a map whose last pass is the period that ends at E. Otherwise the change waits for the next decision edge, so a frame is never cut. With ``CONTROL.RUN`` clear the change is made at once. (but see the erratum below)
 
 ``CONTROL`` takes a write on the third rising core edge after the 40th rising ``spi_sclk`` edge of its frame. A mode write therefore reaches the period that starts at E when that ``spi_sclk`` edge comes before core edge E + 35, and it waits for the next period when the edge comes after core edge E + 35. Within the synchronizer's setup and hold window around edge E + 35 the write may be taken one edge later, so a host that needs a defined period keeps the 40th rising edge clear of that window.
 
 ``STATUS.MODE_PENDING`` is set from the write until the decision edge that makes the change. The period in which the change takes effect gives no record and no pass, and the next period is the first in the new mode. A change to tracking discards the partial map, and the first tracking period's window comes from the current D. A change to search starts a new map with pass 0 in that next period.
+
+**Erratum, releases 1.0 to 1.3.** With ``CONTROL.RUN`` clear the change is not made at once while a map frame is being queued (``STATUS`` bit 3): it is made at the first core edge after the frame's last record is queued, and ``STATUS.MODE_PENDING`` stays set until then. A completed map that was already taken for sending when ``RUN`` is cleared is not discarded with the current map: it is swapped in and sent whole as one more frame, and the change then waits for that frame too. A host that needs the new mode before it sets ``RUN`` again polls ``STATUS`` until bits 3 and 4 are clear. The map engine's change condition requires that no frame is being queued and no completed map is held, whether or not the code runs. The testbench run ``mode_held_by_map`` follows this section without the erratum and fails on the release 1.2 and 1.3 RTL, with ``STATUS.MODE_PENDING set with CONTROL.RUN clear``. The spares cannot change the condition in metal alone without changing the behaviour that releases 1.0 to 1.2 signed off, so the erratum stands.
 
 Records and the result port
 ---------------------------

@@ -64,12 +64,22 @@ diff -ru a/tb/artvin_tb.sv b/tb/artvin_tb.sv
      for (int c = 0; c < CHANNELS; c++) masks[ADDR_CH_DELAY + c] = 32'hFF_FFFF;
      register_defaults(resets);
      resets[ADDR_ID] = 32'hA7DE_0800 + lanes;
-@@ -2379,4 +2380,46 @@
+@@ -2376,7 +2377,55 @@
+       expect_read(ADDR_HET_FREQ, pattern, $sformatf("HET_FREQ at phase step %0d", k));
+     end
+     reg_write(ADDR_HET_FREQ, 32'h0);
++    // IRQ_ENABLE.ACTIVE_LOW follows the register test in the same run, so that the bench keeps twelve runs
++    irq_polarity_checks();
      finish_run(1'b0);
    endtask
  
 +  // IRQ_ENABLE.ACTIVE_LOW: the pin's level after rst_n, with the bit set, under the soft reset and after rst_n again
 +  task automatic run_irq_polarity();
++    irq_polarity_checks();
++    finish_run(1'b0);
++  endtask
++
++  task automatic irq_polarity_checks();
 +    bring_up();
 +    wait_cycles(2);
 +    if (irq !== 1'b0) fail("irq high after rst_n with no interrupt enabled");
@@ -107,7 +117,6 @@ diff -ru a/tb/artvin_tb.sv b/tb/artvin_tb.sv
 +    expect_read(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a second rst_n");
 +    wait_cycles(2);
 +    if (irq !== 1'b0) fail("irq high after rst_n cleared ACTIVE_LOW");
-+    finish_run(1'b0);
 +  endtask
 +
  endmodule

@@ -1,0 +1,1 @@
+/^  assign irq = /s/) ^ irq_active_low;/);/
