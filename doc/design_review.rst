@@ -107,8 +107,8 @@ The test column names runs of the testbench unless it says otherwise.
    * - R19
      - Release 1.2 left three corners of the manual untested: a mode write that the SPI synchronizer takes one edge late near the decision edge, a mode change held back by a completed map that waits to be sent, and a period stopped by clearing ``CONTROL.RUN`` with a channel disabled.
      - medium
-     - Release 1.3's testbench adds one run for each. ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss. Read from the RTL, the cause is an erratum: with ``CONTROL.RUN`` clear the change waits for the frame in progress, and a committed map is still sent. The manual does not yet state it.
-     - ``mode_sync_late`` and ``run_stop_disabled`` pass; ``mode_held_by_map`` fails with 3 errors (run record of the release 1.3 ECO)
+     - Release 1.3's testbench adds one run for each, beside the sign-off bench, which already has the twelve runs that sign-off takes. ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss. Read from the map engine's change condition, the cause is an erratum of every release: with ``CONTROL.RUN`` clear the change waits for the frame in progress, and a map already taken for sending is still sent. The spares cannot change the condition without changing the behaviour that releases 1.0 to 1.2 signed off, so the interface manual states the erratum under Mode changes.
+     - ``make bench-eco3-corners``: ``mode_sync_late`` and ``run_stop_disabled`` pass, ``mode_held_by_map`` fails with 3 errors (``STATUS.MODE_PENDING set with CONTROL.RUN clear``) and is listed; the target fails if a listed miss passes or another run fails, seen on both with the list changed
    * - R20
      - The README named a picture and a run record of sign-off run 7 that were never committed.
      - low
@@ -128,4 +128,9 @@ The test column names runs of the testbench unless it says otherwise.
      - Boards with an active-low interrupt input need an inverter for ``irq``.
      - low
      - Release 1.3 adds ``IRQ_ENABLE.ACTIVE_LOW`` as a metal-only ECO on release 1.2's spares. The manual states the pin's level in reset, until the bit is set, under the soft reset and in scan shift.
-     - ``irq_polarity`` (passes on the release 1.3 RTL, fails on release 1.2's), the ECO's frozen check, the pin comparison of the release 1.2 bench on both RTLs (``make eco3-pins``)
+     - ``spi_sweep`` of the release 1.3 bench and ``irq_polarity`` alone (passes on the release 1.3 RTL, fails on release 1.2's), the ECO's frozen check, the pin comparison of the release 1.2 bench on both RTLs (``make eco3-pins``, with irq inverted and bit 7 read back only while the bench has written the bit; fails on an RTL that ignores the bit)
+   * - R24
+     - The testbench judged the result port from edge 0, but its first ``res_clk`` period ends before the first core edge, at edge -1. Sign-off's gate-level run of the release 1.3 synthesis from a random start (seed 3) failed every run with ``res_valid changed between the two nibbles of a res_clk period`` at edge 0. The receiver counts that period at edge -1, outside the window in which the bench allows a cut, so a start state with ``res_valid`` high before ``rst_n`` acts fails; this is read from the bench, not traced in the netlist. Releases 1.0 to 1.2 passed the same runs from their start states.
+     - low
+     - The release 1.3 bench allows a cut from edge -1 until four edges after ``rst_n`` rises, as it did from edge 0. The bench of releases 1.0 to 1.2 is left as it was signed off.
+     - sign-off's gate-level runs of release 1.3 (every run from three random starts and from all ones)

@@ -693,3 +693,40 @@ The release 1.2 testbench extends two runs from the interface manual's corrected
      - a channel disabled in the period that ``sync_in`` cuts short, whose lock bit is cleared at the restart with the ``lock`` pin and ``LOCK_CHANGE`` still, and the same channel enabled again before the restart, with the pin falling and ``LOCK_CHANGE`` set
 
 Each new check was seen to fail once on a bad input from ``tests/cases``, run by hand with the simulator: the RTL's mode strobe moved one cycle later (``mode_decision_late``) and the testbench's rule put back to 32 cycles (``mode_rule_32``) each gave 18 errors in ``mode_change``, the RTL's frame guard removed (``mode_change_cuts_frame``) 53 errors with "the mode changed while a map frame was being queued", the RTL's enable update skipped at a restart (``restart_keeps_lock_bit``) 3 errors in ``sync``, and the release 1.1 model's lock bits at a restart (``model_restart_keeps_lock_bit``) 5 errors in ``sync``, the failing case of R18. These inputs are not run by make. The testbench does not run a write that the synchronizer takes one edge late near E + 35, a change held back by a completed map that waits to be sent, the ``RUN`` stop case of R18, or the exact edges at which the lock bit and pin move after R.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``IRQ_ENABLE.ACTIVE_LOW`` (bit 7, interface manual under Registers), which makes the ``irq`` pin active low for boards whose interrupt input is. It is a metal-only ECO on the routed release 1.2 design: spare cells of release 1.2 are rewired, and every cell, filler and base layer of release 1.2 stays where it is. The RTL, testbench and manual change by the patch ``eco/irq_polarity.patch``, applied after release 1.2's. Its RTL changes the register file only, which make checks, and the synthesis of the patched RTL is the reference that sign-off's equivalence check proves the routed netlist against. With ``ACTIVE_LOW`` at its reset value the function is that of release 1.2.
+
+Logic
+~~~~~
+
+The change is one register and three functions of it:
+
+- the bit, a flip-flop with reset, loaded with bit 7 of the write data when ``IRQ_ENABLE`` is written and holding otherwise: a scan flip-flop and a MUX2 that selects between the write data and its own output under the register file's write enable of ``IRQ_ENABLE``
+- the pin, the existing ``irq`` term exclusive-ORed with the bit: an XOR2 between the term's driver and the pad's buffer
+- the read-back, bit 7 of the read value, which is 0 at the ``IRQ_ENABLE`` address in release 1.2, ORed with the bit ANDed with the address decode: an inverter, a NAND2 and an A21OI whose third input stays on its tie cell, so that it acts as a NAND2
+
+The write enable of ``IRQ_ENABLE`` already drives 8 loads, the Liberty fanout limit, so the MUX's select comes from a NAND2 spare wired as a copy of the enable's own driver gate, on the same inputs. The ECO's plan finds each of these nets in the release 1.2 netlist by the RTL's register names and proves it by evaluating its cone over the cells' Liberty functions, not by its generated name (``scripts/irq_eco_plan.py``).
+
+Spares used
+~~~~~~~~~~~
+
+The register, its write and the pin come from one cluster, the one whose flip-flop lies nearest to the existing ``irq_enable`` flip-flops and the ``irq`` driver, so that the write enable, the write data and the pin's wire stay short; that is cluster c37, 88 um from ``irq_enable[0]``, which gives its ``sg13g2_sdfrbpq_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_nand2_1``. The read-back comes from the cluster nearest to the read multiplexer's bit 7 and the address decode, c33, which gives its ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and ``sg13g2_a21oi_1``. Each used input is taken off its tie net, so no tie cell gains a load, and the spares that are left keep their ties.
+
+The flip-flop takes its clock from a leaf of the core clock tree that has room: the leaves near the register file are full at 8 sinks, and ``eco1_clock_leaf_5_net``, the leaf that the release 1.1 ECO added, has one sink, so the flip-flop becomes its second. No buffer is added or moved, and the sign-off configuration's ``[frozen]`` clock tree excepts this one flip-flop by name. Its reset comes from a reset buffer with 7 loads (8 after), and its scan enable from a scan-enable buffer with 6 loads. The flip-flop joins the scan chain between ``u_drain/drain_valid`` and ``u_drain/showing_header`` of the map engine, by rewiring only, so that chain grows by one flip-flop, and the project's scan shift check runs with the chain lengths of the release 1.3 layout.
+
+Timing of the pin
+~~~~~~~~~~~~~~~~~
+
+The XOR2 and its wires lie on the port path from the status and enable flip-flops to the ``irq`` pad. On the router's extraction the ECO stage read that path's setup slack at the slow corner going from +1.330 ns to +0.891 ns and its hold slack at the fast corner from +1.830 ns to +1.769 ns, with every other slack unchanged (run record of the release 1.3 ECO). The path must still meet the status outputs' board budget in the table above, which ``make signoff``'s budget check judges on the sign-off run's extraction.
+
+Testbench
+~~~~~~~~~
+
+The sign-off bench keeps the twelve runs of release 1.2, the most that sign-off's bench check takes. The patch widens ``spi_sweep``'s mask of ``IRQ_ENABLE`` to bit 7 and adds the ``ACTIVE_LOW`` checks at the end of that run, after a pulse of ``rst_n`` with the ADC quiet: the pin low after ``rst_n`` with nothing enabled, high with the bit set and nothing pending, low with a pending enabled interrupt under the soft reset, which keeps the bit, back to active high when the bit is cleared, and the bit cleared by ``rst_n``. The same checks run alone as ``irq_polarity``. The patch also lets the bench allow a cut of the result port from its first ``res_clk`` period, edge -1, where it allowed one from edge 0 (review table, R24).
+
+The three corners of the manual's mode and restart rules that release 1.2 left untested run beside the sign-off bench, by ``make bench-eco3-corners``: ``mode_sync_late`` (a mode write whose 40th rising ``spi_sclk`` edge falls next to core edge E + 35, so that the synchronizer may take it one edge late), ``mode_held_by_map`` (a change to tracking written while a completed map waits to be sent, then ``CONTROL.RUN`` cleared) and ``run_stop_disabled`` (a period stopped by clearing ``RUN`` with a channel disabled). ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss; the target fails if it passes, or if any other run fails. Its cause is the erratum in the interface manual under Mode changes.
+
+The release 1.2 testbench's runs on the release 1.2 and 1.3 RTL (``make eco3-pins``) give the same value on every pin at every time, except where a run writes ``ACTIVE_LOW`` as 1: there ``irq`` must be the inverse of release 1.2's from 100 ns after the write until the write that clears the bit, and reads of ``IRQ_ENABLE`` must answer release 1.2's value with bit 7 set. Only ``spi_sweep`` writes the bit, in its all-ones write of ``IRQ_ENABLE``, which release 1.2's manual called reserved. The comparison fails on an RTL whose pin ignores the bit (``tests/cases/pins_active_low_pin_ignored.sed``, 974 differences) and on one whose read-back ignores it (``pins_active_low_read_zero.sed``, 2 reads).

@@ -47,7 +47,18 @@ diff -ru a/rtl/reg_file.sv b/rtl/reg_file.sv
 diff -ru a/tb/artvin_tb.sv b/tb/artvin_tb.sv
 --- a/tb/artvin_tb.sv
 +++ b/tb/artvin_tb.sv
-@@ -1172,6 +1172,7 @@
+@@ -136,7 +136,9 @@
+   bit outputs_checked = 1'b0;
+   longint port_quiet_first = NEVER;
+   longint port_quiet_last = NEVER;
+-  longint cut_allowed_first = 0;
++  // The result port is judged from its first res_clk period, edge -1 before the first core edge, where a
++  // netlist from a random start may show any level until rst_n has acted.
++  longint cut_allowed_first = -1;
+   longint cut_allowed_last = NEVER;
+ 
+   function automatic int slot(longint t);
+@@ -1172,6 +1174,7 @@
        "spi_sweep": fork run_spi_sweep(); join_none
        "hysteresis": fork run_hysteresis(); join_none
        "hysteresis_events": fork run_hysteresis_events(); join_none
@@ -55,7 +66,7 @@ diff -ru a/tb/artvin_tb.sv b/tb/artvin_tb.sv
        default: begin
          fail($sformatf("unknown run %s", test_name));
          finish_run(1'b0);
-@@ -2280,7 +2281,7 @@
+@@ -2280,7 +2283,7 @@
      masks[ADDR_LOCK_HYSTERESIS] = 32'h7FF_FFFF;
      masks[ADDR_CHANNEL_ENABLE] = 32'hFF;
      masks[ADDR_MAP] = 32'h3F;
@@ -64,23 +75,28 @@ diff -ru a/tb/artvin_tb.sv b/tb/artvin_tb.sv
      for (int c = 0; c < CHANNELS; c++) masks[ADDR_CH_DELAY + c] = 32'hFF_FFFF;
      register_defaults(resets);
      resets[ADDR_ID] = 32'hA7DE_0800 + lanes;
-@@ -2376,7 +2377,55 @@
+@@ -2376,7 +2379,60 @@
        expect_read(ADDR_HET_FREQ, pattern, $sformatf("HET_FREQ at phase step %0d", k));
      end
      reg_write(ADDR_HET_FREQ, 32'h0);
-+    // IRQ_ENABLE.ACTIVE_LOW follows the register test in the same run, so that the bench keeps twelve runs
-+    irq_polarity_checks();
-     finish_run(1'b0);
-   endtask
- 
-+  // IRQ_ENABLE.ACTIVE_LOW: the pin's level after rst_n, with the bit set, under the soft reset and after rst_n again
-+  task automatic run_irq_polarity();
++    // IRQ_ENABLE.ACTIVE_LOW follows the register test in the same run, so that the bench keeps twelve runs. It
++    // starts from rst_n with the ADC quiet, as the run of its own does.
++    u_adc.quiet = 1'b1;
++    pulse_reset(100.0 + period * 0.3);
++    #(100.0);
 +    irq_polarity_checks();
 +    finish_run(1'b0);
 +  endtask
 +
-+  task automatic irq_polarity_checks();
++  // IRQ_ENABLE.ACTIVE_LOW: the pin's level after rst_n, with the bit set, under the soft reset and after rst_n again
++  task automatic run_irq_polarity();
 +    bring_up();
++    irq_polarity_checks();
+     finish_run(1'b0);
+   endtask
+ 
++  // from rst_n, with nothing enabled
++  task automatic irq_polarity_checks();
 +    wait_cycles(2);
 +    if (irq !== 1'b0) fail("irq high after rst_n with no interrupt enabled");
 +    expect_read(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_n");
