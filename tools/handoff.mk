@@ -72,10 +72,15 @@ $(HANDOFF_WORK)/model/bounds/func.sdc: $(HANDOFF_WORK)/model/func.sdc
 	sed '/^set_max_delay.*-ignore_clock_latency/d' $< > $@
 	sed '/^set_max_delay.*-ignore_clock_latency/d' $(<D)/common.sdc > $(@D)/common.sdc
 
+# Antenna diodes are physical cells that the netlist leaves out, but the parasitics load them, and the model's
+# session, which reads the database, has them. Every session of the netlist adds them from this table.
+$(HANDOFF_WORK)/spef_cells_%.tsv: $(HANDOFF_VIEW)_%.spef $(HANDOFF_VIEW).v scripts/model_ports.py
+	python3 scripts/model_ports.py spef-cells --spef $< --netlist $(HANDOFF_VIEW).v --out $@
+
 # one model a corner, each in a session with only that corner's libraries
 $(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_%.spef \
   $(HANDOFF_WORK)/model/func.sdc $(HANDOFF_WORK)/model/bounds/func.sdc flow/write_timing_views.tcl \
-  scripts/model_bounds.tcl scripts/model_ports.py
+  scripts/model_bounds.tcl scripts/model_ports.py scripts/spef_cells.tcl $(HANDOFF_WORK)/spef_cells_%.tsv
 	VIEW_DB=$< VIEW_LIBS="$(HANDOFF_LIBS_$*)" VIEW_SDC=$(HANDOFF_WORK)/model/func.sdc VIEW_SPEF=$(HANDOFF_VIEW)_$*.spef \
 	  VIEW_MODEL=$(HANDOFF_WORK)/model/$*.lib VIEW_MODEL_LIBRARY=$(DESIGN_NAME)_$* \
 	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 flow/write_timing_views.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 \
@@ -83,6 +88,7 @@ $(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW).v $(HANDOF
 	MODEL_LIBS="$(HANDOFF_LIBS_$*)" MODEL_NETLIST=$(HANDOFF_VIEW).v MODEL_TOP=$(DESIGN_NAME) \
 	  MODEL_SDC=$(HANDOFF_WORK)/model/bounds/func.sdc MODEL_SPEF=$(HANDOFF_VIEW)_$*.spef MODEL_LIB=$(HANDOFF_WORK)/model/$*.lib \
 	  MODEL_PORTS="$(HANDOFF_BOUNDED_PORTS)" MODEL_BOUNDS=$(HANDOFF_WORK)/model/bounds_$*.tsv \
+	  MODEL_SPEF_CELLS=$(HANDOFF_WORK)/spef_cells_$*.tsv \
 	  timeout 1800 sta -no_init -threads 2 -exit scripts/model_bounds.tcl > $(HANDOFF_LOGS)/bounds_$*.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/bounds_$*.log; tail -5 $(HANDOFF_LOGS)/bounds_$*.log; exit 1; }
 	grep '^PASS bounds' $(HANDOFF_LOGS)/bounds_$*.log
@@ -90,18 +96,27 @@ $(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW).v $(HANDOF
 	  --ports $(HANDOFF_BOUNDED_PORTS) --out $@
 
 # read-back
-# Each view is read once by a tool that uses it, and any failure fails the step. The slow corner's model is
-# timed in a wrapper against flat timing of the same ports, both from the constraints the model was written with.
+# Each view is read once by a tool that uses it, and any failure fails the step. Each corner's model is timed in a
+# wrapper against flat timing of the same ports at that corner, each in a session of its own, both from the
+# constraints the model was written with.
 HANDOFF_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(ADDITIONAL_LEFS)
 HANDOFF_READ = $(HANDOFF)/readback
 HANDOFF_SLOW = slow_1p08V_125C
 
-# Model and flat slack of each port must agree within 5 ps. The model reads the outputs timed to the forwarded
-# clocks mod_clk and res_clk up to 128 ps and irq and lock up to 8 ps pessimistic. The first limits, 3 and 6 ps, were
-# set from releases 1.0 and 1.1, where adc_ovr's hold read 3 ps optimistic; on release 1.2 it read 4 ps
-# and irq's setup 7 ps pessimistic, from the interpolation of the model's tables.
-HANDOFF_MODEL_LIMITS = --limit 0.005 --port-limit mod_code,res_data,res_valid=0.128 --port-limit irq,lock=0.008
+# Model against flat timing, each difference with its cause:
+# - The model is one cell, so it cannot credit the clock path that launch and capture share (clock reconvergence
+#   pessimism under the 5% derates). The outputs timed to the forwarded clocks mod_clk and res_clk read 50 to 130 ps
+#   pessimistic for that alone. Flat timing's own credit at each port, found with the credit turned off, is taken
+#   off flat timing's slack before the comparison.
+# - At the 10 pF board load the model interpolates each output pad's delay over its own load points, which are
+#   fewer than the pad's. Each output is allowed the difference that this gives on the pad's own tables, times the
+#   late derate of 1.05 (load_axis_ns).
+# - Beyond that, the model may read 1 ps optimistic, for slacks and tables written to 0.1 ps and 0.01 ps and the
+#   interpolation of its other table axes. It may read
+#   up to 10 ps pessimistic: the outputs timed to core_clk read 6 to 9 ps pessimistic at each of the model's own load
+#   points, a cause not yet found, and a pessimistic model hides no miss at the top.
+HANDOFF_MODEL_LIMITS = --limit 0.001 --pessimistic-limit 0.010 --load 10.0 --derate 1.05
 
 define readback
 	$(2) > $(HANDOFF_READ)/$(1).log 2>&1; status=$$?; \
@@ -112,11 +127,28 @@ endef
 
 readback_corner = $(call readback,func_$(1),READ_LIBS="$(HANDOFF_LIBS_$(1))" READ_NETLIST=$(HANDOFF_VIEW).v \
   READ_TOP=$(DESIGN_NAME) READ_SDC=$(HANDOFF_VIEW)_func.sdc READ_SPEF=$(HANDOFF_VIEW)_$(1).spef \
-  READ_MODEL=$(HANDOFF_VIEW)_$(1).lib READ_OUT=$(HANDOFF_READ)/func_$(1) \
+  READ_SPEF_CELLS=$(HANDOFF_WORK)/spef_cells_$(1).tsv READ_MODEL=$(HANDOFF_VIEW)_$(1).lib READ_OUT=$(HANDOFF_READ)/func_$(1) \
   timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
 
+# flat timing of the ports with the credit of the shared clock path, the model in its wrapper, and the comparison
+define readback_model
+	$(call readback,flat_ports_$(1),READ_LIBS="$(HANDOFF_LIBS_$(1))" READ_NETLIST=$(HANDOFF_VIEW).v \
+	  READ_TOP=$(DESIGN_NAME) READ_SDC=$(HANDOFF_WORK)/model/func.sdc READ_SPEF=$(HANDOFF_VIEW)_$(1).spef \
+	  READ_SPEF_CELLS=$(HANDOFF_WORK)/spef_cells_$(1).tsv READ_CREDIT=1 READ_OUT=$(HANDOFF_READ)/flat_ports_$(1) \
+	  READ_SLACKS=$(HANDOFF_READ)/flat_ports_$(1).tsv timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
+	$(call readback,model_ports_$(1),READ_LIBS=$(HANDOFF_VIEW)_$(1).lib READ_NETLIST=$(HANDOFF_READ)/model_wrapper.v \
+	  READ_TOP=$(DESIGN_NAME)_model READ_SDC=$(HANDOFF_WORK)/model/func.sdc READ_OUT=$(HANDOFF_READ)/model_ports_$(1) \
+	  READ_SLACKS=$(HANDOFF_READ)/model_ports_$(1).tsv timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
+	python3 scripts/model_ports.py compare --flat $(HANDOFF_READ)/flat_ports_$(1).tsv \
+	  --model $(HANDOFF_READ)/model_ports_$(1).tsv --report $(HANDOFF_READ)/model_vs_flat_$(1).tsv $(HANDOFF_MODEL_LIMITS) \
+	  --pad-lib $(foreach lib,$(HANDOFF_LIBS_$(1)),$(if $(findstring /sg13g2_io_,$(lib)),$(lib))) \
+	  --netlist $(HANDOFF_VIEW).v --model-lib $(HANDOFF_VIEW)_$(1).lib
+
+endef
+
 $(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_WORK)/model/func.sdc \
-  scripts/read_views.tcl scripts/read_timing.tcl scripts/read_gds.py scripts/model_ports.py
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef_cells_$(corner).tsv) \
+  scripts/read_views.tcl scripts/read_timing.tcl scripts/spef_cells.tcl scripts/read_gds.py scripts/model_ports.py
 	rm -rf $(HANDOFF_READ) $@
 	mkdir -p $(HANDOFF_READ)
 	$(call readback,netlist,READ_LEFS="$(HANDOFF_LEFS)" READ_CHIP_LEF=$(HANDOFF_VIEW).lef READ_NETLIST=$(HANDOFF_VIEW).v \
@@ -130,19 +162,12 @@ $(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDO
 	$(call readback_corner,fast_1p32V_m40C)
 	$(call readback,shift_$(HANDOFF_SLOW),READ_LIBS="$(HANDOFF_LIBS_$(HANDOFF_SLOW))" READ_NETLIST=$(HANDOFF_VIEW).v \
 	  READ_TOP=$(DESIGN_NAME) READ_SDC=$(HANDOFF_VIEW)_shift.sdc READ_SPEF=$(HANDOFF_VIEW)_$(HANDOFF_SLOW).spef \
-	  READ_OUT=$(HANDOFF_READ)/shift_$(HANDOFF_SLOW) timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
-	$(call readback,flat_ports,READ_LIBS="$(HANDOFF_LIBS_$(HANDOFF_SLOW))" READ_NETLIST=$(HANDOFF_VIEW).v \
-	  READ_TOP=$(DESIGN_NAME) READ_SDC=$(HANDOFF_WORK)/model/func.sdc READ_SPEF=$(HANDOFF_VIEW)_$(HANDOFF_SLOW).spef \
-	  READ_OUT=$(HANDOFF_READ)/flat_ports READ_SLACKS=$(HANDOFF_READ)/flat_ports.tsv \
-	  timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
+	  READ_SPEF_CELLS=$(HANDOFF_WORK)/spef_cells_$(HANDOFF_SLOW).tsv READ_OUT=$(HANDOFF_READ)/shift_$(HANDOFF_SLOW) timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
 	python3 scripts/model_ports.py wrapper --netlist $(HANDOFF_VIEW).v --top $(DESIGN_NAME) --module $(DESIGN_NAME)_model \
 	  --out $(HANDOFF_READ)/model_wrapper.v
-	$(call readback,model_ports,READ_LIBS=$(HANDOFF_VIEW)_$(HANDOFF_SLOW).lib READ_NETLIST=$(HANDOFF_READ)/model_wrapper.v \
-	  READ_TOP=$(DESIGN_NAME)_model READ_SDC=$(HANDOFF_WORK)/model/func.sdc READ_OUT=$(HANDOFF_READ)/model_ports \
-	  READ_SLACKS=$(HANDOFF_READ)/model_ports.tsv timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
-	python3 scripts/model_ports.py compare --flat $(HANDOFF_READ)/flat_ports.tsv --model $(HANDOFF_READ)/model_ports.tsv \
-	  --report $(HANDOFF_READ)/model_vs_flat_$(HANDOFF_SLOW).tsv $(HANDOFF_MODEL_LIMITS)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call readback_model,$(corner)))
 	$(call readback,gds,timeout 1200 python3 scripts/read_gds.py --gds $(HANDOFF_VIEW).gds --def $(HANDOFF_RESULTS)/6_final.def)
 	grep -h -E '^(netlist|abstract|supplies|constraints|parasitics|model|gds|PASS)' $(HANDOFF_READ)/*.log > $@.new
-	cat $(HANDOFF_READ)/model_vs_flat_$(HANDOFF_SLOW).tsv >> $@.new
+	for corner in $(HANDOFF_CORNERS); do echo "model against flat timing, $$corner"; \
+	  cat $(HANDOFF_READ)/model_vs_flat_$$corner.tsv; done >> $@.new
 	mv $@.new $@
