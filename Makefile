@@ -117,20 +117,22 @@ include tools/checks.mk
 
 CI_LOGS = build/ci
 
-# The benches of release 1.0 and of the patched sources of releases 1.1 and 1.2, and the comparison of the pins of
-# the 1.0 and 1.1 RTLs under the 1.0 bench, run beside the layout steps, which all read the one placed database, so
-# placement comes first among them. Each step's output goes to its own log, printed when the step ends.
-.PHONY: ci bench bench-$(ECO1) bench-$(ECO2) check-flow equiv early check-floorplan
-ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
+# The benches of release 1.0 and of the patched sources of releases 1.1 to 1.3, release 1.3's runs beyond its
+# sign-off bench, and the comparisons of the pins of the 1.0 and 1.1 RTLs under the 1.0 bench and of the 1.2 and 1.3
+# RTLs under the 1.2 bench, run beside the layout steps, which all read the one placed database, so placement comes
+# first among them. Each step's output goes to its own log, printed when the step ends.
+CI_STEPS = bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) bench-$(ECO3)-corners $(ECO1)-pins $(ECO3)-pins
+.PHONY: ci bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) check-flow equiv early check-floorplan
+ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied $(ECO3_SRC)/applied
 	@mkdir -p $(CI_LOGS); \
 	step() { start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 > $(CI_LOGS)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  cat $(CI_LOGS)/$$1.log; echo "ci: $$1 $$result in $$(($$(date +%s) - start)) s" | tee $(CI_LOGS)/$$1.result; }; \
 	layout() { step place; grep -q passed $(CI_LOGS)/place.result || return 0; \
 	  for name in check-flow equiv early check-floorplan; do step $$name & done; wait; }; \
-	rm -f $(CI_LOGS)/*.result; step bench & step bench-$(ECO1) & step bench-$(ECO2) & step $(ECO1)-pins & layout; wait; \
+	rm -f $(CI_LOGS)/*.result; for name in $(CI_STEPS); do step $$name & done; layout; wait; \
 	passed=0; failed=0; \
-	for name in bench bench-$(ECO1) bench-$(ECO2) $(ECO1)-pins place check-flow equiv early check-floorplan; do \
+	for name in $(CI_STEPS) place check-flow equiv early check-floorplan; do \
 	  if grep -qs passed $(CI_LOGS)/$$name.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
 	  test -f $(CI_LOGS)/$$name.result || echo "ci: $$name not run"; fi; \
 	done; \
@@ -301,11 +303,15 @@ HANDOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 include tools/handoff.mk
 include scripts/handoff.mk
 
-# release 1.2 by default, from the spare-cell ECO's result and its sign-off run; the earlier releases into folders
+# release 1.3 by default, from the metal-only ECO's result and its sign-off run; the earlier releases into folders
 # of their own
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-views-reports
-handoff: $(ECO2_SRC)/applied
-	$(MAKE) --no-print-directory $(ECO2_CHECKS) HANDOFF=build/handoff HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO2).toml \
+.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-views-reports
+handoff: $(ECO3_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO3_CHECKS) HANDOFF=build/handoff HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO3).toml \
+	  handoff-views-reports
+
+handoff-1.2: $(ECO2_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO2_CHECKS) HANDOFF=build/handoff-1.2 HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO2).toml \
 	  handoff-views-reports
 
 handoff-1.1: $(ECO1_SRC)/applied
@@ -319,7 +325,7 @@ handoff-views-reports: handoff-views handoff-reports
 
 # Every release from a clean checkout to GDS, the sign-off command on each with the release bars, and the project's
 # own checks on each layout. The releases run side by side: release 1.0's sign-off starts while the ECO stages of
-# releases 1.1 and 1.2 run. Each release's output goes to its own log, printed when it ends.
+# releases 1.1 to 1.3 run. Each release's output goes to its own log, printed when it ends.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 # The release bars compare each configuration's figures with runs/signoff.csv and refuse to write it. A new
 # configuration's figures come first from a run without the bars, SIGNOFF_RECORD=1, which is no release sign-off.
@@ -336,7 +342,7 @@ release_signoff = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
 
 signoff:
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 3 signoff-1.0 signoff-1.1 signoff-1.2; status=$$?; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3; status=$$?; \
 	echo "signoff: all releases in $$(($$(date +%s) - start)) s"; \
 	test $$status -eq 0
 
@@ -349,7 +355,7 @@ signoff-1.1: eco1-gds eco1-frozen eco1-pins
 signoff-1.2: eco2-gds eco2-frozen $(ECO2_SRC)/applied
 	$(call release_signoff,$(DESIGN_NAME)_$(ECO2),$(ECO2_CHECKS))
 
-signoff-1.3: eco3-gds eco3-frozen $(ECO3_SRC)/applied
+signoff-1.3: eco3-gds eco3-frozen eco3-pins bench-eco3-corners $(ECO3_SRC)/applied
 	$(call release_signoff,$(DESIGN_NAME)_$(ECO3),$(ECO3_CHECKS))
 
 # the project's own checks on the release 1.1 layout, with its sign-off run's files and the patched RTL

@@ -10,6 +10,11 @@ read_verilog $::env(MODEL_NETLIST)
 link_design $::env(MODEL_TOP)
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
+# antenna diodes, which the netlist leaves out, load the nets as in the model's own session
+if {[info exists ::env(MODEL_SPEF_CELLS)]} {
+  source [file join [file dirname [info script]] spef_cells.tcl]
+  add_spef_cells $::env(MODEL_SPEF_CELLS)
+}
 read_spef $::env(MODEL_SPEF)
 
 # slews of the model's check tables

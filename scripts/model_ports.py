@@ -126,19 +126,115 @@ def read_slacks(path):
     rows = OrderedDict()
     with open(path) as table:
         header = table.readline().split()
-        if header != ["port", "direction", "setup", "hold"]:
+        if header not in (["port", "direction", "setup", "hold"],
+                          ["port", "direction", "setup", "hold", "setup_credit", "hold_credit"]):
             sys.exit(f"FAIL comparison: {path} has no slack table")
         for line in table:
             fields = line.split()
-            if len(fields) != 4:
+            if len(fields) != len(header):
                 sys.exit(f"FAIL comparison: unparsed line in {path}: {line.strip()}")
-            port, direction, setup, hold = fields
-            rows[port] = (direction, setup, hold)
+            port, direction, *values = fields
+            try:
+                values = [None if value == "none" else float(value) for value in values]
+            except ValueError:
+                sys.exit(f"FAIL comparison: unparsed line in {path}: {line.strip()}")
+            if len(values) == 2:
+                values += [0.0, 0.0]
+            rows[port] = (direction, *values)
     if not rows:
         sys.exit(f"FAIL comparison: {path} lists no port")
     return rows
 
 
+# Output arcs: the model keeps fewer load points than the pad cell's own tables (for example 0, 3, 12 and 15 pF
+# where the pad has 1, 3, 7, 9, 12 and 15), so at the board load the model interpolates the pad's delay over a wider
+# interval than flat timing does. For each output, the allowance is the largest difference at the board load, over
+# the pad's input slews and both edges, between the pad's own delay curve interpolated on the model's load points
+# and on the pad's, times the late derate.
+def liberty_number_list(text):
+    return [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", text)]
+
+
+def piecewise(points, values, x):
+    if x <= points[0]:
+        low = 0
+    elif x >= points[-1]:
+        low = len(points) - 2
+    else:
+        low = max(i for i in range(len(points) - 1) if points[i] <= x)
+    x0, x1, y0, y1 = points[low], points[low + 1], values[low], values[low + 1]
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+def pad_tables(libraries):
+    pads = {}
+    for path in libraries:
+        text = open(path).read()
+        for cell in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text, re.M):
+            body = text[cell.start():group_end(text, cell.start())]
+            pin = re.search(r"pin\s*\(\s*\"?pad\"?\s*\)\s*\{", body)
+            if not pin:
+                continue
+            pin_body = body[pin.start():group_end(body, pin.start())]
+            tables = []
+            for table in re.finditer(r"cell_(rise|fall)\s*\(\s*\w+\s*\)\s*\{", pin_body):
+                group = pin_body[table.start():group_end(pin_body, table.start())]
+                index_1 = re.search(r'index_1\s*\("([^"]*)"\)', group)
+                index_2 = re.search(r'index_2\s*\("([^"]*)"\)', group)
+                values = re.search(r"values\s*\((.*?)\)\s*;", group, re.S)
+                if not (index_1 and index_2 and values):
+                    sys.exit(f"FAIL comparison: a delay table of {cell.group(1)} in {path} has no indexes")
+                slews, loads = liberty_number_list(index_1.group(1)), liberty_number_list(index_2.group(1))
+                numbers = liberty_number_list(values.group(1))
+                if len(numbers) != len(slews) * len(loads):
+                    sys.exit(f"FAIL comparison: a delay table of {cell.group(1)} in {path} has {len(numbers)} values")
+                rows = [numbers[i * len(loads):(i + 1) * len(loads)] for i in range(len(slews))]
+                tables.append((table.group(1), loads, rows))
+            if tables:
+                pads[cell.group(1)] = tables
+    return pads
+
+
+def model_load_axes(path):
+    text = open(path).read()
+    templates = read_templates(text)
+    axes = {}
+    for pin in re.finditer(r'^\s*pin\("(\w+)"\)\s*\{', text, re.M):
+        body = text[pin.start():group_end(text, pin.start())]
+        if "direction : output;" not in body:
+            continue
+        for table in re.finditer(r"cell_(rise|fall)\((\w+)\)", body):
+            template = templates.get(table.group(2))
+            loads = [points for name, points in template or [] if name == "total_output_net_capacitance"]
+            if not loads:
+                sys.exit(f"FAIL comparison: the {table.group(1)} delay of {pin.group(1)} in {path} has no load axis")
+            axes.setdefault(pin.group(1), {}).setdefault(table.group(1), []).append(loads[0])
+    return axes
+
+
+def load_allowances(args):
+    pads = pad_tables(args.pad_lib)
+    netlist = open(args.netlist).read()
+    drivers = {}
+    for cell, port in re.findall(r"^\s*(\w+)\s+\S+\s*\([^;]*?\.pad\((\w+(?:\[\d+\])?)\)", netlist, re.M):
+        if cell in pads:
+            drivers[port] = cell
+    allowances = {}
+    for port, edges in model_load_axes(args.model_lib).items():
+        if port not in drivers:
+            sys.exit(f"FAIL comparison: no output pad drives {port} in {args.netlist}")
+        worst = 0.0
+        for edge, loads, rows in pads[drivers[port]]:
+            for model_loads in edges.get(edge, []):
+                for row in rows:
+                    on_model = piecewise(model_loads, [piecewise(loads, row, x) for x in model_loads], args.load)
+                    worst = max(worst, abs(on_model - piecewise(loads, row, args.load)))
+        allowances[port] = worst * args.derate
+    return allowances
+
+
+# The model is one cell, so its launch and capture clock paths share nothing. It is compared with flat timing
+# less the credit that flat timing gives for the clock path that both share (clock reconvergence pessimism).
 def compare(args):
     flat = read_slacks(args.flat)
     model = read_slacks(args.model)
@@ -147,40 +243,59 @@ def compare(args):
     limits = {}
     for item in args.port_limit:
         try:
-            names, value = item.split("=")
-            limits.update((name, float(value)) for name in names.split(","))
+            names, checks, value = item.split(":")
+            for name in names.split(","):
+                for check in checks.split(","):
+                    if check not in ("setup", "hold"):
+                        raise ValueError
+                    limits[(name, check)] = float(value)
         except ValueError:
             sys.exit(f"FAIL comparison: cannot read the limit {item}")
+    if args.pad_lib is not None and not (args.pad_lib and args.netlist and args.model_lib):
+        sys.exit("FAIL comparison: --pad-lib needs its files, --netlist and --model-lib")
+    allowances = load_allowances(args) if args.pad_lib else {}
     groups = OrderedDict()
-    for port, (direction, *slacks) in flat.items():
+    for port, (direction, *values) in flat.items():
         group = re.sub(r"\[\d+\]$", "", port)
-        groups.setdefault((group, direction), []).append((slacks, model[port][1:]))
-    unknown = sorted(set(limits) - {group for group, _ in groups})
+        groups.setdefault((group, direction), []).append((values, model[port][1:]))
+    unknown = sorted({name for name, _ in limits} - {group for group, _ in groups})
     if unknown:
         sys.exit(f"FAIL comparison: limits for ports that are not timed: {', '.join(unknown)}")
 
-    def worst(values):
-        numbers = [float(value) for value in values if value != "none"]
-        return min(numbers) if numbers else None
+    def show(value, digits=3):
+        return "-" if value is None else f"{value:.{digits}f}"
 
-    def show(value):
-        return "-" if value is None else f"{value:.3f}"
-
-    lines = ["group\tdirection\tports\tcheck\tflat_ns\tmodel_ns\tmodel_minus_flat_ns\tlimit_ns"]
+    lines = ["group\tdirection\tports\tcheck\tflat_ns\tshared_clock_credit_ns\tmodel_ns\tmodel_minus_flat_ns"
+             "\tload_axis_ns\toptimistic_limit_ns\tpessimistic_limit_ns"]
     failures = []
     for (group, direction), ports in groups.items():
-        limit = limits.get(group, args.limit)
+        allowance = max((allowances.get(port, 0.0) for port in flat
+                         if re.sub(r"\[\d+\]$", "", port) == group), default=0.0)
         for index, check in enumerate(["setup", "hold"]):
-            flat_worst = worst(flat_slacks[index] for flat_slacks, _ in ports)
-            model_worst = worst(model_slacks[index] for _, model_slacks in ports)
-            difference = None if flat_worst is None or model_worst is None else model_worst - flat_worst
-            lines.append(f"{group}\t{direction}\t{len(ports)}\t{check}\t{show(flat_worst)}\t{show(model_worst)}\t"
-                         f"{show(difference)}\t{limit:.3f}")
+            limit = limits.get((group, check), args.limit) + allowance
+            pessimistic = max(limit, args.pessimistic_limit + allowance)
+            flat_worst = None
+            model_worst = None
+            for flat_values, model_values in ports:
+                slack, credit = flat_values[index], flat_values[index + 2]
+                if slack is not None and (flat_worst is None or slack < flat_worst[0]):
+                    flat_worst = (slack, credit)
+                if model_values[index] is not None and (model_worst is None or model_values[index] < model_worst):
+                    model_worst = model_values[index]
+            difference = None
+            if flat_worst is not None and model_worst is not None:
+                difference = model_worst - (flat_worst[0] - flat_worst[1])
+            lines.append(f"{group}\t{direction}\t{len(ports)}\t{check}\t{show(flat_worst and flat_worst[0])}\t"
+                         f"{show(flat_worst and flat_worst[1])}\t{show(model_worst)}\t{show(difference, 4)}\t{allowance:.4f}"
+                         f"\t{limit:.4f}\t{pessimistic:.4f}")
             if (flat_worst is None) != (model_worst is None):
                 failures.append(f"{group} {check} is timed in only one of flat and model")
-            # slacks are read to 1 ps
-            elif difference is not None and abs(difference) > limit + 0.0005:
-                failures.append(f"{group} {check} reads {difference:+.3f} ns against flat timing, over {limit:.3f} ns")
+            elif difference is not None and difference > limit:
+                failures.append(f"{group} {check} reads {difference:+.4f} ns against flat timing, more optimistic "
+                                f"than {limit:.4f} ns")
+            elif difference is not None and -difference > pessimistic:
+                failures.append(f"{group} {check} reads {difference:+.4f} ns against flat timing, more pessimistic "
+                                f"than {pessimistic:.4f} ns")
     open(args.report, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
     for failure in failures:
@@ -188,6 +303,51 @@ def compare(args):
     if failures:
         sys.exit(1)
     print(f"PASS comparison: {len(flat)} ports within their limits")
+
+
+# Instance pins of the parasitics whose cells the netlist leaves out, such as antenna diodes and bond pads
+def spef_cells(args):
+    netlist = open(args.netlist).read()
+    used = set(re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", netlist, re.M))
+    names = {}
+    rows = []
+    net = None
+    with open(args.spef) as spef:
+        section = None
+        for line in spef:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+                continue
+            if section == "map":
+                fields = line.split()
+                if len(fields) == 2 and fields[0].startswith("*"):
+                    names[fields[0]] = fields[1]
+                    continue
+                if not fields:
+                    continue
+                section = None
+            if line.startswith("*D_NET"):
+                net = names.get(line.split()[1], line.split()[1])
+            elif line.startswith("*I ") and net is not None:
+                fields = line.split()
+                if len(fields) != 5 or fields[3] != "*D":
+                    sys.exit(f"FAIL parasitics: unparsed line in {args.spef}: {line.strip()}")
+                if fields[4] in used:
+                    continue
+                instance, _, pin = fields[1].rpartition(":")
+                instance = names.get(instance, instance)
+                rows.append((re.sub(r"\\(.)", r"\1", instance), fields[4], pin, re.sub(r"\\(.)", r"\1", net)))
+    if not names or net is None:
+        sys.exit(f"FAIL parasitics: no name map or net in {args.spef}")
+    with open(args.out, "w") as table:
+        table.write("instance\tcell\tpin\tnet\n")
+        for row in rows:
+            table.write("\t".join(row) + "\n")
+    cells = OrderedDict()
+    for _, cell, _, _ in rows:
+        cells[cell] = cells.get(cell, 0) + 1
+    print(f"parasitics: {len(rows)} pins of cells that {args.netlist} leaves out: "
+          + (", ".join(f"{count} {cell}" for cell, count in cells.items()) or "none"))
 
 
 def main():
@@ -202,15 +362,28 @@ def main():
     make_comparison.add_argument("--flat", required=True)
     make_comparison.add_argument("--model", required=True)
     make_comparison.add_argument("--report", required=True)
-    make_comparison.add_argument("--limit", type=float, required=True)
-    make_comparison.add_argument("--port-limit", action="append", default=[])
+    make_comparison.add_argument("--limit", type=float, required=True,
+                                 help="ns by which the model may read a slack above flat timing's, less its credit")
+    make_comparison.add_argument("--pessimistic-limit", type=float, default=0.0,
+                                 help="ns by which it may read below, if more than --limit")
+    make_comparison.add_argument("--port-limit", action="append", default=[],
+                                 help="PORTS:CHECKS:NS, such as irq,lock:setup:0.009")
+    make_comparison.add_argument("--pad-lib", nargs="*", help="Liberty of the output pads")
+    make_comparison.add_argument("--netlist", help="chip netlist, for the pad that drives each output")
+    make_comparison.add_argument("--model-lib", help="the model, for the load points of its output tables")
+    make_comparison.add_argument("--load", type=float, default=10.0, help="board load in pF")
+    make_comparison.add_argument("--derate", type=float, default=1.05, help="late cell derate")
     make_bound = commands.add_parser("bound")
     make_bound.add_argument("--model", required=True)
     make_bound.add_argument("--bounds", required=True)
     make_bound.add_argument("--ports", nargs="+", required=True)
     make_bound.add_argument("--out", required=True)
+    make_cells = commands.add_parser("spef-cells")
+    make_cells.add_argument("--spef", required=True)
+    make_cells.add_argument("--netlist", required=True)
+    make_cells.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"wrapper": wrapper, "compare": compare, "bound": bound}[args.command](args)
+    {"wrapper": wrapper, "compare": compare, "bound": bound, "spef-cells": spef_cells}[args.command](args)
 
 
 if __name__ == "__main__":

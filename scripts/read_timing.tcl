@@ -15,6 +15,13 @@ if {[llength [all_clocks]] == 0} {
   fail "constraints: no clock"
 }
 
+# Cells that the logical netlist leaves out but the parasitics load (antenna diodes) are added where they have a
+# timing view, or flat timing loses their pins. Bond pads have none, and the hand-off clears their nets' capacitance.
+if {[info exists ::env(READ_SPEF_CELLS)]} {
+  source [file join [file dirname [info script]] spef_cells.tcl]
+  add_spef_cells $::env(READ_SPEF_CELLS)
+}
+
 # parasitics: every net annotated
 if {[info exists ::env(READ_SPEF)]} {
   read_spef $::env(READ_SPEF)
@@ -73,35 +80,60 @@ if {[info exists ::env(READ_MODEL)]} {
 }
 
 # worst setup and hold slack at each port, for the comparison of model and flat timing
+proc worst_slacks {port side} {
+  set slacks {}
+  foreach delay {max min} {
+    set worst none
+    foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "none" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend slacks $worst
+  }
+  return $slacks
+}
+
+# With READ_CREDIT, the table adds what flat timing credits each slack for the clock path that launch and capture
+# share, found as the slack less that without the credit.
 if {[info exists ::env(READ_SLACKS)]} {
   set clock_ports {}
   foreach clock [all_clocks] {
     lappend clock_ports {*}[get_full_name [get_property $clock sources]]
   }
-  set file [open $::env(READ_SLACKS) w]
-  puts $file "port\tdirection\tsetup\thold"
+  set ports {}
   foreach port [concat [all_inputs] [all_outputs]] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports} {
-      continue
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend ports $port
     }
-    set direction [get_property $port direction]
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set slacks {}
-    foreach delay {max min} {
-      set worst none
-      foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "none" || $slack < $worst} {
-          set worst $slack
-        }
+  }
+  set rows {}
+  foreach port $ports {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    dict set rows [get_full_name $port] [worst_slacks $port $side]
+  }
+  set header "port\tdirection\tsetup\thold"
+  if {[info exists ::env(READ_CREDIT)]} {
+    append header "\tsetup_credit\thold_credit"
+    set sta_crpr_enabled 0
+    foreach port $ports {
+      set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+      set credits {}
+      foreach with [dict get $rows [get_full_name $port]] without [worst_slacks $port $side] {
+        lappend credits [expr {$with eq "none" || $without eq "none" ? "none" : $with - $without}]
       }
-      if {$worst ne "none"} {
-        set worst [format %.3f $worst]
-      }
-      lappend slacks $worst
+      dict set rows [get_full_name $port] [concat [dict get $rows [get_full_name $port]] $credits]
     }
-    puts $file "$name\t$direction\t[join $slacks \t]"
+    set sta_crpr_enabled 1
+  }
+  set file [open $::env(READ_SLACKS) w]
+  puts $file $header
+  foreach port $ports {
+    set values [lmap value [dict get $rows [get_full_name $port]] {
+      expr {$value eq "none" ? "none" : [format %.4f $value]}
+    }]
+    puts $file "[get_full_name $port]\t[get_property $port direction]\t[join $values \t]"
   }
   close $file
 }

@@ -1,0 +1,1 @@
+s/ READ_CREDIT=1//
