@@ -53,3 +53,21 @@ artvin_chip_eco2,setup_slack_ns,0.237194
 artvin_chip_eco2,synth_cells,52637
 artvin_chip_eco2,timed_endpoints,59510
 artvin_chip_eco2,wire_length_um,3.51998e+06
+artvin_chip_eco3,bench_code_chips,1023
+artvin_chip_eco3,bench_lanes,6
+artvin_chip_eco3,bench_map_cycles,87978
+artvin_chip_eco3,cell_area_um2,1.06701e+06
+artvin_chip_eco3,core_area_um2,4.48084e+06
+artvin_chip_eco3,die_area_um2,8.16816e+06
+artvin_chip_eco3,excepted_endpoints,35804
+artvin_chip_eco3,exceptions,13
+artvin_chip_eco3,hold_slack_ns,0.058756
+artvin_chip_eco3,max_delays_ns,10
+artvin_chip_eco3,multicycles,3
+artvin_chip_eco3,period_ns,10
+artvin_chip_eco3,power_mw,60.2198
+artvin_chip_eco3,search_map_margin,29
+artvin_chip_eco3,setup_slack_ns,0.237256
+artvin_chip_eco3,synth_cells,52629
+artvin_chip_eco3,timed_endpoints,59517
+artvin_chip_eco3,wire_length_um,3.52086e+06
