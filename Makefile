@@ -340,9 +340,11 @@ release_signoff = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
   echo "signoff: $(1) in $$(($$(date +%s) - start)) s"; \
   test $$status -eq 0 -a $$checks -eq 0
 
+# Three releases side by side fit the machine's 47 GB; with four, the kernel stopped one sign-off for memory.
+SIGNOFF_RELEASES = 3
 signoff:
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 4 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3; status=$$?; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_RELEASES) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3; status=$$?; \
 	echo "signoff: all releases in $$(($$(date +%s) - start)) s"; \
 	test $$status -eq 0
 
