@@ -159,3 +159,21 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - 0 (all)
      - 1.050, 1.056, 1.067
      - ``2026-12-22-signoff-8.rst``
+   * - release 1.3 ECO, ``make eco3`` on a rebuild of release 1.2 (final DEF equal to run 8's)
+     - metal-only ECO on ten spares, 25 changed nets routed incrementally in 16 s; frozen check 12 of 12
+     - +0.376 (router's extraction); ``irq`` port +1.330 to +0.891
+     - 0
+     - +0.073 (fast, router's extraction)
+     - none; incremental
+     - router 0, antenna 0
+     - 1.067
+     - 0 cells added, removed, moved or resized, 27 nets rerouted (``2026-12-22-eco3.rst``)
+   * - release 1.3 sign-off attempts on the development build, ``make signoff-1.3``
+     - first, ``--only design``: stopped at 16 bench runs (at most 12); second: bench and gate-level simulation failed on ``spi_sweep`` and from random start 3 (review R24), and the run was stopped; third, with ``SIGNOFF_RECORD=1``: SIGNOFF PASS, 30 checks, own checks 6 of 6, 1,823 s
+     - +0.237 (sign-off, all modes and corners)
+     - 0
+     - +0.059
+     - none
+     - 0
+     - 1.067
+     - release 1.3's figures written to ``runs/signoff.csv`` (``2026-12-22-signoff-9.rst``)
