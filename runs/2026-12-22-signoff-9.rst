@@ -119,3 +119,33 @@ map drain). Release 1.3's frozen comparison lists TopVia1 to TopMetal2 under ``l
 the plan's flip-flop as the one clock tree exception. The route picture of release 1.3 is
 ``runs/signoff-9/artvin_chip_eco3_route.png``; the spares used and the new wires are in
 ``runs/eco3/artvin_chip_eco3_wires.png``.
+
+Hand-off views
+--------------
+
+``make handoff`` (release 1.3) and ``make handoff-1.2`` then ran in the same clone from this run's layouts and
+reports, and both passed, every view read back. Each corner's model was compared with flat timing of its corner, each
+in a session of its own (``runs/signoff-9/model_vs_flat_RELEASE_CORNER.tsv``). Every port is within its limit at every
+corner on both releases:
+
+- largest optimistic difference: ``spi_miso`` hold at the slow corner, +2.6 ps, against its 3.0 ps (1.0 ps and the
+  pad load axis' 2.0 ps); elsewhere at most +0.9 ps (``spi_mosi`` setup, fast corner); at the fast corner no hold
+  check reads more than +0.1 ps optimistic
+- largest pessimistic difference: ``irq`` and ``lock`` setup at the slow corner, -6.4 to -6.5 ps, whose cause is not
+  found; -1.4 ps at most at the typical and fast corners
+- shared clock credit taken off flat timing: 124, 77 and 51 ps on ``mod_code`` and 53, 33 and 22 ps on ``res_data``
+  and ``res_valid`` at the slow, typical and fast corners; the model then reads them within 4 ps
+- ``adc_ovr``'s hold at the slow corner reads -0.3 to -0.4 ps, with the antenna diode on its path in flat timing
+
+On the development build, the same read-back passed on release 1.1's layout at all three corners. The comparison
+failed as it should on bad inputs there: without the diodes in flat timing (``tests/cases/model_diodes_dropped.sed``)
+on ``adc_ovr``'s hold, +3.2 ps against 1.0 ps; without the shared clock credit (``model_credit_dropped.sed``) on the
+six forwarded-clock checks, 53 to 127 ps pessimistic; and with the bounded tables made without the diodes on
+``sync_in``'s setup, +3.2 ps. Without the diodes, flat timing read ``adc_ovr``'s hold 1.3378 ns on release 1.1 and
+1.3374 ns on release 1.2, against the models' 1.3410 and 1.3406 ns: the 3 and 4 ps of the earlier read-backs were
+the same 3.2 ps, rounded to 1 ps.
+
+Not run
+-------
+
+Release 1.0's hand-off views were not built again, and ``make handoff-1.1`` not in this clone.

@@ -35,7 +35,7 @@ Open in release 1.3:
 
 - `mode_held_by_map` fails (3 errors), the listed miss of the erratum above.
 - The 1.2 bench's `spi_sweep` does not give identical pins on the release 1.3 RTL, because it writes the new bit; the comparison accepts only the inverted `irq` and the bit's read-back while the bit is written.
-- The hand-off's slow model reads `irq` and `lock` 6.4 ps pessimistic on setup at every load point of its tables, a cause not found; the read-back allows up to 10 ps pessimistic.
+- The hand-off's slow model reads `irq` and `lock` 6.4 to 6.5 ps pessimistic on setup at every load point of its tables, a cause not found; the read-back allows up to 10 ps pessimistic.
 - The sign-off bench holds twelve runs, its maximum, so the corner runs and `irq_polarity` alone run outside sign-off, in `make bench-eco3-corners`, which CI and `make signoff` run. `ACTIVE_LOW` is checked in sign-off's bench at the end of `spi_sweep`.
 
 ### Release 1.2
