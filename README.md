@@ -35,7 +35,7 @@ Open in release 1.3:
 
 - `mode_held_by_map` fails (3 errors), the listed miss of the erratum above.
 - The 1.2 bench's `spi_sweep` does not give identical pins on the release 1.3 RTL, because it writes the new bit; the comparison accepts only the inverted `irq` and the bit's read-back while the bit is written.
-- The hand-off's slow model reads `irq` and `lock` 6.4 to 6.5 ps pessimistic on setup at every load point of its tables, a cause not found; the read-back allows up to 10 ps pessimistic.
+- The hand-off's slow model reads `irq` and `lock` 6.4 to 6.5 ps pessimistic on setup at the board load, and 6 to 10 ps at each of the model's own load points (measured on release 1.2), a cause not found; it is not the load axis or the derates, and the typical and fast models read within 1.4 ps. The read-back allows up to 10 ps pessimistic.
 - The sign-off bench holds twelve runs, its maximum, so the corner runs and `irq_polarity` alone run outside sign-off, in `make bench-eco3-corners`, which CI and `make signoff` run. `ACTIVE_LOW` is checked in sign-off's bench at the end of `spi_sweep`.
 
 ### Release 1.2
@@ -114,7 +114,7 @@ Release 1.0's figures come from sign-off run 5, a whole `make signoff` from a cl
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks of all four configurations side by side, release 1.3's runs beyond its sign-off bench (`make bench-eco3-corners`), the comparisons of the pins of the release 1.0 and 1.1 RTLs under the 1.0 bench (`make eco1-pins`) and of the 1.2 and 1.3 RTLs under the 1.2 bench (`make eco3-pins`), and the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. Release 1.2's RTL is release 1.1's, so it needs no pin comparison of its own. On a clean clone of commit ece3afe with an empty HOME it passed all twelve steps in 372 s, beside a sign-off run; the longest step was release 1.3's bench (372 s). CI leaves nothing out.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks of all four configurations side by side, release 1.3's runs beyond its sign-off bench (`make bench-eco3-corners`), the comparisons of the pins of the release 1.0 and 1.1 RTLs under the 1.0 bench (`make eco1-pins`) and of the 1.2 and 1.3 RTLs under the 1.2 bench (`make eco3-pins`), and the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. Release 1.2's RTL is release 1.1's, so it needs no pin comparison of its own. On a clean clone of commit 15c0618 with an empty HOME it passed all twelve steps in 375 s; the longest step was release 1.3's bench (374 s). A clone of ece3afe passed in 372 s beside a sign-off run. CI leaves nothing out.
 
 | target | result |
 |---|---|
