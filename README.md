@@ -13,7 +13,7 @@ The picture is the routed chip of sign-off run 5, release 1.0 (`flow/picture.tcl
 | 1.0 | 08d445b | ba897f7 | run 5 on a clean checkout of ba897f7, again in run 6, and with the release bars in run 8 |
 | 1.1 | 227df7a | 15d163b | run 6 on a clean checkout of 15d163b, and with the release bars in run 8 |
 | 1.2 | 09fe600 | fc746c5 | run 8 on a clean checkout of fc746c5, with the release bars |
-| 1.3 | RELEASE13 | fa5d989 | run 9 on a clean checkout of fa5d989, with the release bars |
+| 1.3 | 204c3e6 | fa5d989 | run 9 on a clean checkout of fa5d989, with the release bars |
 
 A release is named by its commit. The design column gives the commit whose sign-off inputs the release carries. Sign-off run 9 ran `signoff run --release` on all four configurations from one clean checkout of fa5d989. Sign-off run 8 ran `signoff run --release` on all three configurations from one clean checkout of fc746c5, so that nothing could stand open; runs 5 and 6 ran without the release bars. Run 7, the same from commit 39d875d, also gave SIGNOFF PASS for all three, but two of the project's own checks stopped on release 1.2's layout, and commit fc746c5 mended them. The commits after a release's design change only documents, records and the hand-off, and for release 1.1 one build fix (69d3b4e), after which a make called from another no longer added the own don't-use cells twice; it leaves every stamp and result of the top-level make as it was.
 
