@@ -233,6 +233,172 @@ def load_allowances(args):
     return allowances
 
 
+# The model's output tables at the clock port's zero slew: for each output, clock port, clock edge and output edge,
+# the largest late and the smallest early delay over the model's timing groups, at each of the table's load points.
+def model_output_arcs(path, clock_outputs=()):
+    text = open(path).read()
+    templates = read_templates(text)
+    arcs = {}
+    for pin in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M):
+        body = text[pin.start():group_end(text, pin.start())]
+        if "direction : output;" not in body or pin.group(1) in clock_outputs:
+            continue
+        for timing in re.finditer(r"timing\(\)\s*\{", body):
+            group = body[timing.start():group_end(body, timing.start())]
+            related = re.search(r'related_pin : "([^"]+)";', group)
+            kind = re.search(r"timing_type : (\w+);", group)
+            if not related or not kind:
+                sys.exit(f"FAIL arcs: a timing group of {pin.group(1)} in {path} has no related pin or type")
+            if kind.group(1) not in ("rising_edge", "falling_edge"):
+                continue
+            edge = "rise" if kind.group(1) == "rising_edge" else "fall"
+            for table in re.finditer(r"cell_(rise|fall)\((\w+)\)\s*\{", group):
+                table_text = group[table.start():group_end(group, table.start())]
+                axes = [list(axis) for axis in templates.get(table.group(2), [])]
+                for axis, values in re.findall(r'index_(\d)\("([^"]*)"\)', table_text):
+                    axes[int(axis) - 1][1] = liberty_number_list(values)
+                values = liberty_number_list(re.search(r"values\((.*?)\);", table_text, re.S).group(1))
+                names = [name for name, _ in axes]
+                if names == ["input_net_transition", "total_output_net_capacitance"]:
+                    slews, loads = axes[0][1], axes[1][1]
+                    if slews[0] != 0.0 or len(values) != len(slews) * len(loads):
+                        sys.exit(f"FAIL arcs: the {table.group(1)} table of {pin.group(1)} in {path} has no row "
+                                 "at zero slew or the wrong size")
+                    row = values[:len(loads)]
+                elif names == ["total_output_net_capacitance"]:
+                    loads, row = axes[0][1], values
+                else:
+                    sys.exit(f"FAIL arcs: the {table.group(1)} table of {pin.group(1)} in {path} has axes {names}")
+                for load, value in zip(loads, row):
+                    key = (pin.group(1), related.group(1), edge, table.group(1), round(load, 4))
+                    late, early = arcs.get(key, (value, value))
+                    arcs[key] = (max(late, value), min(early, value))
+    if not arcs:
+        sys.exit(f"FAIL arcs: no clock-to-output table in {path}")
+    return arcs
+
+
+# The model's check tables at zero clock and data slew: for each input, clock port, clock edge, check (recovery
+# counts as setup, removal as hold) and data edge, the largest requirement over the model's timing groups.
+CHECK_TYPES = {"setup": "setup", "recovery": "setup", "hold": "hold", "removal": "hold"}
+
+
+def model_input_checks(path, skipped=()):
+    text = open(path).read()
+    templates = read_templates(text)
+    checks = {}
+    for pin in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M):
+        body = text[pin.start():group_end(text, pin.start())]
+        if "direction : input;" not in body or pin.group(1) in skipped:
+            continue
+        for timing in re.finditer(r"timing\(\)\s*\{", body):
+            group = body[timing.start():group_end(body, timing.start())]
+            related = re.search(r'related_pin : "([^"]+)";', group)
+            kind = re.search(r"timing_type : (setup|hold|recovery|removal)_(rising|falling);", group)
+            if not kind:
+                continue
+            if not related:
+                sys.exit(f"FAIL arcs: a check of {pin.group(1)} in {path} has no related pin")
+            edge = "rise" if kind.group(2) == "rising" else "fall"
+            for table in re.finditer(r"(rise|fall)_constraint\((\w+)\)\s*\{", group):
+                table_text = group[table.start():group_end(group, table.start())]
+                axes = [list(axis) for axis in templates.get(table.group(2), [])]
+                for axis, values in re.findall(r'index_(\d)\("([^"]*)"\)', table_text):
+                    axes[int(axis) - 1][1] = liberty_number_list(values)
+                values = liberty_number_list(re.search(r"values\((.*?)\);", table_text, re.S).group(1))
+                if any(points[0] != 0.0 for _, points in axes) or not values:
+                    sys.exit(f"FAIL arcs: the {kind.group(0)} table of {pin.group(1)} in {path} has no point at "
+                             "zero slews")
+                key = (pin.group(1), related.group(1), edge, CHECK_TYPES[kind.group(1)], table.group(1))
+                checks[key] = max(checks.get(key, values[0]), values[0])
+    return checks
+
+
+# The outputs that carry a clock (forwarded clocks) end no data path, so they are left out here; their tables enter
+# the comparison with flat timing through the outputs timed against them. Inputs whose checks the hand-off times
+# again flat (the bounded ports) are left out too.
+def arc_points(args):
+    arcs = model_output_arcs(args.model, args.clock_output)
+    checks = model_input_checks(args.model, args.skip)
+    if not checks:
+        sys.exit(f"FAIL arcs: no input check in {args.model}")
+    with open(args.out, "w") as table:
+        table.write("port\tload\n")
+        for port in sorted({key[0] for key in checks}):
+            table.write(f"{port}\tcheck\n")
+        for port, load in sorted({(key[0], key[4]) for key in arcs}):
+            table.write(f"{port}\t{load:.4f}\n")
+
+
+# The writer's own difference: each table against its session at the same point, as the pessimism that it gives a
+# slack (positive) or its optimism (negative). Output delays are derated at the top, so their differences count
+# with the late and early derates; check tables carry the derates already. Optimism beyond the rounding limit fails,
+# and so does a difference beyond the pessimistic limit, which would show a model or a measurement gone wrong.
+def arc_offsets(args):
+    arcs = model_output_arcs(args.model, args.clock_output)
+    checks = model_input_checks(args.model, args.skip)
+    measured = {}
+    with open(args.measured) as table:
+        if table.readline().split() != ["port", "clock_pin", "edge", "transition", "load", "max", "min"]:
+            sys.exit(f"FAIL arcs: {args.measured} has no arrival table")
+        for line in table:
+            fields = line.split()
+            try:
+                if len(fields) != 7:
+                    raise ValueError
+                values = [None if value == "none" else float(value) for value in fields[5:]]
+                measured[tuple(fields[:4]) + (round(float(fields[4]), 4),)] = values
+            except ValueError:
+                sys.exit(f"FAIL arcs: unparsed line in {args.measured}: {line.strip()}")
+    required = {}
+    with open(args.measured_checks) as table:
+        if table.readline().split() != ["port", "clock_pin", "edge", "check", "transition", "value"]:
+            sys.exit(f"FAIL arcs: {args.measured_checks} has no requirement table")
+        for line in table:
+            fields = line.split()
+            try:
+                if len(fields) != 6 or fields[3] not in ("setup", "hold"):
+                    raise ValueError
+                required[tuple(fields[:5])] = float(fields[5])
+            except ValueError:
+                sys.exit(f"FAIL arcs: unparsed line in {args.measured_checks}: {line.strip()}")
+    failures = []
+    # every table point is timed, and every arc or check that the session times is in the model (a table may leave
+    # out a load point that another table of the same port has)
+    for key in sorted(set(arcs) - set(measured)) + sorted(set(checks) - set(required)):
+        failures.append(f"{' '.join(map(str, key))} is in the model but not timed in its session")
+    for arc in sorted({key[:4] for key in measured} - {key[:4] for key in arcs}):
+        failures.append(f"{' '.join(arc)} is timed in the session but has no table in the model")
+    for check in sorted(set(required) - set(checks)):
+        failures.append(f"{' '.join(check)} is timed in the session but has no table in the model")
+    ports = OrderedDict()
+    differences = []
+    for key in sorted(set(checks) & set(required)):
+        differences.append((key, key[3], checks[key] - required[key]))
+    for key in sorted(set(arcs) & set(measured)):
+        (late, early), (flat_late, flat_early) = arcs[key], measured[key]
+        if flat_late is None or flat_early is None:
+            failures.append(f"{' '.join(map(str, key))}: the session times no late or no early path")
+            continue
+        differences.append((key, "setup", (late - flat_late) * args.late_derate))
+        differences.append((key, "hold", (flat_early - early) * args.early_derate))
+    for key, check, pessimism in differences:
+        row = ports.setdefault(key[0], {})
+        row[check] = max(row.get(check, pessimism), pessimism)
+        if pessimism < -args.limit or pessimism > args.pessimistic_limit:
+            failures.append(f"{' '.join(map(str, key))}: the model's {check} reads {pessimism:+.5f} ns pessimistic "
+                            f"against its session, outside -{args.limit} to {args.pessimistic_limit} ns")
+    lines = ["port\tsetup_pessimism_ns\thold_pessimism_ns"]
+    lines += [f"{port}\t{row.get('setup', 0.0):.5f}\t{row.get('hold', 0.0):.5f}" for port, row in ports.items()]
+    open(args.out, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    for failure in failures:
+        print(f"FAIL arcs: {failure}")
+    if failures:
+        sys.exit(1)
+    print(f"PASS arcs: {len(differences)} table points of {len(ports)} ports against the model's session")
+
+
 # The model is one cell, so its launch and capture clock paths share nothing. It is compared with flat timing
 # less the credit that flat timing gives for the clock path that both share (clock reconvergence pessimism).
 def compare(args):
@@ -254,10 +420,15 @@ def compare(args):
     if args.pad_lib is not None and not (args.pad_lib and args.netlist and args.model_lib):
         sys.exit("FAIL comparison: --pad-lib needs its files, --netlist and --model-lib")
     allowances = load_allowances(args) if args.pad_lib else {}
+    writer = read_writer(args.writer, flat) if args.writer else {}
+    other = read_slacks(args.other_timer) if args.other_timer else None
+    if other is not None and set(other) != set(flat):
+        sys.exit(f"FAIL comparison: ports differ from the other timer's: {sorted(set(flat) ^ set(other))}")
     groups = OrderedDict()
     for port, (direction, *values) in flat.items():
         group = re.sub(r"\[\d+\]$", "", port)
-        groups.setdefault((group, direction), []).append((values, model[port][1:]))
+        groups.setdefault((group, direction), []).append((values, model[port][1:],
+                                                          other[port][1:] if other is not None else None, port))
     unknown = sorted({name for name, _ in limits} - {group for group, _ in groups})
     if unknown:
         sys.exit(f"FAIL comparison: limits for ports that are not timed: {', '.join(unknown)}")
@@ -266,28 +437,36 @@ def compare(args):
         return "-" if value is None else f"{value:.{digits}f}"
 
     lines = ["group\tdirection\tports\tcheck\tflat_ns\tshared_clock_credit_ns\tmodel_ns\tmodel_minus_flat_ns"
-             "\tload_axis_ns\toptimistic_limit_ns\tpessimistic_limit_ns"]
+             "\tload_axis_ns\twriter_ns\toptimistic_limit_ns\tpessimistic_limit_ns\tother_timer_minus_flat_ns"]
     failures = []
     for (group, direction), ports in groups.items():
         allowance = max((allowances.get(port, 0.0) for port in flat
                          if re.sub(r"\[\d+\]$", "", port) == group), default=0.0)
         for index, check in enumerate(["setup", "hold"]):
             limit = limits.get((group, check), args.limit) + allowance
-            pessimistic = max(limit, args.pessimistic_limit + allowance)
+            written = max([max(writer.get((port, check), 0.0), 0.0) for *_, port in ports], default=0.0)
+            pessimistic = max(limit, args.pessimistic_limit + allowance) + written
             flat_worst = None
             model_worst = None
-            for flat_values, model_values in ports:
+            other_worst = None
+            for flat_values, model_values, other_values, _ in ports:
                 slack, credit = flat_values[index], flat_values[index + 2]
                 if slack is not None and (flat_worst is None or slack < flat_worst[0]):
                     flat_worst = (slack, credit)
                 if model_values[index] is not None and (model_worst is None or model_values[index] < model_worst):
                     model_worst = model_values[index]
+                if other_values is not None and other_values[index] is not None \
+                        and (other_worst is None or other_values[index] < other_worst):
+                    other_worst = other_values[index]
             difference = None
             if flat_worst is not None and model_worst is not None:
                 difference = model_worst - (flat_worst[0] - flat_worst[1])
+            other_difference = None
+            if flat_worst is not None and other_worst is not None:
+                other_difference = other_worst - flat_worst[0]
             lines.append(f"{group}\t{direction}\t{len(ports)}\t{check}\t{show(flat_worst and flat_worst[0])}\t"
                          f"{show(flat_worst and flat_worst[1])}\t{show(model_worst)}\t{show(difference, 4)}\t{allowance:.4f}"
-                         f"\t{limit:.4f}\t{pessimistic:.4f}")
+                         f"\t{written:.4f}\t{limit:.4f}\t{pessimistic:.4f}\t{show(other_difference, 4)}")
             if (flat_worst is None) != (model_worst is None):
                 failures.append(f"{group} {check} is timed in only one of flat and model")
             elif difference is not None and difference > limit:
@@ -303,6 +482,27 @@ def compare(args):
     if failures:
         sys.exit(1)
     print(f"PASS comparison: {len(flat)} ports within their limits")
+
+
+# The writer's pessimism by port and check, from 'arc-offsets'; every port of flat timing that the writer check
+# covers must be in it.
+def read_writer(path, flat):
+    writer = {}
+    with open(path) as table:
+        if table.readline().split() != ["port", "setup_pessimism_ns", "hold_pessimism_ns"]:
+            sys.exit(f"FAIL comparison: {path} has no writer table")
+        for line in table:
+            fields = line.split()
+            try:
+                if len(fields) != 3 or fields[0] not in flat:
+                    raise ValueError
+                writer[(fields[0], "setup")] = float(fields[1])
+                writer[(fields[0], "hold")] = float(fields[2])
+            except ValueError:
+                sys.exit(f"FAIL comparison: unparsed line in {path}: {line.strip()}")
+    if not writer:
+        sys.exit(f"FAIL comparison: no port in {path}")
+    return writer
 
 
 # Instance pins of the parasitics whose cells the netlist leaves out, such as antenna diodes and bond pads
@@ -368,6 +568,8 @@ def main():
                                  help="ns by which it may read below, if more than --limit")
     make_comparison.add_argument("--port-limit", action="append", default=[],
                                  help="PORTS:CHECKS:NS, such as irq,lock:setup:0.009")
+    make_comparison.add_argument("--writer", help="the writer's pessimism by port, from arc-offsets")
+    make_comparison.add_argument("--other-timer", help="flat slacks of a second timer, reported beside flat timing")
     make_comparison.add_argument("--pad-lib", nargs="*", help="Liberty of the output pads")
     make_comparison.add_argument("--netlist", help="chip netlist, for the pad that drives each output")
     make_comparison.add_argument("--model-lib", help="the model, for the load points of its output tables")
@@ -378,12 +580,29 @@ def main():
     make_bound.add_argument("--bounds", required=True)
     make_bound.add_argument("--ports", nargs="+", required=True)
     make_bound.add_argument("--out", required=True)
+    make_points = commands.add_parser("arc-points")
+    make_points.add_argument("--model", required=True)
+    make_points.add_argument("--out", required=True)
+    make_points.add_argument("--clock-output", nargs="*", default=[], help="outputs that carry a clock")
+    make_points.add_argument("--skip", nargs="*", default=[], help="inputs whose checks are timed again flat")
+    make_offsets = commands.add_parser("arc-offsets")
+    make_offsets.add_argument("--model", required=True)
+    make_offsets.add_argument("--measured", required=True)
+    make_offsets.add_argument("--out", required=True)
+    make_offsets.add_argument("--clock-output", nargs="*", default=[], help="outputs that carry a clock")
+    make_offsets.add_argument("--skip", nargs="*", default=[], help="inputs whose checks are timed again flat")
+    make_offsets.add_argument("--measured-checks", required=True)
+    make_offsets.add_argument("--late-derate", type=float, required=True)
+    make_offsets.add_argument("--early-derate", type=float, required=True)
+    make_offsets.add_argument("--limit", type=float, required=True, help="ns of optimism allowed for rounding")
+    make_offsets.add_argument("--pessimistic-limit", type=float, required=True, help="ns of pessimism allowed")
     make_cells = commands.add_parser("spef-cells")
     make_cells.add_argument("--spef", required=True)
     make_cells.add_argument("--netlist", required=True)
     make_cells.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"wrapper": wrapper, "compare": compare, "bound": bound, "spef-cells": spef_cells}[args.command](args)
+    {"wrapper": wrapper, "compare": compare, "bound": bound, "spef-cells": spef_cells, "arc-points": arc_points,
+     "arc-offsets": arc_offsets}[args.command](args)
 
 
 if __name__ == "__main__":
