@@ -77,7 +77,8 @@ $(HANDOFF_WORK)/model/bounds/func.sdc: $(HANDOFF_WORK)/model/func.sdc
 $(HANDOFF_WORK)/spef_cells_%.tsv: $(HANDOFF_VIEW)_%.spef $(HANDOFF_VIEW).v scripts/model_ports.py
 	python3 scripts/model_ports.py spef-cells --spef $< --netlist $(HANDOFF_VIEW).v --out $@
 
-# one model a corner, each in a session with only that corner's libraries
+# One model a corner, each in a session with only that corner's libraries. Every table of a model comes from laypnr's
+# timer: the writer's, and the bounded ports' tables timed again flat by the same timer.
 $(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_%.spef \
   $(HANDOFF_WORK)/model/func.sdc $(HANDOFF_WORK)/model/bounds/func.sdc flow/write_timing_views.tcl \
   scripts/model_bounds.tcl scripts/model_ports.py scripts/spef_cells.tcl $(HANDOFF_WORK)/spef_cells_%.tsv
@@ -89,11 +90,36 @@ $(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW).v $(HANDOF
 	  MODEL_SDC=$(HANDOFF_WORK)/model/bounds/func.sdc MODEL_SPEF=$(HANDOFF_VIEW)_$*.spef MODEL_LIB=$(HANDOFF_WORK)/model/$*.lib \
 	  MODEL_PORTS="$(HANDOFF_BOUNDED_PORTS)" MODEL_BOUNDS=$(HANDOFF_WORK)/model/bounds_$*.tsv \
 	  MODEL_SPEF_CELLS=$(HANDOFF_WORK)/spef_cells_$*.tsv \
-	  timeout 1800 sta -no_init -threads 2 -exit scripts/model_bounds.tcl > $(HANDOFF_LOGS)/bounds_$*.log 2>&1 \
+	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 scripts/model_bounds.tcl > $(HANDOFF_LOGS)/bounds_$*.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/bounds_$*.log; tail -5 $(HANDOFF_LOGS)/bounds_$*.log; exit 1; }
 	grep '^PASS bounds' $(HANDOFF_LOGS)/bounds_$*.log
 	python3 scripts/model_ports.py bound --model $(HANDOFF_WORK)/model/$*.lib --bounds $(HANDOFF_WORK)/model/bounds_$*.tsv \
 	  --ports $(HANDOFF_BOUNDED_PORTS) --out $@
+
+# The writer against its own session: each output table at its load points, and each input check, set beside the
+# same session's timing at that point (scripts/model_arcs.tcl). The writer's late output tables read 3 to 9 ps above
+# its session at every load point and its early ones up to 2 ps below, so the model is pessimistic there by that
+# much; its check tables equal the session's. A table that reads optimistic by more than 1 ps, or differs by more
+# than 50 ps, fails; the pessimism that passes is the allowance of the comparison with flat timing.
+HANDOFF_CLOCK_OUTPUTS = mod_clk res_clk
+HANDOFF_WRITER_LIMITS = --limit 0.001 --pessimistic-limit 0.050 --late-derate 1.05 --early-derate 0.95
+
+$(HANDOFF_WORK)/model/writer_%.tsv: $(HANDOFF_VIEW)_%.lib $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW)_%.spef \
+  $(HANDOFF_WORK)/model/func.sdc scripts/model_arcs.tcl scripts/model_ports.py
+	python3 scripts/model_ports.py arc-points --model $< --out $(HANDOFF_WORK)/model/arc_points_$*.tsv \
+	  --clock-output $(HANDOFF_CLOCK_OUTPUTS) --skip $(HANDOFF_BOUNDED_PORTS)
+	ARCS_DB=$(HANDOFF_RESULTS)/6_final.odb ARCS_LIBS="$(HANDOFF_LIBS_$*)" ARCS_SDC=$(HANDOFF_WORK)/model/func.sdc \
+	  ARCS_SPEF=$(HANDOFF_VIEW)_$*.spef ARCS_POINTS=$(HANDOFF_WORK)/model/arc_points_$*.tsv \
+	  ARCS_OUT=$(HANDOFF_WORK)/model/arcs_$*.tsv ARCS_CHECKS_OUT=$(HANDOFF_WORK)/model/checks_$*.tsv \
+	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 scripts/model_arcs.tcl > $(HANDOFF_LOGS)/arcs_$*.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/arcs_$*.log; tail -5 $(HANDOFF_LOGS)/arcs_$*.log; exit 1; }
+	grep '^PASS arcs' $(HANDOFF_LOGS)/arcs_$*.log
+	python3 scripts/model_ports.py arc-offsets --model $< --measured $(HANDOFF_WORK)/model/arcs_$*.tsv \
+	  --measured-checks $(HANDOFF_WORK)/model/checks_$*.tsv --clock-output $(HANDOFF_CLOCK_OUTPUTS) \
+	  --skip $(HANDOFF_BOUNDED_PORTS) $(HANDOFF_WRITER_LIMITS) --out $@.new > $(HANDOFF_LOGS)/writer_$*.log 2>&1 \
+	  || { grep '^FAIL' $(HANDOFF_LOGS)/writer_$*.log | head -20; exit 1; }
+	grep '^PASS' $(HANDOFF_LOGS)/writer_$*.log
+	mv $@.new $@
 
 # read-back
 # Each view is read once by a tool that uses it, and any failure fails the step. Each corner's model is timed in a
@@ -104,7 +130,10 @@ HANDOFF_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2_io.l
 HANDOFF_READ = $(HANDOFF)/readback
 HANDOFF_SLOW = slow_1p08V_125C
 
-# Model against flat timing, each difference with its cause:
+# Model against flat timing, each difference with its cause. Flat timing is laypnr's timer on the hand-off netlist and
+# parasitics, the timer that wrote the model, so that the comparison judges the views and the model and not two
+# timers; OpenSTA's flat timing of the same views is reported beside it, not judged (its delay calculation differs
+# from laypnr's by up to a few ps a stage on the same parasitics).
 # - The model is one cell, so it cannot credit the clock path that launch and capture share (clock reconvergence
 #   pessimism under the 5% derates). The outputs timed to the forwarded clocks mod_clk and res_clk read 50 to 130 ps
 #   pessimistic for that alone. Flat timing's own credit at each port, found with the credit turned off, is taken
@@ -112,11 +141,11 @@ HANDOFF_SLOW = slow_1p08V_125C
 # - At the 10 pF board load the model interpolates each output pad's delay over its own load points, which are
 #   fewer than the pad's. Each output is allowed the difference that this gives on the pad's own tables, times the
 #   late derate of 1.05 (load_axis_ns).
-# - Beyond that, the model may read 1 ps optimistic, for slacks and tables written to 0.1 ps and 0.01 ps and the
-#   interpolation of its other table axes. It may read
-#   up to 10 ps pessimistic: the outputs timed to core_clk read 6 to 9 ps pessimistic at each of the model's own load
-#   points, a cause not yet found, and a pessimistic model hides no miss at the top.
-HANDOFF_MODEL_LIMITS = --limit 0.001 --pessimistic-limit 0.010 --load 10.0 --derate 1.05
+# - The writer's own pessimism at each port, measured against its session above (writer_ns), may be read as
+#   pessimism.
+# - Beyond that, the model may read 1 ps off either way, for slacks and tables written to 0.1 ps and 0.01 ps and the
+#   interpolation of its other table axes.
+HANDOFF_MODEL_LIMITS = --limit 0.001 --load 10.0 --derate 1.05
 
 define readback
 	$(2) > $(HANDOFF_READ)/$(1).log 2>&1; status=$$?; \
@@ -135,19 +164,25 @@ define readback_model
 	$(call readback,flat_ports_$(1),READ_LIBS="$(HANDOFF_LIBS_$(1))" READ_NETLIST=$(HANDOFF_VIEW).v \
 	  READ_TOP=$(DESIGN_NAME) READ_SDC=$(HANDOFF_WORK)/model/func.sdc READ_SPEF=$(HANDOFF_VIEW)_$(1).spef \
 	  READ_SPEF_CELLS=$(HANDOFF_WORK)/spef_cells_$(1).tsv READ_CREDIT=1 READ_OUT=$(HANDOFF_READ)/flat_ports_$(1) \
-	  READ_SLACKS=$(HANDOFF_READ)/flat_ports_$(1).tsv timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
+	  READ_SLACKS=$(HANDOFF_READ)/flat_ports_$(1).tsv \
+	  timeout 1200 $(LAYOUT) -exit -no_splash -threads 2 scripts/read_timing.tcl)
+	$(call readback,flat_ports_sta_$(1),READ_LIBS="$(HANDOFF_LIBS_$(1))" READ_NETLIST=$(HANDOFF_VIEW).v \
+	  READ_TOP=$(DESIGN_NAME) READ_SDC=$(HANDOFF_WORK)/model/func.sdc READ_SPEF=$(HANDOFF_VIEW)_$(1).spef \
+	  READ_SPEF_CELLS=$(HANDOFF_WORK)/spef_cells_$(1).tsv READ_CREDIT=1 READ_OUT=$(HANDOFF_READ)/flat_ports_sta_$(1) \
+	  READ_SLACKS=$(HANDOFF_READ)/flat_ports_sta_$(1).tsv timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
 	$(call readback,model_ports_$(1),READ_LIBS=$(HANDOFF_VIEW)_$(1).lib READ_NETLIST=$(HANDOFF_READ)/model_wrapper.v \
 	  READ_TOP=$(DESIGN_NAME)_model READ_SDC=$(HANDOFF_WORK)/model/func.sdc READ_OUT=$(HANDOFF_READ)/model_ports_$(1) \
 	  READ_SLACKS=$(HANDOFF_READ)/model_ports_$(1).tsv timeout 1200 sta -no_init -threads 2 -exit scripts/read_timing.tcl)
 	python3 scripts/model_ports.py compare --flat $(HANDOFF_READ)/flat_ports_$(1).tsv \
 	  --model $(HANDOFF_READ)/model_ports_$(1).tsv --report $(HANDOFF_READ)/model_vs_flat_$(1).tsv $(HANDOFF_MODEL_LIMITS) \
+	  --writer $(HANDOFF_WORK)/model/writer_$(1).tsv --other-timer $(HANDOFF_READ)/flat_ports_sta_$(1).tsv \
 	  --pad-lib $(foreach lib,$(HANDOFF_LIBS_$(1)),$(if $(findstring /sg13g2_io_,$(lib)),$(lib))) \
 	  --netlist $(HANDOFF_VIEW).v --model-lib $(HANDOFF_VIEW)_$(1).lib
 
 endef
 
 $(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_WORK)/model/func.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef_cells_$(corner).tsv) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef_cells_$(corner).tsv $(HANDOFF_WORK)/model/writer_$(corner).tsv) \
   scripts/read_views.tcl scripts/read_timing.tcl scripts/spef_cells.tcl scripts/read_gds.py scripts/model_ports.py
 	rm -rf $(HANDOFF_READ) $@
 	mkdir -p $(HANDOFF_READ)
