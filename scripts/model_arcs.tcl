@@ -31,26 +31,29 @@ foreach sdc [glob [file join [file dirname $::env(ARCS_SDC)] *.sdc]] {
   }
 }
 
-# points: each input with checks, and each output with the load points of its tables in pF
+# points: each input with checks, and each output (data or clock) with the load points of its tables in pF
 set file [open $::env(ARCS_POINTS)]
-if {[gets $file] ne "port\tload"} {
+if {[gets $file] ne "port\tkind\tload"} {
   fail "no point table in $::env(ARCS_POINTS)"
 }
-set points {}
+set points {data {} clock {}}
 set inputs {}
 while {[gets $file line] >= 0} {
-  set fields [split $line \t]
-  if {[llength $fields] != 2 || ([lindex $fields 1] ne "check" && ![string is double -strict [lindex $fields 1]])} {
+  lassign [split $line \t] name kind load
+  if {[llength [split $line \t]] != 3 || !($kind eq "check" && $load eq "-"
+      || $kind in {data clock} && [string is double -strict $load])} {
     fail "unparsed line in $::env(ARCS_POINTS): $line"
   }
-  if {[lindex $fields 1] eq "check"} {
-    lappend inputs [lindex $fields 0]
+  if {$kind eq "check"} {
+    lappend inputs $name
   } else {
-    dict lappend points [lindex $fields 0] [lindex $fields 1]
+    dict update points $kind ports {
+      dict lappend ports $name $load
+    }
   }
 }
 close $file
-if {[dict size $points] == 0 || [llength $inputs] == 0} {
+if {[dict size [dict get $points data]] == 0 || [llength $inputs] == 0} {
   fail "no output load points or no inputs in $::env(ARCS_POINTS)"
 }
 
@@ -109,49 +112,90 @@ close $checks
 unset_timing_derate
 
 # Outputs: each path's arrival less its launch edge, the last edge of the launching clock at or before the
-# startpoint's arrival.
-set out [open $::env(ARCS_OUT) w]
-puts $out "port\tclock_pin\tedge\ttransition\tload\tmax\tmin"
-set rows 0
-dict for {name loads} $points {
-  set port [get_ports -quiet $name]
-  if {$port eq "" || [get_property $port direction] ne "output"} {
-    fail "$name is not an output of the design"
-  }
-  foreach load [lsort -real -unique $loads] {
-    set_load $load $port
-    set worst {}
-    foreach delay {max min} {
-      foreach transition {rise fall} {
-        foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1000 \
-                        -unique_paths_to_endpoint -${transition}_to $port] {
-          set clock [get_property $path startpoint_clock]
-          if {$clock eq "" || [get_property $clock is_virtual]} {
-            continue
-          }
-          set clock_pin [get_full_name [lindex [get_property $clock sources] 0]]
-          set path_points [get_property $path points]
-          lassign [edge_before $clock [get_property [lindex $path_points 0] arrival]] edge edge_time
-          set delay_ns [expr {[get_property [lindex $path_points end] arrival] - $edge_time}]
-          set key [list $clock_pin $edge $transition]
-          if {![dict exists $worst $key $delay]
-              || ($delay eq "max" ? $delay_ns > [dict get $worst $key $delay] : $delay_ns < [dict get $worst $key $delay])} {
-            dict set worst $key $delay $delay_ns
+# startpoint's arrival, the latest and earliest at each load point. The clocks that capture each output are noted
+# where they are forwarded at another output.
+proc measure_outputs {ports out captures_out} {
+  set rows 0
+  dict for {name loads} $ports {
+    set port [get_ports -quiet $name]
+    if {$port eq "" || [get_property $port direction] ne "output"} {
+      fail "$name is not an output of the design"
+    }
+    set captures {}
+    foreach load [lsort -real -unique $loads] {
+      set_load $load $port
+      set worst {}
+      foreach delay {max min} {
+        foreach transition {rise fall} {
+          foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1000 \
+                          -unique_paths_to_endpoint -${transition}_to $port] {
+            set clock [get_property $path startpoint_clock]
+            if {$clock eq "" || [get_property $clock is_virtual]} {
+              continue
+            }
+            set capture [get_property $path endpoint_clock]
+            if {$capture ne ""} {
+              foreach source [get_ports -quiet [get_full_name [get_property $capture sources]]] {
+                if {[get_property $source direction] eq "output" && [get_full_name $source] ni $captures} {
+                  lappend captures [get_full_name $source]
+                }
+              }
+            }
+            set clock_pin [get_full_name [lindex [get_property $clock sources] 0]]
+            set path_points [get_property $path points]
+            lassign [edge_before $clock [get_property [lindex $path_points 0] arrival]] edge edge_time
+            set delay_ns [expr {[get_property [lindex $path_points end] arrival] - $edge_time}]
+            set key [list $clock_pin $edge $transition]
+            if {![dict exists $worst $key $delay]
+                || ($delay eq "max" ? $delay_ns > [dict get $worst $key $delay] : $delay_ns < [dict get $worst $key $delay])} {
+              dict set worst $key $delay $delay_ns
+            }
           }
         }
       }
+      if {[dict size $worst] == 0} {
+        fail "no timed path ends at $name"
+      }
+      dict for {key values} $worst {
+        lassign $key clock_pin edge transition
+        set max [expr {[dict exists $values max] ? [format %.5f [dict get $values max]] : "none"}]
+        set min [expr {[dict exists $values min] ? [format %.5f [dict get $values min]] : "none"}]
+        puts $out "$name\t$clock_pin\t$edge\t$transition\t$load\t$max\t$min"
+        incr rows
+      }
     }
-    if {[dict size $worst] == 0} {
-      fail "no timed path ends at $name"
+    foreach source $captures {
+      puts $captures_out "$name\t$source"
     }
-    dict for {key values} $worst {
-      lassign $key clock_pin edge transition
-      set max [expr {[dict exists $values max] ? [format %.5f [dict get $values max]] : "none"}]
-      set min [expr {[dict exists $values min] ? [format %.5f [dict get $values min]] : "none"}]
-      puts $out "$name\t$clock_pin\t$edge\t$transition\t$load\t$max\t$min"
-      incr rows
+  }
+  return $rows
+}
+
+set out [open $::env(ARCS_OUT) w]
+puts $out "port\tclock_pin\tedge\ttransition\tload\tmax\tmin"
+set captures [open $::env(ARCS_CAPTURES_OUT) w]
+puts $captures "port\tclock_output"
+set rows [measure_outputs [dict get $points data] $out $captures]
+
+# Forwarded clocks end no data path, and the model times them as arcs from the clock port to the output. Their
+# generated clocks are taken off, and each output is timed as data against every clock at an input, so that the
+# clock path from the clock port through the divider and the pad becomes the data path.
+set clock_outputs [dict keys [dict get $points clock]]
+foreach clock [all_clocks] {
+  foreach source [get_ports -quiet [get_full_name [get_property $clock sources]]] {
+    if {[get_full_name $source] in $clock_outputs} {
+      delete_generated_clock $clock
     }
   }
 }
+if {$clock_outputs ne ""} {
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} {
+      set_output_delay 0 -add_delay -clock $clock [get_ports $clock_outputs]
+    }
+  }
+  incr rows [measure_outputs [dict get $points clock] $out $captures]
+}
+close $captures
 close $out
-puts "PASS arcs: $check_rows requirements at [llength $inputs] inputs, $rows arrivals at [dict size $points] outputs"
+puts "PASS arcs: $check_rows requirements at [llength $inputs] inputs, $rows arrivals at [llength [dict keys [dict get $points data]]] data and [llength $clock_outputs] clock outputs"

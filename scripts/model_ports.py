@@ -235,13 +235,13 @@ def load_allowances(args):
 
 # The model's output tables at the clock port's zero slew: for each output, clock port, clock edge and output edge,
 # the largest late and the smallest early delay over the model's timing groups, at each of the table's load points.
-def model_output_arcs(path, clock_outputs=()):
+def model_output_arcs(path):
     text = open(path).read()
     templates = read_templates(text)
     arcs = {}
     for pin in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M):
         body = text[pin.start():group_end(text, pin.start())]
-        if "direction : output;" not in body or pin.group(1) in clock_outputs:
+        if "direction : output;" not in body:
             continue
         for timing in re.finditer(r"timing\(\)\s*\{", body):
             group = body[timing.start():group_end(body, timing.start())]
@@ -314,20 +314,24 @@ def model_input_checks(path, skipped=()):
     return checks
 
 
-# The outputs that carry a clock (forwarded clocks) end no data path, so they are left out here; their tables enter
-# the comparison with flat timing through the outputs timed against them. Inputs whose checks the hand-off times
-# again flat (the bounded ports) are left out too.
+# The points at which the model's session is timed: each input with checks (inputs whose checks the hand-off
+# times again flat, the bounded ports, are left out), and each output with its load points, marked as data or as a
+# forwarded clock.
 def arc_points(args):
-    arcs = model_output_arcs(args.model, args.clock_output)
+    arcs = model_output_arcs(args.model)
     checks = model_input_checks(args.model, args.skip)
     if not checks:
         sys.exit(f"FAIL arcs: no input check in {args.model}")
+    missing = sorted(set(args.clock_output) - {key[0] for key in arcs})
+    if missing:
+        sys.exit(f"FAIL arcs: no clock-to-output table for {', '.join(missing)} in {args.model}")
     with open(args.out, "w") as table:
-        table.write("port\tload\n")
+        table.write("port\tkind\tload\n")
         for port in sorted({key[0] for key in checks}):
-            table.write(f"{port}\tcheck\n")
+            table.write(f"{port}\tcheck\t-\n")
         for port, load in sorted({(key[0], key[4]) for key in arcs}):
-            table.write(f"{port}\t{load:.4f}\n")
+            kind = "clock" if port in args.clock_output else "data"
+            table.write(f"{port}\t{kind}\t{load:.4f}\n")
 
 
 # The writer's own difference: each table against its session at the same point, as the pessimism that it gives a
@@ -335,7 +339,7 @@ def arc_points(args):
 # with the late and early derates; check tables carry the derates already. Optimism beyond the rounding limit fails,
 # and so does a difference beyond the pessimistic limit, which would show a model or a measurement gone wrong.
 def arc_offsets(args):
-    arcs = model_output_arcs(args.model, args.clock_output)
+    arcs = model_output_arcs(args.model)
     checks = model_input_checks(args.model, args.skip)
     measured = {}
     with open(args.measured) as table:
@@ -362,13 +366,28 @@ def arc_offsets(args):
                 required[tuple(fields[:5])] = float(fields[5])
             except ValueError:
                 sys.exit(f"FAIL arcs: unparsed line in {args.measured_checks}: {line.strip()}")
+    captures = {}
+    with open(args.captures) as table:
+        if table.readline().split() != ["port", "clock_output"]:
+            sys.exit(f"FAIL arcs: {args.captures} has no capture table")
+        for line in table:
+            fields = line.split()
+            if len(fields) != 2 or fields[1] not in args.clock_output:
+                sys.exit(f"FAIL arcs: unparsed line in {args.captures}: {line.strip()}")
+            captures.setdefault(fields[0], []).append(fields[1])
     failures = []
     # every table point is timed, and every arc or check that the session times is in the model (a table may leave
     # out a load point that another table of the same port has)
     for key in sorted(set(arcs) - set(measured)) + sorted(set(checks) - set(required)):
         failures.append(f"{' '.join(map(str, key))} is in the model but not timed in its session")
+    # At a forwarded clock the session also times the paths from the registers that gate the clock, which the
+    # chip's own clock gating checks judge and the model's clock arcs leave out; they are counted, not compared.
+    gating = 0
     for arc in sorted({key[:4] for key in measured} - {key[:4] for key in arcs}):
-        failures.append(f"{' '.join(arc)} is timed in the session but has no table in the model")
+        if arc[0] in args.clock_output:
+            gating += 1
+        else:
+            failures.append(f"{' '.join(arc)} is timed in the session but has no table in the model")
     for check in sorted(set(required) - set(checks)):
         failures.append(f"{' '.join(check)} is timed in the session but has no table in the model")
     ports = OrderedDict()
@@ -380,23 +399,45 @@ def arc_offsets(args):
         if flat_late is None or flat_early is None:
             failures.append(f"{' '.join(map(str, key))}: the session times no late or no early path")
             continue
-        differences.append((key, "setup", (late - flat_late) * args.late_derate))
-        differences.append((key, "hold", (flat_early - early) * args.early_derate))
+        late_pessimism = (late - flat_late) * args.late_derate
+        early_pessimism = (flat_early - early) * args.early_derate
+        # A data output's late delay bounds its setup and its early delay its hold; a forwarded clock's early delay
+        # is the capture clock of setup at the outputs timed against it, and its late delay that of hold.
+        if key[0] in args.clock_output:
+            differences.append((key, "setup", early_pessimism))
+            differences.append((key, "hold", late_pessimism))
+        else:
+            differences.append((key, "setup", late_pessimism))
+            differences.append((key, "hold", early_pessimism))
     for key, check, pessimism in differences:
         row = ports.setdefault(key[0], {})
         row[check] = max(row.get(check, pessimism), pessimism)
         if pessimism < -args.limit or pessimism > args.pessimistic_limit:
             failures.append(f"{' '.join(map(str, key))}: the model's {check} reads {pessimism:+.5f} ns pessimistic "
                             f"against its session, outside -{args.limit} to {args.pessimistic_limit} ns")
-    lines = ["port\tsetup_pessimism_ns\thold_pessimism_ns"]
-    lines += [f"{port}\t{row.get('setup', 0.0):.5f}\t{row.get('hold', 0.0):.5f}" for port, row in ports.items()]
+    for port in set(captures) - set(ports):
+        failures.append(f"{port} is captured by a forwarded clock but has no table")
+    lines = ["port\tsetup_pessimism_ns\thold_pessimism_ns\tclock_output"]
+    for port, row in ports.items():
+        if port in args.clock_output:
+            continue
+        # the pessimism of the forwarded clocks that capture a port counts to that port
+        setup, hold = row.get("setup", 0.0), row.get("hold", 0.0)
+        for clock in captures.get(port, []):
+            setup += max(ports[clock].get("setup", 0.0), 0.0)
+            hold += max(ports[clock].get("hold", 0.0), 0.0)
+        lines.append(f"{port}\t{setup:.5f}\t{hold:.5f}\t{','.join(captures.get(port, [])) or '-'}")
+    for clock in args.clock_output:
+        if clock not in ports:
+            failures.append(f"the forwarded clock {clock} has no table")
     open(args.out, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
     for failure in failures:
         print(f"FAIL arcs: {failure}")
     if failures:
         sys.exit(1)
-    print(f"PASS arcs: {len(differences)} table points of {len(ports)} ports against the model's session")
+    print(f"PASS arcs: {len(differences)} table points of {len(ports)} ports against the model's session "
+          f"({gating} clock gating arcs at forwarded clocks not compared)")
 
 
 # The model is one cell, so its launch and capture clock paths share nothing. It is compared with flat timing
@@ -489,12 +530,12 @@ def compare(args):
 def read_writer(path, flat):
     writer = {}
     with open(path) as table:
-        if table.readline().split() != ["port", "setup_pessimism_ns", "hold_pessimism_ns"]:
+        if table.readline().split() != ["port", "setup_pessimism_ns", "hold_pessimism_ns", "clock_output"]:
             sys.exit(f"FAIL comparison: {path} has no writer table")
         for line in table:
             fields = line.split()
             try:
-                if len(fields) != 3 or fields[0] not in flat:
+                if len(fields) != 4 or fields[0] not in flat:
                     raise ValueError
                 writer[(fields[0], "setup")] = float(fields[1])
                 writer[(fields[0], "hold")] = float(fields[2])
@@ -592,6 +633,7 @@ def main():
     make_offsets.add_argument("--clock-output", nargs="*", default=[], help="outputs that carry a clock")
     make_offsets.add_argument("--skip", nargs="*", default=[], help="inputs whose checks are timed again flat")
     make_offsets.add_argument("--measured-checks", required=True)
+    make_offsets.add_argument("--captures", required=True, help="the forwarded clocks that capture each output")
     make_offsets.add_argument("--late-derate", type=float, required=True)
     make_offsets.add_argument("--early-derate", type=float, required=True)
     make_offsets.add_argument("--limit", type=float, required=True, help="ns of optimism allowed for rounding")
