@@ -96,11 +96,11 @@ $(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW).v $(HANDOF
 	python3 scripts/model_ports.py bound --model $(HANDOFF_WORK)/model/$*.lib --bounds $(HANDOFF_WORK)/model/bounds_$*.tsv \
 	  --ports $(HANDOFF_BOUNDED_PORTS) --out $@
 
-# The writer against its own session: each output table at its load points, and each input check, set beside the
-# same session's timing at that point (scripts/model_arcs.tcl). The writer's late output tables read 3 to 9 ps above
-# its session at every load point and its early ones up to 2 ps below, so the model is pessimistic there by that
-# much; its check tables equal the session's. A table that reads optimistic by more than 1 ps, or differs by more
-# than 50 ps, fails; the pessimism that passes is the allowance of the comparison with flat timing.
+# The writer against its own session: each output table (data and forwarded clock) at its load points, and each
+# input check, set beside the same session's timing at that point (scripts/model_arcs.tcl). A table that reads
+# optimistic by more than 1 ps, or off by more than 50 ps either way, fails. The pessimism that passes is, port by
+# port, the allowance of the comparison with flat timing below; the forwarded clock's counts to the outputs that it
+# captures. The figures of each release are in its run record.
 HANDOFF_CLOCK_OUTPUTS = mod_clk res_clk
 HANDOFF_WRITER_LIMITS = --limit 0.001 --pessimistic-limit 0.050 --late-derate 1.05 --early-derate 0.95
 
@@ -111,11 +111,13 @@ $(HANDOFF_WORK)/model/writer_%.tsv: $(HANDOFF_VIEW)_%.lib $(HANDOFF_RESULTS)/6_f
 	ARCS_DB=$(HANDOFF_RESULTS)/6_final.odb ARCS_LIBS="$(HANDOFF_LIBS_$*)" ARCS_SDC=$(HANDOFF_WORK)/model/func.sdc \
 	  ARCS_SPEF=$(HANDOFF_VIEW)_$*.spef ARCS_POINTS=$(HANDOFF_WORK)/model/arc_points_$*.tsv \
 	  ARCS_OUT=$(HANDOFF_WORK)/model/arcs_$*.tsv ARCS_CHECKS_OUT=$(HANDOFF_WORK)/model/checks_$*.tsv \
+	  ARCS_CAPTURES_OUT=$(HANDOFF_WORK)/model/captures_$*.tsv \
 	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 scripts/model_arcs.tcl > $(HANDOFF_LOGS)/arcs_$*.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/arcs_$*.log; tail -5 $(HANDOFF_LOGS)/arcs_$*.log; exit 1; }
 	grep '^PASS arcs' $(HANDOFF_LOGS)/arcs_$*.log
 	python3 scripts/model_ports.py arc-offsets --model $< --measured $(HANDOFF_WORK)/model/arcs_$*.tsv \
-	  --measured-checks $(HANDOFF_WORK)/model/checks_$*.tsv --clock-output $(HANDOFF_CLOCK_OUTPUTS) \
+	  --measured-checks $(HANDOFF_WORK)/model/checks_$*.tsv --captures $(HANDOFF_WORK)/model/captures_$*.tsv \
+	  --clock-output $(HANDOFF_CLOCK_OUTPUTS) \
 	  --skip $(HANDOFF_BOUNDED_PORTS) $(HANDOFF_WRITER_LIMITS) --out $@.new > $(HANDOFF_LOGS)/writer_$*.log 2>&1 \
 	  || { grep '^FAIL' $(HANDOFF_LOGS)/writer_$*.log | head -20; exit 1; }
 	grep '^PASS' $(HANDOFF_LOGS)/writer_$*.log
