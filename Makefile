@@ -121,8 +121,8 @@ CI_LOGS = build/ci
 # sign-off bench, and the comparisons of the pins of the 1.0 and 1.1 RTLs under the 1.0 bench and of the 1.2 and 1.3
 # RTLs under the 1.2 bench, run beside the layout steps, which all read the one placed database, so placement comes
 # first among them. Each step's output goes to its own log, printed when the step ends.
-CI_STEPS = bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) bench-$(ECO3)-corners $(ECO1)-pins $(ECO3)-pins
-.PHONY: ci bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) check-flow equiv early check-floorplan
+CI_STEPS = bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) bench-$(ECO3)-corners $(ECO1)-pins $(ECO3)-pins check-doc-paths
+.PHONY: ci check-doc-paths bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) check-flow equiv early check-floorplan
 ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied $(ECO3_SRC)/applied
 	@mkdir -p $(CI_LOGS); \
 	step() { start=$$(date +%s); \
@@ -141,6 +141,10 @@ ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied $(ECO3_SRC)/applied
 
 bench:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j 4
+
+# every repository path that the README, the documents and the run records name exists
+check-doc-paths:
+	python3 scripts/check_doc_paths.py README.md doc/*.rst runs/*.rst tools/README.rst
 
 $(ECO1)-pins: $(ECO1_SRC)/applied
 

@@ -465,6 +465,13 @@ def compare(args):
     other = read_slacks(args.other_timer) if args.other_timer else None
     if other is not None and set(other) != set(flat):
         sys.exit(f"FAIL comparison: ports differ from the other timer's: {sorted(set(flat) ^ set(other))}")
+    # ports whose tables the other timer made are compared with its flat timing, and the first timer's is reported
+    if args.other_timer_ports:
+        unknown = sorted(set(args.other_timer_ports) - set(flat))
+        if other is None or unknown:
+            sys.exit(f"FAIL comparison: --other-timer-ports needs --other-timer and timed ports: {unknown}")
+        for port in args.other_timer_ports:
+            flat[port], other[port] = other[port], flat[port]
     groups = OrderedDict()
     for port, (direction, *values) in flat.items():
         group = re.sub(r"\[\d+\]$", "", port)
@@ -611,6 +618,8 @@ def main():
                                  help="PORTS:CHECKS:NS, such as irq,lock:setup:0.009")
     make_comparison.add_argument("--writer", help="the writer's pessimism by port, from arc-offsets")
     make_comparison.add_argument("--other-timer", help="flat slacks of a second timer, reported beside flat timing")
+    make_comparison.add_argument("--other-timer-ports", nargs="*", default=[],
+                                 help="ports whose tables the other timer made, compared with its flat timing")
     make_comparison.add_argument("--pad-lib", nargs="*", help="Liberty of the output pads")
     make_comparison.add_argument("--netlist", help="chip netlist, for the pad that drives each output")
     make_comparison.add_argument("--model-lib", help="the model, for the load points of its output tables")
