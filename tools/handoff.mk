@@ -77,8 +77,8 @@ $(HANDOFF_WORK)/model/bounds/func.sdc: $(HANDOFF_WORK)/model/func.sdc
 $(HANDOFF_WORK)/spef_cells_%.tsv: $(HANDOFF_VIEW)_%.spef $(HANDOFF_VIEW).v scripts/model_ports.py
 	python3 scripts/model_ports.py spef-cells --spef $< --netlist $(HANDOFF_VIEW).v --out $@
 
-# One model a corner, each in a session with only that corner's libraries. Every table of a model comes from laypnr's
-# timer: the writer's, and the bounded ports' tables timed again flat by the same timer.
+# One model a corner, each in a session with only that corner's libraries. The bounded ports' tables are timed again
+# flat in OpenSTA, the timer of sign-off, since laypnr's timer reads spi_cs_n up to 8 ps optimistic against it.
 $(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_%.spef \
   $(HANDOFF_WORK)/model/func.sdc $(HANDOFF_WORK)/model/bounds/func.sdc flow/write_timing_views.tcl \
   scripts/model_bounds.tcl scripts/model_ports.py scripts/spef_cells.tcl $(HANDOFF_WORK)/spef_cells_%.tsv
@@ -90,7 +90,7 @@ $(HANDOFF_VIEW)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEW).v $(HANDOF
 	  MODEL_SDC=$(HANDOFF_WORK)/model/bounds/func.sdc MODEL_SPEF=$(HANDOFF_VIEW)_$*.spef MODEL_LIB=$(HANDOFF_WORK)/model/$*.lib \
 	  MODEL_PORTS="$(HANDOFF_BOUNDED_PORTS)" MODEL_BOUNDS=$(HANDOFF_WORK)/model/bounds_$*.tsv \
 	  MODEL_SPEF_CELLS=$(HANDOFF_WORK)/spef_cells_$*.tsv \
-	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 scripts/model_bounds.tcl > $(HANDOFF_LOGS)/bounds_$*.log 2>&1 \
+	  timeout 1800 sta -no_init -threads 2 -exit scripts/model_bounds.tcl > $(HANDOFF_LOGS)/bounds_$*.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/bounds_$*.log; tail -5 $(HANDOFF_LOGS)/bounds_$*.log; exit 1; }
 	grep '^PASS bounds' $(HANDOFF_LOGS)/bounds_$*.log
 	python3 scripts/model_ports.py bound --model $(HANDOFF_WORK)/model/$*.lib --bounds $(HANDOFF_WORK)/model/bounds_$*.tsv \
@@ -132,10 +132,11 @@ HANDOFF_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2_io.l
 HANDOFF_READ = $(HANDOFF)/readback
 HANDOFF_SLOW = slow_1p08V_125C
 
-# Model against flat timing, each difference with its cause. Flat timing is laypnr's timer on the hand-off netlist and
-# parasitics, the timer that wrote the model, so that the comparison judges the views and the model and not two
-# timers; OpenSTA's flat timing of the same views is reported beside it, not judged (its delay calculation differs
-# from laypnr's by up to a few ps a stage on the same parasitics).
+# Model against flat timing, each difference with its cause. Each port is compared with flat timing of the hand-off
+# netlist and parasitics by the timer that made its tables, so that the comparison judges the views and the model and
+# not two timers: laypnr's for the tables of the writer, OpenSTA's for the bounded ports. The other timer's flat
+# timing is reported beside it, not judged (their delay calculation differs by up to a few ps a stage on the same
+# parasitics).
 # - The model is one cell, so it cannot credit the clock path that launch and capture share (clock reconvergence
 #   pessimism under the 5% derates). The outputs timed to the forwarded clocks mod_clk and res_clk read 50 to 130 ps
 #   pessimistic for that alone. Flat timing's own credit at each port, found with the credit turned off, is taken
@@ -178,6 +179,7 @@ define readback_model
 	python3 scripts/model_ports.py compare --flat $(HANDOFF_READ)/flat_ports_$(1).tsv \
 	  --model $(HANDOFF_READ)/model_ports_$(1).tsv --report $(HANDOFF_READ)/model_vs_flat_$(1).tsv $(HANDOFF_MODEL_LIMITS) \
 	  --writer $(HANDOFF_WORK)/model/writer_$(1).tsv --other-timer $(HANDOFF_READ)/flat_ports_sta_$(1).tsv \
+	  --other-timer-ports $(HANDOFF_BOUNDED_PORTS) \
 	  --pad-lib $(foreach lib,$(HANDOFF_LIBS_$(1)),$(if $(findstring /sg13g2_io_,$(lib)),$(lib))) \
 	  --netlist $(HANDOFF_VIEW).v --model-lib $(HANDOFF_VIEW)_$(1).lib
 
