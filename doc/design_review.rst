@@ -117,8 +117,8 @@ The test column names runs of the testbench unless it says otherwise.
    * - R21
      - The hand-off read-back limits were raised to the differences that they judge (5 and 8 ps, and 128 ps on the outputs timed to the forwarded clocks), without a cause for ``adc_ovr``'s hold moving between releases 1.1 and 1.2 or for the forwarded-clock outputs.
      - medium
-     - Causes found and each limit derived from one. ``adc_ovr``: flat timing of the netlist lacked the antenna diode on the port's path, which the parasitics load and the model's session has; without it flat timing read the hold 3.2 ps worse than the model on both releases (1.3378 and 1.3374 ns flat against 1.3410 and 1.3406 ns), and the 3 and 4 ps were that figure rounded to 1 ps. Every session of the netlist now adds the diodes, and so do the bounded tables, whose ``sync_in`` setup had read 3.2 ps optimistic. Forwarded-clock outputs: flat timing's credit for the shared clock path under the 5% derates, 124 ps on ``mod_code`` and 53 ps on ``res_data`` and ``res_valid`` at the slow corner, which a one-cell model cannot give; the comparison takes flat timing's own credit off. Outputs at 10 pF: an allowance from the model's fewer load points on the pad's own tables. The model may then read 1 ps optimistic and 10 ps pessimistic. ``irq`` and ``lock`` still read 6.4 to 6.5 ps pessimistic on setup at the slow corner, at every load point of the model, with no cause found; this stays open.
-     - ``make handoff`` read-back on releases 1.1, 1.2 and 1.3, every port within its limit at every corner; with the diodes left out (``tests/cases/model_diodes_dropped.sed``) it failed on ``adc_ovr``'s hold (+3.2 ps), with the credit left out (``model_credit_dropped.sed``) on the six forwarded-clock checks, and on the earlier bounded tables on ``sync_in``
+     - Causes found and each limit derived from one. ``adc_ovr``: flat timing of the netlist lacked the antenna diode on the port's path, which the parasitics load and the model's session has; without it flat timing read the hold 3.2 ps worse than the model on both releases (1.3378 and 1.3374 ns flat against 1.3410 and 1.3406 ns), and the 3 and 4 ps were that figure rounded to 1 ps. Every session of the netlist now adds the diodes, and so do the bounded tables, whose ``sync_in`` setup had read 3.2 ps optimistic. Forwarded-clock outputs: flat timing's credit for the shared clock path under the 5% derates, 124 ps on ``mod_code`` and 53 ps on ``res_data`` and ``res_valid`` at the slow corner, which a one-cell model cannot give; the comparison takes flat timing's own credit off. Outputs at 10 pF: an allowance from the model's fewer load points on the pad's own tables. Pessimism at the outputs: the writer's late clock-to-output tables read 3 to 8 ps above the arrivals of its own session at every load point (``irq`` and ``lock`` 8.1 ps at the slow corner, which is their 6.4 to 6.5 ps at the board load), and its early tables and the forwarded clocks' tables up to 5 ps off the same way, while its check tables equal the session's. Each model is now checked against its own session at every table point; the check fails on an optimistic table, and the pessimism that it measures is each port's allowance. Each port is now compared with flat timing by the timer that made its tables (the writer's for the writer's tables, OpenSTA, sign-off's timer, for the bounded tables), so the comparison judges views and model, not two timers; the other timer's flat timing is reported beside it (against OpenSTA the writer's tables read ``spi_miso``'s hold up to 3.2 ps optimistic at the slow corner and 0.9 ps at the fast, from the two timers' delay calculation on the same parasitics). The blanket 10 ps pessimistic limit is gone: the model may read 1 ps off either way beyond its stated allowances. Why the writer's late tables run high is not found.
+     - ``make handoff`` read-back on releases 1.1, 1.2 and 1.3, every port within its limit at every corner; with the diodes left out (``tests/cases/model_diodes_dropped.sed``) it failed on ``adc_ovr``'s hold (+3.2 ps), with the credit left out (``model_credit_dropped.sed``) on the six forwarded-clock checks, and on the earlier bounded tables on ``sync_in``; the writer check on releases 1.0 to 1.3 at every corner (hand-off run of 2026-12-22), which failed with the session's outputs timed under the derates (``model_arcs_derated.sed``), and the comparison without the writer's allowance (``model_writer_dropped.sed``), which failed on the outputs' setup
    * - R22
      - Only the slow timing model is read back against flat timing, while hold is a target at the fast corner.
      - medium

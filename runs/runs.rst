@@ -177,3 +177,12 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - 0
      - 1.067
      - release 1.3's figures written to ``runs/signoff.csv`` (``2026-12-22-signoff-9.rst``)
+   * - hand-off models of releases 1.0 to 1.3 on sign-off run 9's checkout, commits 291e170 and 3b8dd64, ``make handoff`` and ``handoff-1.2`` to ``handoff-1.0``
+     - timing models checked against their writer's own session at every table point, and against flat timing by the timer that made each table: all four releases pass at every corner; the 10 ps pessimistic limit removed
+     - unchanged (no layout touched)
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-22-handoff-models.rst``

@@ -27,7 +27,7 @@ Release 1.3 adds `IRQ_ENABLE.ACTIVE_LOW` (bit 7), which makes the `irq` pin acti
 - The `irq` port path went from +1.330 to +0.891 ns setup at the slow corner on the router's extraction; on sign-off's extraction its slack is 0.615 ns, within the status outputs' board budget.
 - The interface manual states an erratum of every release (Mode changes): with `CONTROL.RUN` clear a mode change waits for the map frame in progress, and a map already taken for sending is still sent. The testbench run `mode_held_by_map`, written against the manual without the erratum, fails on the release 1.2 and 1.3 RTL and stays in as a listed miss of `make bench-eco3-corners`, which also runs `mode_sync_late`, `run_stop_disabled` and `irq_polarity` (review table, R19).
 - The release 1.2 bench gives the same pins on the release 1.2 and 1.3 RTL in eleven of its twelve runs. In `spi_sweep`, whose register test writes all ones to `IRQ_ENABLE`, including bit 7, which release 1.2 called reserved, `irq` is inverted and bit 7 reads back 1 until the test writes the register's reset value again; every other pin is identical. `make eco3-pins` checks exactly that, and the 1.2 bench's `spi_sweep` reports those two reads as errors on the release 1.3 RTL.
-- The hand-off models are read back against flat timing at all three corners, and each limit of that comparison now follows from a stated cause (integration notes, Hand-off views; review table, R21 and R22).
+- The hand-off models are read back against flat timing at all three corners, and each limit of that comparison follows from a stated cause: the shared clock path's credit, the pad's load axis, the writer's own pessimism measured against its session at every table point, and 1 ps of rounding either way (integration notes, Hand-off views; review table, R21 and R22).
 
 Release 1.3 is signed off. One `make signoff` from a clean checkout of commit fa5d989 rebuilt releases 1.0 to 1.3 and ran `signoff run --release` on each configuration: SIGNOFF PASS for all four, and the project's six own checks passed on each layout, the scan shift with release 1.3's chain lengths among them (sign-off run 9, `runs/2026-12-22-signoff-9.rst`). The frozen comparison against release 1.2 passed 12 of 12 items: 0 cells added, removed, moved and resized, and 27 nets rerouted against the goal of at most 100. `make handoff` builds release 1.3's views and `make handoff-1.2` release 1.2's.
 
@@ -35,7 +35,7 @@ Open in release 1.3:
 
 - `mode_held_by_map` fails (3 errors), the listed miss of the erratum above.
 - The 1.2 bench's `spi_sweep` does not give identical pins on the release 1.3 RTL, because it writes the new bit; the comparison accepts only the inverted `irq` and the bit's read-back while the bit is written.
-- The hand-off's slow model reads `irq` and `lock` 6.4 to 6.5 ps pessimistic on setup at the board load, and 6 to 10 ps at each of the model's own load points (measured on release 1.2), a cause not found; it is not the load axis or the derates, and the typical and fast models read within 1.4 ps. The read-back allows up to 10 ps pessimistic.
+- The hand-off models' writer puts 3 to 8 ps of pessimism into its late clock-to-output tables (8.1 ps on `irq` and `lock` at the slow corner), a cause inside the writer that is not found. Each model is checked against its own session at every table point, and the read-back allows exactly that pessimism (`runs/2026-12-22-handoff-models.rst`). Against OpenSTA's flat timing of the same views, the timer of sign-off, the models read `spi_miso`'s hold up to 3.2 ps optimistic (0.9 ps at the fast corner, with 27 ns of slack), because the writer's timer calculates some stages' delays differently on the same parasitics; that difference is reported, not judged, and the bounded inputs' tables are OpenSTA's own (integration notes, Hand-off views).
 - The sign-off bench holds twelve runs, its maximum, so the corner runs and `irq_polarity` alone run outside sign-off, in `make bench-eco3-corners`, which CI and `make signoff` run. `ACTIVE_LOW` is checked in sign-off's bench at the end of `spi_sweep`.
 
 ### Release 1.2
@@ -114,7 +114,7 @@ Release 1.0's figures come from sign-off run 5, a whole `make signoff` from a cl
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks of all four configurations side by side, release 1.3's runs beyond its sign-off bench (`make bench-eco3-corners`), the comparisons of the pins of the release 1.0 and 1.1 RTLs under the 1.0 bench (`make eco1-pins`) and of the 1.2 and 1.3 RTLs under the 1.2 bench (`make eco3-pins`), and the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. Release 1.2's RTL is release 1.1's, so it needs no pin comparison of its own. On a clean clone of commit 15c0618 with an empty HOME it passed all twelve steps in 375 s; the longest step was release 1.3's bench (374 s). A clone of ece3afe passed in 372 s beside a sign-off run. CI leaves nothing out.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks of all four configurations side by side, release 1.3's runs beyond its sign-off bench (`make bench-eco3-corners`), the comparisons of the pins of the release 1.0 and 1.1 RTLs under the 1.0 bench (`make eco1-pins`) and of the 1.2 and 1.3 RTLs under the 1.2 bench (`make eco3-pins`), the check that every repository path that the README, documents and run records name exists (`make check-doc-paths`), and the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. Release 1.2's RTL is release 1.1's, so it needs no pin comparison of its own. On a clean clone of commit 15c0618 with an empty HOME it passed all twelve steps in 375 s; the longest step was release 1.3's bench (374 s). A clone of ece3afe passed in 372 s beside a sign-off run. CI leaves nothing out.
 
 | target | result |
 |---|---|
@@ -133,6 +133,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make eco3-gds` | release 1.3's GDS with seal ring and fill, its route picture and the picture of the spares used and the new wires |
 | `make eco3-frozen` | the check that the plan's flip-flop is the only clock tree exception of the frozen comparison |
 | `make eco3-pins` | the twelve release 1.2 runs on the release 1.2 and 1.3 RTLs, every pin compared under the active-low rule |
+| `make check-doc-paths` | every repository path named in the README, `doc/`, the run records and `tools/README.rst` exists; paths under `build/` are results and are not checked |
 | `make bench-eco3-corners` | release 1.3's corner runs and `irq_polarity`, with `mode_held_by_map` as a listed miss that must fail |
 | `make ci` | the CI run above |
 | `make signoff` | all four releases from a clean checkout to GDS, then `signoff run --release` on each configuration and the project's own checks on each layout (`make checks`, `checks-eco1`, `checks-eco2`, `checks-eco3`), with release 1.1's and 1.3's pin comparisons and release 1.3's corner runs, three releases side by side as their layouts are done, each with four threads (four side by side ran out of memory); each release's output goes to `build/signoff-logs`. On a clean checkout it took 4,489 s (run 9). `SIGNOFF_RECORD=1` runs without the release bars and writes the configurations' figures to `runs/signoff.csv`, which the bars compare and never write |
