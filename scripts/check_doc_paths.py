@@ -1,15 +1,14 @@
 #!/usr/bin/env python3
 """Every repository path that the documents name must exist.
 
-A path counts as the repository's where its first part is a committed top-level folder or file; paths under build/
-and the hand-off's own folders are results of make and are not checked. A part written in capitals (RELEASE,
+A path counts as the repository's where its first part is a top-level folder or file of the checkout; paths under
+build/ and the hand-off's own folders are results of make and are not checked. A part written in capitals (RELEASE,
 CORNER) stands for any name and must match at least one file; a path with '...' in it is left out and counted.
 """
 import argparse
 import glob
 import os
 import re
-import subprocess
 import sys
 
 QUOTED = re.compile(r"``([^`\s]+)``|(?<!`)`([^`\s]+)`(?!`)|\]\(([^)\s]+)\)")
@@ -18,13 +17,12 @@ PLACEHOLDER = re.compile(r"(?<![A-Za-z0-9])[A-Z][A-Z0-9]*(?:_[A-Z][A-Z0-9]*)*(?!
 
 def top_level(root):
     try:
-        names = subprocess.run(["git", "-C", root, "ls-files"], check=True, capture_output=True,
-                               text=True).stdout.split()
-    except (OSError, subprocess.CalledProcessError) as error:
-        sys.exit(f"FAIL paths: cannot list the repository's files: {error}")
-    if not names:
-        sys.exit("FAIL paths: the repository lists no file")
-    return {name.split("/")[0] for name in names}
+        names = set(os.listdir(root))
+    except OSError as error:
+        sys.exit(f"FAIL paths: cannot list {root}: {error}")
+    if "README.md" not in names:
+        sys.exit(f"FAIL paths: {root} is not the repository's root")
+    return names - {".git"}
 
 
 def main():
