@@ -112,8 +112,8 @@ The test column names runs of the testbench unless it says otherwise.
    * - R20
      - The README named a picture and a run record of sign-off run 7 that were never committed.
      - low
-     - The README names the files of sign-off run 8, whose record also describes run 7.
-     - every path that the README names exists in the repository (checked by listing them on the 1.3 work)
+     - The README names the files of sign-off run 8, whose record also describes run 7, and CI now checks every path that the documents name.
+     - ``make check-doc-paths``, a step of CI: every repository path that the README, the documents, the run records and the tools' notes name exists (142 paths on commit c1889ee); with the README naming sign-off run 7's record again (``tests/cases/doc_path_missing.sed``) it failed on both lines
    * - R21
      - The hand-off read-back limits were raised to the differences that they judge (5 and 8 ps, and 128 ps on the outputs timed to the forwarded clocks), without a cause for ``adc_ovr``'s hold moving between releases 1.1 and 1.2 or for the forwarded-clock outputs.
      - medium

@@ -114,7 +114,7 @@ Release 1.0's figures come from sign-off run 5, a whole `make signoff` from a cl
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks of all four configurations side by side, release 1.3's runs beyond its sign-off bench (`make bench-eco3-corners`), the comparisons of the pins of the release 1.0 and 1.1 RTLs under the 1.0 bench (`make eco1-pins`) and of the 1.2 and 1.3 RTLs under the 1.2 bench (`make eco3-pins`), the check that every repository path that the README, documents and run records name exists (`make check-doc-paths`), and the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. Release 1.2's RTL is release 1.1's, so it needs no pin comparison of its own. On a clean clone of commit 15c0618 with an empty HOME it passed all twelve steps in 375 s; the longest step was release 1.3's bench (374 s). A clone of ece3afe passed in 372 s beside a sign-off run. CI leaves nothing out.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks of all four configurations side by side, release 1.3's runs beyond its sign-off bench (`make bench-eco3-corners`), the comparisons of the pins of the release 1.0 and 1.1 RTLs under the 1.0 bench (`make eco1-pins`) and of the 1.2 and 1.3 RTLs under the 1.2 bench (`make eco3-pins`), the check that every repository path that the README, documents and run records name exists (`make check-doc-paths`), and the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. Release 1.2's RTL is release 1.1's, so it needs no pin comparison of its own. On a clean clone of commit c1889ee with an empty HOME it passed all thirteen steps in 345 s; the longest step was release 1.3's bench (343 s). Clones of 15c0618 and ece3afe passed the twelve steps before the document check in 375 and 372 s, the second beside a sign-off run. CI leaves nothing out.
 
 | target | result |
 |---|---|
