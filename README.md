@@ -15,7 +15,7 @@ The picture is the routed chip of sign-off run 5, release 1.0 (`flow/picture.tcl
 | 1.2 | 09fe600 | fc746c5 | run 8 on a clean checkout of fc746c5, with the release bars |
 | 1.3 | 204c3e6 | fa5d989 | run 9 on a clean checkout of fa5d989, with the release bars |
 
-A release is named by its commit. The design column gives the commit whose sign-off inputs the release carries. Sign-off run 9 ran `signoff run --release` on all four configurations from one clean checkout of fa5d989. Sign-off run 8 ran `signoff run --release` on all three configurations from one clean checkout of fc746c5, so that nothing could stand open; runs 5 and 6 ran without the release bars. Run 7, the same from commit 39d875d, also gave SIGNOFF PASS for all three, but two of the project's own checks stopped on release 1.2's layout, and commit fc746c5 mended them. The commits after a release's design change only documents, records and the hand-off, and for release 1.1 one build fix (69d3b4e), after which a make called from another no longer added the own don't-use cells twice; it leaves every stamp and result of the top-level make as it was.
+A release is named by its commit. The design column gives the commit whose sign-off inputs the release carries. Sign-off run 9 ran `signoff run --release` on all four configurations from one clean checkout of fa5d989. Sign-off run 8 ran `signoff run --release` on all three configurations from one clean checkout of fc746c5, so that nothing could stand open; runs 5 and 6 ran without the release bars. Run 7, the same from commit 39d875d, also gave SIGNOFF PASS for all three, but two of the project's own checks stopped on release 1.2's layout, and commit fc746c5 mended them. The commits after a release's design change only documents, records, the hand-off and its read-back, and CI's document check (after release 1.3), and for release 1.1 one build fix (69d3b4e), after which a make called from another no longer added the own don't-use cells twice; it leaves every stamp and result of the top-level make as it was.
 
 Release 1.2 changes the testbench of releases 1.0 and 1.1 in one place: each run is forked into a process of its own, which leaves every run's output as it was and cuts the bench's build time to about a third. Their designs, layouts and figures are unchanged, and run 8 rebuilt and signed off both again.
 
