@@ -9,7 +9,7 @@ STAMPS = $(FLOW_BUILD)/stamps
 
 # The stock flow runs each stage on its own, and this file keeps the order between them. Its own make runs one job
 # at a time, since its stage targets assume that order even under make -j.
-ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(NUM_CORES)
 
 # A stage's stamp holds the checksums of its input files and the values of its settings. It is rewritten only
@@ -29,10 +29,11 @@ FLOW_SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/common.sd
 MODE_SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 DESIGN_SETTINGS = DESIGN_NAME PLATFORM ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
 FLOORPLAN_SETTINGS = $(DESIGN_SETTINGS) SCAN_FLOP_MAP DIE_AREA CORE_AREA CORE_RING_SPACE REMOVE_ABC_BUFFERS \
-  SOUTH_BAND_HEIGHT NORTH_CHANNEL_HEIGHT MACRO_CHANNEL_LIMIT MACRO_PLACE_HALO
-PLACE_SETTINGS = PLACE_DENSITY DONT_BUFFER_PORTS CAP_MARGIN
+  SOUTH_BAND_HEIGHT NORTH_CHANNEL_HEIGHT MACRO_CHANNEL_LIMIT MACRO_PLACE_HALO MODULATOR_FENCE \
+  PAD_STRAP_WIDTH ROUTING_ADJUSTMENTS
+PLACE_SETTINGS = PLACE_DENSITY DONT_BUFFER_PORTS CAP_MARGIN $(PLACE_EXTRA_SETTINGS)
 CTS_SETTINGS = CTS_CLUSTER_SIZE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SRAM_BUFFER_OFFSET
-GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_ANTENNA_REPAIR CAP_MARGIN
+GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_ANTENNA_REPAIR CAP_MARGIN ROUTING_ADJUSTMENTS
 ROUTE_SETTINGS = FILL_CELLS
 
 # synthesis, flat, with the slow corner of cells, pads and memories
@@ -54,7 +55,8 @@ $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(FLOW_SDC_FILES) $(PRE_FLO
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) do-floorplan
 
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_SDC_FILES) $(POST_GLOBAL_PLACE_SKIP_IO_TCL),$(PLACE_SETTINGS)))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_SDC_FILES) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) \
+  $(PLACE_HOOK_FILES),$(PLACE_SETTINGS)))
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
 
