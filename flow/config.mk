@@ -41,6 +41,8 @@ export CORE_AREA = 370.08 370.44 2486.88 2487.24
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# global routing capacity left to the router on Metal2 to Metal5
+export ROUTING_ADJUSTMENTS = 0.65 0.5 0.15 0.15
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -50,10 +52,13 @@ export SOUTH_BAND_HEIGHT = 150
 export NORTH_CHANNEL_HEIGHT = 80
 export MACRO_CHANNEL_LIMIT = 200
 export MACRO_PLACE_HALO = 10 10
+# modulator fence at the corridor's mouth: reach either side of the clock pad, and height
+export MODULATOR_FENCE = 200 40
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pad_supply.tcl
+export PAD_STRAP_WIDTH = 24
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -1,7 +1,6 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # crowding on the lower layers slows detailed routing, so global routing leaves them more room
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}

@@ -97,8 +97,10 @@ set clock_x [expr {([$clock_pad xMin] + [$clock_pad xMax]) / 2}]
 set corridor_west [expr {[[[$block findInst u_core/u_map2/u_macro] getBBox] xMax] + $halo}]
 set corridor_east [expr {[[[$block findInst u_core/u_map3/u_macro] getBBox] xMin] - $halo}]
 set corridor_bottom [[[$block findInst u_core/u_map2/u_macro] getBBox] yMin]
-fence modulator [expr {max($corridor_west, $clock_x - 200 * $dbu)}] $corridor_bottom \
-  [expr {min($corridor_east, $clock_x + 200 * $dbu)}] [expr {$corridor_bottom + $band}] u_core/u_modulator/*
+lassign $::env(MODULATOR_FENCE) reach height
+fence modulator [expr {max($corridor_west, $clock_x - int($reach * $dbu))}] $corridor_bottom \
+  [expr {min($corridor_east, $clock_x + int($reach * $dbu))}] [expr {$corridor_bottom + int($height * $dbu)}] \
+  u_core/u_modulator/*
 set fifo_west [[[$block findInst u_core/u_fifo_lo/u_macro] getBBox] xMax]
 set fifo_east [[[$block findInst u_core/u_fifo_hi/u_macro] getBBox] xMin]
 fence result_port [expr {$fifo_west + $halo}] [expr {[$core yMax] - $band}] [expr {$fifo_east - $halo}] [$core yMax] \

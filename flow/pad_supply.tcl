@@ -8,7 +8,7 @@ set top2 [$tech findLayer TopMetal2]
 # Each core supply pad gets a strap of its own to the core ring, so that no signal pad carries core current.
 # The strap crosses the ring on the top metal that the ring does not use on that side, in a gap between the
 # grid's straps. Inside the pad it meets the pad's VSS rail on TopMetal1 and its VDD pin on TopMetal2.
-set strap_width [expr {24 * $dbu}]
+set strap_width [expr {int($::env(PAD_STRAP_WIDTH) * $dbu)}]
 set clearance [expr {3 * $dbu}]
 
 # shapes of both supply nets on one layer, as intervals across a band beside the core
