@@ -8,8 +8,23 @@ export FLOW_HOME PDK_ROOT
 FLOW_BUILD ?= build/flow
 RTL_FILES ?= rtl/artvin_pkg.sv $(filter-out rtl/artvin_pkg.sv,$(wildcard rtl/*.sv))
 SYNTH_SDC_FILE = constraints/flow.sdc
+FLOW_CONFIG = flow/config.mk
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
-include flow/config.mk
+# The compact derivative runs the same stages on release 1.3's sources, with its own outline and settings, into a
+# build folder of its own (make COMPACT=1 STAGE, or the compact targets below).
+ifneq ($(COMPACT),)
+FLOW_CONFIG = flow/compact.mk
+FLOW_BUILD = build/compact
+RTL_FILES = build/eco3/src/rtl/artvin_pkg.sv \
+  $(filter-out build/eco3/src/rtl/artvin_pkg.sv,$(addprefix build/eco3/src/,$(wildcard rtl/*.sv)))
+SIGNOFF_CONFIG = signoff/artvin_chip_compact.toml
+PLACE_HOOK_FILES = flow/scan_stitch.tcl flow/spare_cells.tcl scripts/spare_floorplan.py scripts/spare_plan.py
+PLACE_EXTRA_SETTINGS = SPARE_CLUSTERS SPARE_MACRO_HALO
+UTILIZATION_ARGS = --target $(CORE_UTILIZATION_TARGET) --tolerance 0 --above 1 --spares
+endif
+
+include $(FLOW_CONFIG)
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 TECH_LEF_FILE = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -119,8 +134,9 @@ CI_LOGS = build/ci
 
 # The benches of release 1.0 and of the patched sources of releases 1.1 to 1.3, release 1.3's runs beyond its
 # sign-off bench, and the comparisons of the pins of the 1.0 and 1.1 RTLs under the 1.0 bench and of the 1.2 and 1.3
-# RTLs under the 1.2 bench, run beside the layout steps, which all read the one placed database, so placement comes
-# first among them. Each step's output goes to its own log, printed when the step ends.
+# RTLs under the 1.2 bench, run beside the layout steps of the released part and of the compact part. Each part's
+# layout steps read its one placed database, so its placement comes first among them. Each step's output goes to its
+# own log, printed when the step ends.
 CI_STEPS = bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) bench-$(ECO3)-corners $(ECO1)-pins $(ECO3)-pins check-doc-paths
 .PHONY: ci check-doc-paths bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) check-flow equiv early check-floorplan
 ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied $(ECO3_SRC)/applied
@@ -128,11 +144,11 @@ ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied $(ECO3_SRC)/applied
 	step() { start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 > $(CI_LOGS)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  cat $(CI_LOGS)/$$1.log; echo "ci: $$1 $$result in $$(($$(date +%s) - start)) s" | tee $(CI_LOGS)/$$1.result; }; \
-	layout() { step place; grep -q passed $(CI_LOGS)/place.result || return 0; \
-	  for name in check-flow equiv early check-floorplan; do step $$name & done; wait; }; \
-	rm -f $(CI_LOGS)/*.result; for name in $(CI_STEPS); do step $$name & done; layout; wait; \
+	layout() { step $$1place; grep -q passed $(CI_LOGS)/$$1place.result || return 0; \
+	  for name in check-flow equiv early check-floorplan; do step $$1$$name & done; wait; }; \
+	rm -f $(CI_LOGS)/*.result; for name in $(CI_STEPS); do step $$name & done; layout & layout compact- & wait; \
 	passed=0; failed=0; \
-	for name in $(CI_STEPS) place check-flow equiv early check-floorplan; do \
+	for name in $(CI_STEPS) {,compact-}{place,check-flow,equiv,early,check-floorplan}; do \
 	  if grep -qs passed $(CI_LOGS)/$$name.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
 	  test -f $(CI_LOGS)/$$name.result || echo "ci: $$name not run"; fi; \
 	done; \
@@ -183,10 +199,10 @@ bench-$(ECO3)-corners: $(ECO3_SRC)/applied
 	  || { echo "FAIL corners: see build/$(ECO3)/corners"; exit 1; }
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 check-floorplan: $(RESULTS)/3_place.def scripts/check_floorplan.tcl
-	CHECK_LEFS="$(PICTURE_LEF_FILES)" CHECK_DEF=$< CHECK_CONFIG=flow/config.mk \
+	CHECK_LEFS="$(PICTURE_LEF_FILES)" CHECK_DEF=$< CHECK_CONFIG="$(filter-out $(FLOW_CONFIG),flow/config.mk) $(FLOW_CONFIG)" \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/3_check_floorplan.log
 
 # own sign-off checks, of what the sign-off command does not measure
@@ -259,10 +275,12 @@ check-insertion: scripts/check_insertion.tcl
 
 # The outline is sized from the synthesized cells with scan flops and the memories. It rounds the core up to
 # whole rows and sites, which costs up to 1.5 points of utilization at this size, so 2 points below the target pass.
+# The compact part counts its spares too, and must lie between 75 and 76%.
 UTILIZATION_NETLIST ?= $(RESULTS)/1_2_yosys.v
+UTILIZATION_ARGS ?= --target $(CORE_UTILIZATION_TARGET) --tolerance 2
 check-utilization: scripts/check_utilization.py
 	python3 scripts/check_utilization.py --lef $(CHECK_LEFS) --netlist $(UTILIZATION_NETLIST) --top $(DESIGN_NAME) \
-	  --def $(CHECK_DEF) --scan-flop-map $(SCAN_FLOP_MAP) --target $(CORE_UTILIZATION_TARGET) --tolerance 2
+	  --def $(CHECK_DEF) --scan-flop-map $(SCAN_FLOP_MAP) $(UTILIZATION_ARGS)
 
 # supply current of every segment and via of the grid, the ring and the pad straps from the sign-off run
 check-current: scripts/supply_shapes.tcl scripts/check_current.py scripts/check_io_current.py
@@ -348,7 +366,8 @@ release_signoff = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
 SIGNOFF_RELEASES = 3
 signoff:
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_RELEASES) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3; status=$$?; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_RELEASES) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
+	  signoff-compact; status=$$?; \
 	echo "signoff: all releases in $$(($$(date +%s) - start)) s"; \
 	test $$status -eq 0
 
@@ -387,3 +406,48 @@ ECO3_CHECKS = ECO_VARIANT=$(ECO3) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(D
 .PHONY: checks-$(ECO3)
 checks-$(ECO3): $(ECO3_SRC)/applied
 	$(MAKE) --no-print-directory $(ECO3_CHECKS) checks
+
+# Compact derivative: release 1.3's sources to a filled, sealed GDS on the 2,500 um die, its sign-off with its own
+# checks, and its hand-off views. The sources come from the release 1.3 patches first, then the stages run with the
+# compact settings in build/compact.
+COMPACT_MAKE = $(MAKE) --no-print-directory COMPACT=1 DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO3).json
+COMPACT_SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)_compact
+COMPACT_CHECKS = SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) CHECKS_BUILD=build/checks-compact
+.PHONY: compact compact-synthesis compact-place compact-early compact-equiv compact-check-floorplan compact-check-flow \
+  signoff-compact checks-compact handoff-compact
+
+ifeq ($(COMPACT),)
+compact: $(ECO3_SRC)/applied
+	$(COMPACT_MAKE) compact-gds
+
+compact-place compact-early compact-equiv compact-check-floorplan compact-check-flow: $(ECO3_SRC)/applied
+	$(COMPACT_MAKE) $(patsubst compact-%,%,$@)
+
+# The compact part's synthesis must be release 1.3's, which sign-off's equivalence check then proves the routed
+# netlist against.
+compact-synthesis: compact $(ECO3_RESULTS)/1_2_yosys.v
+	cmp build/compact/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v $(ECO3_RESULTS)/1_2_yosys.v \
+	  && echo "compact synthesis: the netlist of release 1.3"
+
+signoff-compact: compact-synthesis
+	$(call release_signoff,$(DESIGN_NAME)_compact,COMPACT=1 DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO3).json $(COMPACT_CHECKS))
+
+checks-compact: $(ECO3_SRC)/applied
+	$(COMPACT_MAKE) $(COMPACT_CHECKS) checks
+
+handoff-compact: $(ECO3_SRC)/applied
+	$(COMPACT_MAKE) $(COMPACT_CHECKS) HANDOFF=build/handoff-compact HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_compact.toml \
+	  handoff-views-reports
+else
+# spares of the plan in the final layout, tied and open, every cell within reach of a cluster
+SPARE_LEF_FILES = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS)
+$(eval $(call stamp,compact_spares,$(ECO_RESULTS)/6_final.def $(RESULTS)/spare_clusters.tsv scripts/spare_plan.py,))
+$(REPORTS)/spares.txt $(FLOW_BUILD)/$(DESIGN_NAME)_spares.png &: $(STAMPS)/compact_spares
+	python3 scripts/spare_plan.py check --def $(ECO_RESULTS)/6_final.def --lef $(SPARE_LEF_FILES) \
+	  --clusters $(RESULTS)/spare_clusters.tsv --report $(REPORTS)/spares.tmp \
+	  --picture $(FLOW_BUILD)/$(DESIGN_NAME)_spares.png 2>&1 | tee $(LOGS)/spares.log
+	mv $(REPORTS)/spares.tmp $(REPORTS)/spares.txt
+
+.PHONY: compact-gds
+compact-gds: gds $(REPORTS)/spares.txt $(FLOW_BUILD)/$(DESIGN_NAME)_place.png
+endif

@@ -14,15 +14,17 @@ proc fail {message} {
   incr failures
 }
 
+# a setting of the flow's configuration files, of which the last one that sets it counts
 proc flow_setting {name} {
-  set file [open $::env(CHECK_CONFIG)]
-  set text [read $file]
-  close $file
-  if {![regexp -line "^export $name *\\??= *(.*)$" $text -> value]} {
-    fail "flow setting $name is missing"
-    return ""
+  set found ""
+  foreach path $::env(CHECK_CONFIG) {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {[regexp -line "^export $name *\\??= *(.*)$" $text -> value]} { set found [string trim $value] }
   }
-  return [string trim $value]
+  if {$found eq ""} { fail "flow setting $name is missing" }
+  return $found
 }
 
 # instances by name without the escapes that hierarchical names carry in DEF
@@ -56,8 +58,12 @@ foreach cell [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "utilization %.1f%% of a %.0f um2 core" $utilization $core_area]
-if {$utilization < 48.0 || $utilization > 62.0} {
-  fail [format "utilization %.1f%% is outside 48%% to 62%% around the 52%% target" $utilization]
+# the placed design holds the tree's and repair's cells beyond the outline's target
+set target [flow_setting CORE_UTILIZATION_TARGET]
+set lowest [expr {$target - 4.0}]
+set highest [expr {$target + 10.0}]
+if {$utilization < $lowest || $utilization > $highest} {
+  fail [format "utilization %.1f%% is outside %.0f%% to %.0f%% around the %s%% target" $utilization $lowest $highest $target]
 }
 set width [expr {([$core xMax] - [$core xMin]) / $dbu}]
 set height [expr {([$core yMax] - [$core yMin]) / $dbu}]
@@ -145,12 +151,13 @@ dict for {side names} $pad_order {
   }
 }
 
-# scan: every flop a scan flop, four chains from the scan input pads to the scan output gates
+# scan: every flop a scan flop, four chains from the scan input pads to the scan output gates, and the spare
+# flip-flops outside them
 set scan_flops 0
 foreach cell [$block getInsts] {
   set master [[$cell getMaster] getName]
   if {[string match sg13g2_dfrbp* $master]} { fail "[plain_name $cell] is not a scan flop" }
-  if {[string match sg13g2_sdf* $master]} { incr scan_flops }
+  if {[string match sg13g2_sdf* $master] && ![string match spare_* [plain_name $cell]]} { incr scan_flops }
 }
 proc load_of {net} {
   set loads {}

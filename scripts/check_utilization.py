@@ -86,6 +86,8 @@ def main():
     parser.add_argument("--scan-flop-map", nargs="+", default=[])
     parser.add_argument("--target", type=float, required=True)
     parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--above", type=float, default=0.005, help="points above the target that still pass")
+    parser.add_argument("--spares", action="store_true", help="count the layout's spare cells into the outline")
     arguments = parser.parse_args()
 
     macros, sites = read_lefs(arguments.lef)
@@ -107,6 +109,13 @@ def main():
     die, core, placed = read_def(arguments.layout, macros, sites)
     die_side = max(die[2] - die[0], die[3] - die[1])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    if arguments.spares:
+        spares = [(box[2] - box[0]) * (box[3] - box[1]) for name, master, kind, box in placed
+                  if name.startswith("spare_")]
+        if not spares:
+            fail(f"{arguments.layout} has no spare cells")
+        print(f"spare cells {len(spares)}, {sum(spares):,.0f} um2")
+        cell_area += sum(spares)
     utilization = 100 * (cell_area + macro_area) / core_area
 
     # the smallest die that holds each side's pads between two corners
@@ -144,7 +153,9 @@ def main():
           f" of the core")
 
     line = f"{utilization:.2f}% of the core at synthesis, target {arguments.target:g}%"
-    if utilization > arguments.target + 0.005:
+    if arguments.above > 0.005:
+        line += f" to {arguments.target + arguments.above:g}%"
+    if utilization > arguments.target + arguments.above:
         print(f"FAIL core utilization: {line}, so the core is too small")
         return 1
     if utilization >= arguments.target - arguments.tolerance:
