@@ -730,3 +730,174 @@ The sign-off bench keeps the twelve runs of release 1.2, the most that sign-off'
 The three corners of the manual's mode and restart rules that release 1.2 left untested run beside the sign-off bench, by ``make bench-eco3-corners``: ``mode_sync_late`` (a mode write whose 40th rising ``spi_sclk`` edge falls next to core edge E + 35, so that the synchronizer may take it one edge late), ``mode_held_by_map`` (a change to tracking written while a completed map waits to be sent, then ``CONTROL.RUN`` cleared) and ``run_stop_disabled`` (a period stopped by clearing ``RUN`` with a channel disabled). ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss; the target fails if it passes, or if any other run fails. Its cause is the erratum in the interface manual under Mode changes.
 
 The release 1.2 testbench's runs on the release 1.2 and 1.3 RTL (``make eco3-pins``) give the same value on every pin at every time, except where a run writes ``ACTIVE_LOW`` as 1: there ``irq`` must be the inverse of release 1.2's from 100 ns after the write until the write that clears the bit, and reads of ``IRQ_ENABLE`` must answer release 1.2's value with bit 7 set. Only ``spi_sweep`` writes the bit, in its all-ones write of ``IRQ_ENABLE``, which release 1.2's manual called reserved. The comparison fails on an RTL whose pin ignores the bit (``tests/cases/pins_active_low_pin_ignored.sed``, 974 differences) and on one whose read-back ignores it (``pins_active_low_read_zero.sed``, 2 reads).
+
+Compact derivative
+------------------
+
+``artvin_chip_compact`` is a lower-cost part with release 1.3's function on a 2,500 um square die. Its RTL, testbench, model, package, pins and pad order, clocks, modes, constraints and board budgets are those of release 1.3. It is a new layout from synthesis of release 1.3's sources, with its own outline, floorplan, grid, clock tree, spare cells and routing. Releases 1.0 to 1.3 are built and signed off as before.
+
+The released outline holds cells and SRAMs at 52% of the core, the figure that the RTL freeze set (Sizes and margins). No die under 2,858 um meets it, so the compact part departs from it on purpose and is sized at 75 to 76%. Its results report utilization against 52% as not met by this part (review table, C1).
+
+Outline
+~~~~~~~
+
+Release 1.3's synthesis has 52,587 standard cells, 0.9618 mm2 once every flip-flop is a scan flip-flop (8,366 flip-flops). The spares add 63 clusters of 179.6 um2 (below), 0.0113 mm2, and the six SRAMs 1.3571 mm2, so the core holds 2.3302 mm2.
+
+The die keeps the released offsets from core to die edge, 370.08 um in x and 370.44 um in y, which hold the 70 um seal ring offset, the 70 um bond pad, the 180 um pad and the core ring. A 2,500 um die leaves at most 2,500 - 2 x 370.44 = 1,759.1 um for the core. The core must be square, a whole number of 3.78 um rows high and of 0.48 um sites wide, and the released core uses the common step of both, 30.24 um (63 sites, 8 rows). Fifty-eight steps give 1,753.92 um (review table, C2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - released part
+     - compact part
+   * - die
+     - 2,858 um, 8,168,164 um2
+     - 2,500 um, 6,250,000 um2
+   * - core
+     - 2,116.8 um, 70 steps, 4.4808 mm2
+     - 1,753.92 um, 58 steps, 3.0762 mm2
+   * - core area, lower left to upper right
+     - (370.08, 370.44) to (2,486.88, 2,487.24)
+     - (370.08, 370.44) to (2,124.00, 2,124.36)
+   * - rows of 3.78 um, sites of 0.48 um
+     - 560, 4,410
+     - 464, 3,654
+   * - cells with scan flip-flops, spares and SRAMs
+     - 51.7% (release 1.0's synthesis, no spares)
+     - 2.3302 / 3.0762 = 75.7%
+   * - rows outside the SRAMs and their 10 um halos
+     - 3.01 mm2
+     - 1.609 mm2
+
+The standard cells take 60% of the rows before the clock tree and repair, against 32% on the released part. The tree and repair add 10 to 15% to the cell area, 66 to 70% of the rows after routing, and the rows of the north channel beside the FIFOs lie under soft blockages. The lane field is fuller still (below), so the placement density is set to 0.75 and the corridors take what the lane field cannot hold (review table, K1).
+
+Floorplan
+~~~~~~~~~
+
+The compact part keeps the released bands from south to north, so that the sample path, the lane dump and the drain keep their order and their registers stay where the sample path places them (Sample path). Only the band heights and the corridors change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, from the core's south edge
+     - height in the compact part
+     - contents
+   * - south band
+     - 86.94 um (23 rows)
+     - ``adc_capture`` fenced under the ADC pads, the clock root beside ``adc_clk``, ``front_end``, and ``modulator`` fenced at the mouth of the corridor
+   * - lower map row
+     - 336.46 um
+     - ``u_map2`` flush west and ``u_map3`` flush east, MX, pins north; the corridor between them, 184.64 um wide, carries the sample trunk from register 5 to the lane field
+   * - lane field
+     - 687.92 um
+     - eight channel columns of about 219 um from west to east, each with its register 6 at its foot, the shadow heads, the loop engine and the map engine at the centre
+   * - upper map row
+     - 336.46 um
+     - ``u_map0`` flush west and ``u_map1`` flush east, R0, pins south; the corridor between them carries the drain
+   * - north channel
+     - 83.16 um
+     - ``record_builder``, the FIFO control and ``result_tx``, the last fenced between the FIFOs
+   * - FIFO row
+     - 219.77 um, and 3.25 um above
+     - ``u_fifo_lo`` flush west and ``u_fifo_hi`` flush east, R0, pins south; 382.5 um between them
+
+The lanes alone take about 0.51 mm2 of cells (4,992 flip-flops and about 20,000 gates), and with the channels, the loop engine and the map engine the lane field is to hold about 0.74 mm2, 0.85 mm2 after repair. Between the halos the lane field has 176 rows, 1.167 mm2, so it runs at about 73% after repair against 42% on the released part. The south band is therefore lowered from the released 147 um to 87 um, which still holds the ADC capture's 40 um fence and the front end beside it, and gives 60 um to the lane field. A lower south band leaves the front end no room: at 57 um the placer moved it into the lane field, and its multiplier paths missed by 14 ns at placement (run record of the compact floorplans, trial 2). The north channel keeps the released 80 um setting, because the spare clusters need 30 um from each SRAM, which a 60 um channel does not leave.
+
+The maps stay in rows of two. Columns of maps along the east and west edges would gain no width for the lanes, because the 784.48 um wide macros would then take 1,569 um of the core's width in every band, and they would turn the pins of two maps away from the lane field (review table, C3). In rows, each map's pin edge faces the lane field across its halo, so a lane sum reaches its map bin over at most half the core's width, 877 um, and the map engine at the centre of the lane field has the same reach to all four maps. The corridors are 184.64 um wide, 164.64 um between the 10 um halos, and the north channel is 83.16 um between the macros, both above the 60 um minimum. Soft blockages cover the channels between facing macros, as on the released part.
+
+The sample path keeps its six registers. Register 5 sits at the mouth of the lower corridor, 518 um above the die's south edge. Each register 6 is at most 877 um across from it, against 1,058 um on the released part, and 336 um up, as there, and fans out to its six lanes within its column of about 219 um by 627 um. The lane dump goes from the lanes through the map engine to the map pins at the lane field's edges. The drain reads the waiting buffer's maps and passes through the upper corridor, 185 um wide, and the north channel to the FIFO pins, which face it.
+
+``spi_slave`` and ``reg_file`` are not fenced. The register file drives settings into every unit, so the placer keeps it near their mean, and the SPI paths have 50 ns. On the compact die the SPI pads face ``u_map0``, as on the released part.
+
+The ADC capture, the modulator and the result port keep their fences. The modulator's fence spans the whole lower corridor, 164.64 um, and is 60 um tall, 9,878 um2 for its 75 flip-flops of 4,760 um2, because ``adc_clk`` now stands east of the corridor and a fence of 200 um either side of it would be clipped to 141 um (review table, K2). The result port's fence lies between the FIFOs, from 1,065.57 to 1,428.08 um. The result pads span 542 um at the new pitch, so the outermost ones, ``res_data[3]`` and ``res_data[0]``, stand 46 and 53 um beyond the fence's ends. Those wires are within the result group's 1.0 ns of core routing, which the budget check judges.
+
+The macro placement, the fences and the channel blockages are the released scripts, which read the outline from the database and find the SRAMs and pads by instance name. The outline and the band settings are set once, in the compact part's flow settings.
+
+Pads
+~~~~
+
+The ring keeps its 80 pads in the released order and the same pad cells. Each side has 2,500 - 2 x (70 + 70 + 180) = 1,860 um between the corner cells for 20 pads of 80 um, so the pads stand at a pitch of about 92 um, against 109 um on the released part, with 12.38 um of I/O filler between neighbours and 22 um between bond pads. The pad list of the hand-off gives every pad's and bond pad's position. ``adc_clk``, at position 12 of the south side, has its centre at 1,388.6 um, 49 um east of the lower corridor under ``u_map3``, and the ADC pads at positions 4 to 19 span about 1,480 um of the 1,754 um core edge. The clock root stands in the south band beside the pad.
+
+Each core supply pad's strap to the ring is 10 um wide, against 24 um on the released part. At the 92 um pitch, the first pads of the east and west sides stand next to the ring's corner, where the ring and the first grid strap leave gaps of about 13 um, and no 24 um strap fits. One pad carries 6.5 mA at most on the released part, 4% of a 10 um TopMetal2 strap's limit.
+
+Power
+~~~~~
+
+The grid is sized from the current at the LEF's DC limits (review table, C4). Sign-off run 9 reads 60.2 mW on the workload at the typical corner, of which the pads take 20.8 mW, so the core draws 32.7 mA from the 1.2 V supply (integration notes). The table uses 50 mA, the whole power over 1.2 V, as an upper bound (review table, K4). The compact part draws the same, because its logic and activity are release 1.3's. The same current now flows into a core of 0.69 times the area, and the cell density per strap and via stack rises about 1.8 times (the ratio of utilization at the core's cell rows, 0.56 against 0.31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - size
+     - DC limit
+     - current
+   * - core ring, TopMetal1 and TopMetal2
+     - 10 um
+     - 150 and 160 mA
+     - 50 mA at most, the whole core current, 33%
+   * - strap from each core supply pad
+     - 10 um
+     - 150 and 160 mA
+     - 10 mA, one of 10 pads' share of 50 mA, twice for uneven sharing (6.5 mA at worst on the released part), 7%
+   * - straps on TopMetal1 and TopMetal2
+     - 4.0 um at 75.6 um pitch, 23 a net each way
+     - 60 and 64 mA
+     - about 1.1 mA a strap end, 12.5 mA if one strap fed a whole side, 21%
+   * - Metal1 rails
+     - 0.44 um
+     - 0.44 mA
+     - 0.058 mA at worst on the released part (its supply current check), 0.104 mA at 1.8 times, 24%
+   * - via stacks from Metal1 to TopMetal1 at each rail and strap crossing
+     - the rail's width, Via1 at 0.4 mA a cut
+     - at least 0.8 mA
+     - twice a rail's worst, 0.21 mA
+   * - Metal5 over the SRAMs
+     - 3.0 um at 25 um pitch
+     - 6 mA
+     - under 1 mA a strap
+
+Every element stays under a quarter of its limit but the ring, so the released grid is kept. Narrower straps would raise the drop and free no signal track, because the straps stand above Metal5. A tighter strap pitch would add via stacks through Metal2 to Metal5, where the compact part needs every track.
+
+The static drop does not fall with the core. On a mesh of fixed pitch and width fed from its edges, the drop at the centre is the current density times the mesh's sheet resistance times the side squared, and the current density grows as the side squared falls, so the mesh part of the drop stays that of the released part. The rail part grows with the current per rail length, 1.8 times. Sign-off run 9 reads 3.17 mV, 0.26% of the typical corner's 1.2 V at which sign-off analyses the drop, so the compact part's drop is estimated at no more than 1.8 x 3.17 = 5.7 mV, 0.48% of 1.2 V, against the 3% limit of 36 mV. The grid is fed from the core supply pads of the north, east and west sides, and the south band is reached through the ring and the straps from the east and west pads nearest the south corners, as on the released part.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as on the released part, from the ``adc_clk`` pad with clusters of 8, and repaired after the tree is built. Its sinks lie within 1,754 um of each other, against 2,117 um, so its insertion delay, 2.44 ns on the released part at the slow corner, is expected to fall a little, within the 3.5 ns limit. The port registers keep their fences beside their pads, so the 500 ps arrival window holds as on the released part.
+
+Spare cells
+~~~~~~~~~~~
+
+The compact part carries spare clusters by the release 1.2 rule (Release 1.2, Spare cells): clusters of ten spares and four tie cells, about 1% of the logic's cells, every standard cell within 150 um of a cluster. The released layout had about 62,000 standard cells, so the compact part takes the same 63 clusters, 630 spares. The clusters are placed before any standard cell. Their centres cover the floorplan's row area outside the SRAM halos at a radius of 145 um, each centre at least 30 um from an SRAM, and the clusters beyond the smallest covering go to the points farthest from any centre. Each cluster's cells are put in legal positions at its centre and locked, so global and detailed placement build round them, and no placed cell can lie more than 150 um from a cluster. They carry the release 1.2 names, ties and dont_touch, and their flip-flops join no scan chain.
+
+Routing estimate
+~~~~~~~~~~~~~~~~
+
+Signals use Metal2 to Metal5. The SRAMs take Metal1 to Metal4 over their area, so only Metal5, which runs east to west, crosses them. Every north-to-south wire between the lane field and the SRAM pins of the other bands therefore passes through the corridors, the channels or the south band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - layers
+     - track length
+   * - 1.719 mm2 outside the SRAMs
+     - Metal2 and Metal4 at 0.48 um, Metal3 and Metal5 at 0.42 um
+     - 15.4 m
+   * - 1.357 mm2 over the SRAMs
+     - Metal5
+     - 3.2 m
+   * - total
+     -
+     - 18.6 m, 12.1 m after the global router's reductions of 0.65, 0.5, 0.15 and 0.15
+
+The released part routed 3.52 m of wire (sign-off run 9). The local nets keep their length and the long ones shrink with the core's side, by 0.83, so the compact part should route about 3.1 m, 26% of the tracks that global routing offers, against about 17% on the released part. The Metal5 straps over the SRAMs take about 27% of those tracks, which leaves about 11.8 m.
+
+The average hides the regions that matter (review table, K3). The lane field holds about 80% of the cells and so carries about 80% of the wire, about 2.5 m, on 6.3 m of tracks after the reductions, about 40% against 24% on the released part. Every upright wire between the lane field and the south band or the north channel passes a corridor of 164.64 um between halos, 343 tracks on each of Metal2 and Metal4, against 1,140 on the released part. The released reductions, 0.65 on Metal2 and 0.15 on Metal4, would offer 412 of those 686 tracks, and the compact part's, 0.4 and 0.1, offer 515. The corridors carry the sample trunk, the settings from the register file, the drain, the clock and reset trees and scan, some hundreds of nets, and the cells that the lane field cannot hold. The trial global routes are judged region by region on the congestion map.
+
+Targets of the layout
+~~~~~~~~~~~~~~~~~~~~~
+
+Each floorplan is judged at placement and global route, from the worst paths, the congestion map and the picture. Detailed routing starts only with no global routing overflow and a placed setup slack within 5% of the period (-0.5 ns) at the slow corner. The compact part is signed off by ``signoff/artvin_chip_compact.toml`` with the locked limits of the released part and a die area of at most 6,250,000 um2, and the project's own checks run on its layout with the targets above.
