@@ -9,7 +9,7 @@ and takes the 10 ps limit out.
 What was run
 ------------
 
-On the clone of sign-off run 9 (``/work/release13``, design of fa5d989, every layout, sign-off report and check of
+On the clone of sign-off run 9 (a clean clone of commit fa5d989, with every layout, sign-off report and check of
 that run in place), moved to the commits of this change, whose changes are the hand-off scripts only:
 
 - At commit 291e170, where the layout tool's timer also timed the bounded tables: ``make handoff`` (release 1.3), then
