@@ -166,9 +166,10 @@ proc load_of {net} {
   }
   return $loads
 }
-# the next element of a chain behind a net, through buffers and inverter pairs that repair put in the path
+# the next element of a chain behind a net, through buffers and inverter pairs that repair put in the path; on a
+# high-fanout net of the compact part the next flop stands 14 levels down its repair tree
 proc chain_step {net chain depth inversions} {
-  if {$depth > 12} { return NULL }
+  if {$depth > 32} { return NULL }
   set through {}
   foreach iterm [load_of $net] {
     set cell [$iterm getInst]
