@@ -21,6 +21,7 @@ RTL_FILES = build/eco3/src/rtl/artvin_pkg.sv \
 SIGNOFF_CONFIG = signoff/artvin_chip_compact.toml
 PLACE_HOOK_FILES = flow/scan_stitch.tcl flow/spare_cells.tcl scripts/spare_floorplan.py scripts/spare_plan.py
 PLACE_EXTRA_SETTINGS = SPARE_CLUSTERS SPARE_MACRO_HALO
+GRT_HOOK_FILES = flow/antennas.tcl
 UTILIZATION_ARGS = --target $(CORE_UTILIZATION_TARGET) --tolerance 0 --above 1 --spares
 endif
 

@@ -20,6 +20,15 @@ export PLACE_DENSITY = 0.75
 # between the maps need the upright ones, Metal2 and Metal4, for their wires to the north and south bands.
 export ROUTING_ADJUSTMENTS = 0.4 0.35 0.1 0.15
 
+# Sign-off reads the slow corner with 12% more capacitance than the router's extraction, which cost the routed
+# design 0.1 to 0.4 ns on its longest paths, so timing repair after global routing and on the routed design keeps a
+# margin.
+export SETUP_SLACK_MARGIN = 0.2
+
+# forwarded clock drivers sized again after the global route's repair, then the antenna repair
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/compact_grt.tcl
+export ANTENNAS_TCL = $(FLOW_DIR)/antennas.tcl
+
 # At the 92 um pad pitch a 24 um strap from a core supply pad finds no gap between the ring and the grid's
 # straps at the pads nearest the south corners. One pad's current, 6.5 mA at most on the released part, needs
 # under 1 um of TopMetal.
