@@ -23,6 +23,9 @@ PLACE_HOOK_FILES = flow/scan_stitch.tcl flow/spare_cells.tcl scripts/spare_floor
 PLACE_EXTRA_SETTINGS = SPARE_CLUSTERS SPARE_MACRO_HALO
 GRT_HOOK_FILES = flow/antennas.tcl
 UTILIZATION_ARGS = --target $(CORE_UTILIZATION_TARGET) --tolerance 0 --above 1 --spares
+# Its rows hold few fillers, whose GatPoly kept the released die above the kit's 15% global minimum, so GatPoly fill
+# also covers the Activ fill squares (12.4% without, run record of sign-off run 10).
+CHIP_GDS_ARGS = --stacked-gatpoly
 endif
 
 include $(FLOW_CONFIG)
@@ -123,10 +126,11 @@ $(ECO_RESULTS)/6_seal_ring.gds: $(STAMPS)/$(VARIANT_STAMP)seal_ring
 # The fill is the project's own, in tiles, and not the kit's filler.py. On this die the kit's script grew past 20 GB
 # in 19 minutes before laying any fill, and without its Activ and GatPoly step it left 10 to 12 windows of the core
 # under the 25% metal density of M2Fil.h to M5Fil.h in the kit's DRC deck.
-$(eval $(call stamp,$(VARIANT_STAMP)gds,$(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_seal_ring.gds flow/chip_gds.py,))
+$(eval $(call stamp,$(VARIANT_STAMP)gds,$(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_seal_ring.gds flow/chip_gds.py,\
+  CHIP_GDS_ARGS))
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/$(VARIANT_STAMP)gds
 	python3 flow/chip_gds.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_seal_ring.gds $@ $(ECO_REPORTS)/6_fill.txt \
-	  --threads $(NUM_CORES) 2>&1 | tee $(ECO_LOGS)/6_chip_gds.log
+	  --threads $(NUM_CORES) $(CHIP_GDS_ARGS) 2>&1 | tee $(ECO_LOGS)/6_chip_gds.log
 
 # checks on the placed design, and the run on every landing
 include tools/checks.mk

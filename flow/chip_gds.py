@@ -11,6 +11,8 @@ parser.add_argument("summary")
 parser.add_argument("--metal-aim", type=float, default=50.0)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--bond-pad-offset", type=float, default=70.0)
+parser.add_argument("--stacked-gatpoly", action="store_true",
+                    help="GatPoly fill over every Activ fill square as well as outside the bond pads")
 arguments = parser.parse_args()
 
 start = time.time()
@@ -110,9 +112,18 @@ def note(name, layer, laid):
 # the rest.
 device_room = inside - outlines.sized(um(1.5))
 outer_strip = db.Region(die) - db.Region(die).sized(um(-arguments.bond_pad_offset))
-activ_fill = lay_tiles(device_room - outer_strip.sized(um(1.1)), 1, 4.8, 4.8, 5.8, 5.8)
+activ_size = 4.4 if arguments.stacked_gatpoly else 4.8
+activ_fill = lay_tiles(device_room - outer_strip.sized(um(1.1)), 1, activ_size, activ_size, 5.8, 5.8)
 note("Activ", 1, activ_fill)
 gatpoly_fill = lay_tiles((device_room & outer_strip) - activ_fill.sized(um(1.1)), 5, 5.0, 1.4, 6.2, 2.5)
+
+# A die whose rows are mostly logic has too little GatPoly of its own, and the room outside the cells cannot hold
+# both layers apart at their global densities. GatPoly squares then cover the Activ squares with the 0.18 um end cap
+# of rule GFil.j on every side, 4.8 um wide against the 5 um limit of GFil.a and 1 um apart.
+if arguments.stacked_gatpoly:
+    stacked = activ_fill.sized(um(0.2))
+    top.shapes(layout.layer(5, 22)).insert(stacked)
+    gatpoly_fill += stacked
 note("GatPoly", 5, gatpoly_fill)
 
 # Metal1 fill runs between the cell rails, one bar a row, on the rows' pitch from the die's origin.

@@ -29,6 +29,10 @@ export SETUP_SLACK_MARGIN = 0.2
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/compact_grt.tcl
 export ANTENNAS_TCL = $(FLOW_DIR)/antennas.tcl
 
+# With the released offset of 13.6 um the last top-metal straps stand 4.5 um from the core ring, under the 5 um that
+# rule TM2.bR asks between wide lines. An offset of 10 um leaves 8.1 um at both ends.
+export GRID_STRAP_OFFSET = 10
+
 # At the 92 um pad pitch a 24 um strap from a core supply pad finds no gap between the ring and the grid's
 # straps at the pads nearest the south corners. One pad's current, 6.5 mA at most on the released part, needs
 # under 1 um of TopMetal.

@@ -57,6 +57,8 @@ export MODULATOR_FENCE = 200 40
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
+# offset of the first top-metal strap from the core's edge
+export GRID_STRAP_OFFSET = 13.6
 export POST_PDN_TCL = $(FLOW_DIR)/pad_supply.tcl
 export PAD_STRAP_WIDTH = 24
 
