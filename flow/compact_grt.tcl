@@ -27,6 +27,22 @@ while {[llength $nets]} {
   }
 }
 puts "forwarded clocks: $resized cells behind u_clock_out resized to the strongest"
+
+# A status pad's delay into the 10 pF board load grows with its input's slew, and the status group leaves the pad
+# cell 4.8 ns. On this die the lock register's sg13g2_buf_2 drove the long wire to its west pad, and the pad took
+# 4.84 ns at the slow corner, so a buffer that drives one of these pads takes the strongest size too.
+foreach pad {u_io_irq u_io_lock} {
+  foreach iterm [[[[$block findInst $pad] findITerm c2p] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[$inst getMaster] ne [dict get $strongest buf]} {
+      $inst setDoNotTouch 0
+      $inst swapMaster [dict get $strongest buf]
+      puts "status outputs: [$inst getName] before $pad resized to the strongest"
+    }
+    $inst setDoNotTouch 1
+  }
+}
 detailed_placement
 global_route -end_incremental
 
