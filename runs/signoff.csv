@@ -17,6 +17,24 @@ artvin_chip,setup_slack_ns,0.234548
 artvin_chip,synth_cells,52186
 artvin_chip,timed_endpoints,59321
 artvin_chip,wire_length_um,3.438e+06
+artvin_chip_compact,bench_code_chips,1023
+artvin_chip_compact,bench_lanes,6
+artvin_chip_compact,bench_map_cycles,87978
+artvin_chip_compact,cell_area_um2,1.05804e+06
+artvin_chip_compact,core_area_um2,3.07624e+06
+artvin_chip_compact,die_area_um2,6.25e+06
+artvin_chip_compact,excepted_endpoints,35808
+artvin_chip_compact,exceptions,13
+artvin_chip_compact,hold_slack_ns,0.054058
+artvin_chip_compact,max_delays_ns,10
+artvin_chip_compact,multicycles,3
+artvin_chip_compact,period_ns,10
+artvin_chip_compact,power_mw,59.5066
+artvin_chip_compact,search_map_margin,29
+artvin_chip_compact,setup_slack_ns,0.440383
+artvin_chip_compact,synth_cells,52629
+artvin_chip_compact,timed_endpoints,59521
+artvin_chip_compact,wire_length_um,3.32965e+06
 artvin_chip_eco1,bench_code_chips,1023
 artvin_chip_eco1,bench_lanes,6
 artvin_chip_eco1,bench_map_cycles,87978
