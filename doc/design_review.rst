@@ -1,7 +1,7 @@
 Artvin-DEI design review
 ========================
 
-The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, R15 from the electrical check of sign-off run 2, R16 from the change of release 1.1, and R17 and R18 from the testbench of release 1.2. Later changes to the architecture are reviewed the same way and added here.
+The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, R15 from the electrical check of sign-off run 2, R16 from the change of release 1.1, and R17 and R18 from the testbench of release 1.2. C1 to C4 come from the review of the compact derivative's plan against its budgets, K1 to K4 from a second reading of that plan, before any of its layout, and F20 and F21 from the findings on release 1.3's documents. Later changes to the architecture are reviewed the same way and added here.
 
 The test column names runs of the testbench unless it says otherwise.
 
@@ -134,3 +134,53 @@ The test column names runs of the testbench unless it says otherwise.
      - low
      - The release 1.3 bench allows a cut from edge -1 until four edges after ``rst_n`` rises, as it did from edge 0. The bench of releases 1.0 to 1.2 is left as it was signed off.
      - sign-off's gate-level runs of release 1.3 (every run from three random starts and from all ones)
+   * - C1
+     - The compact part's 75% departs from the specification's 52% at RTL freeze, which no die under 2,858 um meets.
+     - medium
+     - The released part keeps its 52%. The compact part's section of the specification states the departure as its purpose, and the README reports its utilization against 52% as not met by this part.
+     - the compact part's utilization check with its spares, 75.75% against 75 to 76% (passes; fails with a target of 74%), and the README's target table
+   * - C2
+     - A core of 1,760 um, the die less the released offsets, lies on neither the row nor the site grid.
+     - low
+     - The core is 58 steps of 30.24 um, the common step of the 3.78 um rows and 0.48 um sites, 1,753.92 um, with the released offsets from the die's edge (specification, Compact derivative, Outline).
+     - ``make compact-check-floorplan`` (square core, utilization window round 75%) and the utilization check
+   * - C3
+     - Maps in east and west columns gain no width for the lanes and turn two maps' pins away from them.
+     - medium
+     - The bands stay, with the maps in rows of two and corridors of 184.64 um.
+     - ``make compact-check-floorplan`` (rows, orientation, flush edges); trials 1 to 4 (run record of the compact floorplans)
+   * - C4
+     - The static drop does not fall with the core, and the cell density per strap and via stack rises about 1.8 times.
+     - medium
+     - Every element of the grid is sized again from the current at the LEF's DC limits, and the drop is estimated at no more than 5.7 mV, 0.48% of the typical corner's 1.2 V at which sign-off analyses it. The released grid stays, with 10 um pad straps.
+     - sign-off's drop analysis and the supply current check of the compact part (record of sign-off run 10)
+   * - K1
+     - The plan counted 1.719 mm2 of room, but the rows outside the halos hold 1.609 mm2, and the lane field's 1.061 mm2 of rows must hold about 0.85 mm2 after repair, 80 to 92%, against 42% on the released part. At a density of 0.70 the placer pushes lane logic into the corridors and across the map rows.
+     - high
+     - The south band is lowered to 87 um, which gives the lane field 176 rows, 1.167 mm2, about 73%, and the density is 0.75. The register file and the SPI slave stay unfenced, because the register file drives every unit. Trial 1 showed the fault as stated: 1,963 cells in the upper corridor and 476 tracks of global routing overflow there. A lower south band and partial blockages over the corridors (trial 2) pushed the front end out and missed by 1.8 ns. Global routing's capacity on the upright layers cured the corridor (trials 3 and 4).
+     - trials 1 to 4 at placement and global route (run record of the compact floorplans); the routed design, 0 violations and +0.053 ns after the ECO stage
+   * - K2
+     - At the 92 um pitch the outer result pads stand 46 and 53 um beyond the result port's fence, and ``adc_clk`` stands under ``u_map3``, east of the lower corridor, so the modulator's fence is clipped to 141 um.
+     - medium
+     - The modulator's fence spans the whole corridor and is 60 um tall. The result pads' extra wire is left to the result group's 1.0 ns of core routing.
+     - the budget check of the compact part at both corners (record of sign-off run 10)
+   * - K3
+     - The routing estimate averaged the whole core and counted no demand against the corridors, and it took the Metal5 over the SRAMs as free where straps take 27%.
+     - medium
+     - The estimate is given for the lane field and the corridors, and the trials are judged by region on the congestion report.
+     - trials 1 to 4: the overflow of trial 1 lay in the upper corridor, and trial 4 left 2 tracks at its foot
+   * - K4
+     - The core current was taken as 50 mA, the whole power over 1.2 V, where the core draws 32.7 mA, and the pad strap's row said 5 mA with a factor of 2.
+     - low
+     - 50 mA is kept as an upper bound, named so, and the pad strap's row carries 10 mA against 6.5 mA measured on the released part.
+     - the supply current check of the compact part (record of sign-off run 10)
+   * - F20
+     - The README had grown to 27 KB.
+     - low
+     - The README gives the design, one picture, the targets against the results of release 1.3 and the compact part, what is open, building and testing, and the documents. The release history moved to the releases document.
+     - ``make check-doc-paths`` over the README and the new document
+   * - F21
+     - The record of the hand-off models named a machine path of a clone.
+     - low
+     - It names the clone by its commit. No project file names a machine path.
+     - a search of the README, documents and records for absolute paths (none left)

@@ -817,7 +817,7 @@ The macro placement, the fences and the channel blockages are the released scrip
 Pads
 ~~~~
 
-The ring keeps its 80 pads in the released order and the same pad cells. Each side has 2,500 - 2 x (70 + 70 + 180) = 1,860 um between the corner cells for 20 pads of 80 um, so the pads stand at a pitch of about 92 um, against 109 um on the released part, with 12.38 um of I/O filler between neighbours and 22 um between bond pads. The pad list of the hand-off gives every pad's and bond pad's position. ``adc_clk``, at position 12 of the south side, has its centre at 1,388.6 um, 49 um east of the lower corridor under ``u_map3``, and the ADC pads at positions 4 to 19 span about 1,480 um of the 1,754 um core edge. The clock root stands in the south band beside the pad.
+The ring keeps its 80 pads in the released order and the same pad cells. Each side has 2,500 - 2 x (70 + 70 + 180) = 1,860 um between the corner cells for 20 pads of 80 um, so the pads stand at a pitch of 92 um, against 109 um on the released part, with 12 um of I/O filler between neighbours and 22 um between bond pads. The centre of position 1 lies 372 um from the corner where its side starts. The pad list of the hand-off gives every pad's and bond pad's position. ``adc_clk``, at position 12 of the south side, has its centre at 1,384 um, 45 um east of the lower corridor under ``u_map3``, and the ADC pads at positions 4 to 19 span about 1,480 um of the 1,754 um core edge. The clock root stands in the south band beside the pad.
 
 Each core supply pad's strap to the ring is 10 um wide, against 24 um on the released part. At the 92 um pitch, the first pads of the east and west sides stand next to the ring's corner, where the ring and the first grid strap leave gaps of about 13 um, and no 24 um strap fits. One pad carries 6.5 mA at most on the released part, 4% of a 10 um TopMetal2 strap's limit.
 
@@ -896,6 +896,59 @@ Signals use Metal2 to Metal5. The SRAMs take Metal1 to Metal4 over their area, s
 The released part routed 3.52 m of wire (sign-off run 9). The local nets keep their length and the long ones shrink with the core's side, by 0.83, so the compact part should route about 3.1 m, 26% of the tracks that global routing offers, against about 17% on the released part. The Metal5 straps over the SRAMs take about 27% of those tracks, which leaves about 11.8 m.
 
 The average hides the regions that matter (review table, K3). The lane field holds about 80% of the cells and so carries about 80% of the wire, about 2.5 m, on 6.3 m of tracks after the reductions, about 40% against 24% on the released part. Every upright wire between the lane field and the south band or the north channel passes a corridor of 164.64 um between halos, 343 tracks on each of Metal2 and Metal4, against 1,140 on the released part. The released reductions, 0.65 on Metal2 and 0.15 on Metal4, would offer 412 of those 686 tracks, and the compact part's, 0.4 and 0.1, offer 515. The corridors carry the sample trunk, the settings from the register file, the drain, the clock and reset trees and scan, some hundreds of nets, and the cells that the lane field cannot hold. The trial global routes are judged region by region on the congestion map.
+
+Settings
+~~~~~~~~
+
+The compact part runs the released flow's stages and scripts with the settings below changed (``flow/compact.mk``). Each change has its cause in the run record of the compact floorplans or in its sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - released part
+     - compact part
+     - cause
+   * - south band
+     - 150 um
+     - 90 um (87 um on the row grid)
+     - rows for the lane field (review table, K1)
+   * - modulator fence, reach either side of ``adc_clk`` and height
+     - 200 um, 40 um
+     - 250 um, 60 um (the whole corridor)
+     - ``adc_clk`` east of the corridor (review table, K2)
+   * - placement density
+     - 0.62
+     - 0.75
+     - 60% of the rows before repair
+   * - global routing reductions on Metal2 to Metal5
+     - 0.65, 0.5, 0.15, 0.15
+     - 0.4, 0.35, 0.1, 0.15
+     - upright wires through the corridors (trials 3 and 4)
+   * - setup margin of repair after global routing and on the routed design
+     - none
+     - 0.2 ns
+     - sign-off's 12% more capacitance at the slow corner, which read the first routed design's worst path 0.04 ns below the router
+   * - forwarded clock drivers
+     - strongest buffers after the clock tree
+     - also after the global route's repair, inverters included
+     - an inverter pair of sizes 1 and 2 on ``res_clk``'s way, 0.11 ns short in shift mode at sign-off and over the result group's hold shares
+   * - strap from a core supply pad
+     - 24 um
+     - 10 um
+     - no gap for 24 um next to the ring's corner at the 92 um pitch
+   * - offset of the first top-metal strap
+     - 13.6 um
+     - 10 um
+     - 4.5 um between the last strap and the ring, under the 5 um of rule TM2.bR
+   * - GatPoly fill
+     - outside the bond pads
+     - also over every Activ fill square, 4.8 um squares over 4.4 um ones
+     - 12.4% global GatPoly against the kit's 15% minimum, since the rows hold few fillers, whose GatPoly density is 28%
+   * - spare clusters
+     - added by the release 1.2 ECO
+     - planned on the floorplan and locked after the first global placement
+     - a new layout
 
 Targets of the layout
 ~~~~~~~~~~~~~~~~~~~~~

@@ -104,7 +104,60 @@ released part's settings in place of the compact part's, the same check failed o
 outside 48 to 62%). The utilization check, with the spares counted, read 75.75% against 75 to 76% and failed with a
 target of 74%.
 
-Pictures: ``runs/compact/artvin_chip_compact_place.png`` (trial 4 placed, the floorplan),
+First sign-off and the last two runs
+------------------------------------
+
+A sign-off run without the release bars on trial 4 (``SIGNOFF_RECORD=1 make signoff-compact``, 2,044 s) failed on
+three items, and the own checks on one:
+
+- slack: ``res_clk``, timed as data in shift mode at the slow corner, -0.109 ns. The global route's repair had put an
+  sg13g2_inv_1 and an sg13g2_inv_2 behind the divider's sg13g2_buf_16, and they drove the 1.4 mm to the pad with
+  0.78 ns slews. The router's extraction read the same path +0.318 ns; sign-off reads the slow corner with 12% more
+  capacitance. The worst path of the core clock read +0.012 ns at sign-off against +0.053 ns on the router's
+  extraction.
+- board budgets: the same inverters delayed ``res_clk`` by 1.5 ns, so the result group's pad cell and core routing
+  parts read -1.04 to -1.19 ns at the slow corner for hold, over their 1.0 ns shares.
+- DRC: GFil.g, global GatPoly density 12.44% against 15%, and TM2.bR, the last TopMetal2 strap 4.5 um from the core
+  ring over a long parallel run, at (1,247.04, 2,127.10).
+
+The rest passed: equivalence, LVS 23 of 23, gate-level runs 24 of 24, the drop, and the own checks of scan (four
+chains of 2,092 cycles), insertion (2.455 ns), utilization (75.75%), supply current (19.9% of the limit, a Metal1
+rail) and I/O current.
+
+Trial 5 sized the forwarded clock's inverters to sg13g2_inv_16 after the global route's repair and gave the repair
+after global routing and the ECO stage a setup margin of 0.2 ns. The ECO stage then lifted the routed design from
+-0.135 ns to +0.190 ns on the router's extraction, and the shift mode's ``res_clk`` read +0.383 ns. Trial 6 moved the
+top-metal straps to 10 um from the core's edge, which leaves 8.1 um to the ring, and lays GatPoly fill over the Activ
+fill squares (specification, Compact derivative, Settings). Its placement moved with the straps' via stacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - global route overflow
+     - setup at global route, slow (ns)
+     - routed, router's extraction (ns)
+     - ECO stage
+     - wire
+   * - 5
+     - 2 tracks
+     - +0.092
+     - -0.135, then +0.190
+     - 12 cells added, 8 resized
+     - 3.33 m
+   * - 6
+     - 1 track on one Metal2 edge
+     - +0.339
+     - +0.470 setup, +0.079 hold (fast)
+     - nothing to repair
+     - 3.33 m
+
+Trial 6's fill reads Activ 35.93% and GatPoly 17.21%, its spare check 147.7 um at worst with 62,160 other cells, and
+detailed routing 0 violations. It is the layout that sign-off run 10 judges. The released parts' fill is unchanged
+by the new option: release 1.0's chip GDS from the previous fill script and from this one compare equal in KLayout's
+layout comparison.
+
+Pictures of trial 6: ``runs/compact/artvin_chip_compact_place.png`` (placed, the floorplan),
 ``runs/compact/artvin_chip_compact_route.png`` and ``runs/compact/artvin_chip_compact_spares.png`` (clusters and
 their 150 um reach over the placed cells).
 

@@ -186,3 +186,66 @@ One row per run that decided something. Slack figures are at the slow corner in 
      -
      -
      - ``2026-12-22-handoff-models.rst``
+   * - compact part, trial 1: south band 87 um, density 0.75, released routing capacity
+     - global route
+     - +0.391 (global route); -0.102 in shift mode (``res_clk``)
+     - 0
+     - +0.085
+     - 476 tracks, upper corridor
+     -
+     -
+     - ``2026-12-23-compact-floorplans.rst``
+   * - compact part, trial 2: south band 57 um, north channel 64 um, corridors at 50% density, density 0.78
+     - global route
+     - -1.822 (global route), -14.286 placed (front end)
+     -
+     - +0.078
+     - 263 tracks
+     -
+     -
+     - ``2026-12-23-compact-floorplans.rst``
+   * - compact part, trial 3: as trial 1 with global routing capacity 0.45, 0.35, 0.15, 0.15
+     - global route
+     - +0.390 (global route); -0.013 in shift mode
+     - 0
+     - +0.059
+     - 8 tracks
+     -
+     -
+     - ``2026-12-23-compact-floorplans.rst``
+   * - compact part, trial 4: capacity 0.4, 0.35, 0.1, 0.15, ``make compact``
+     - GDS; ECO stage repaired one end (12 cells added, 5 resized)
+     - +0.149 (global route), -0.068 routed, +0.053 after the ECO (router's extraction)
+     - 0
+     - +0.085
+     - 2 tracks on one Metal2 edge
+     - router 0, antenna 0
+     - 1.00 placed
+     - ``2026-12-23-compact-floorplans.rst``
+   * - compact part, sign-off without the bars on trial 4, ``SIGNOFF_RECORD=1 make signoff-compact``
+     - SIGNOFF FAIL: slack (``res_clk`` in shift mode, -0.109) and DRC (GFil.g 12.44%, TM2.bR); own checks 5 of 6, board budgets failed on the result group's hold shares; 2,044 s
+     - +0.012 (sign-off, core clock)
+     - -0.109
+     - +0.075
+     -
+     - 2 rules
+     -
+     - ``2026-12-23-compact-floorplans.rst``
+   * - compact part, trial 5: forwarded clock drivers sized after the global route's repair, setup margin 0.2 ns
+     - GDS
+     - +0.092 (global route), +0.190 after the ECO (router's extraction)
+     - 0
+     - +0.096
+     - 2 tracks
+     - router 0
+     -
+     - ``2026-12-23-compact-floorplans.rst``
+   * - compact part, trial 6: top-metal straps 10 um from the core's edge, GatPoly fill over the Activ fill, ``make compact``
+     - GDS; the ECO stage found nothing to repair
+     - +0.339 (global route), +0.470 routed (router's extraction)
+     - 0
+     - +0.079
+     - 1 track
+     - router 0
+     -
+     - ``2026-12-23-compact-floorplans.rst``
