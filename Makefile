@@ -446,6 +446,9 @@ handoff-compact: $(ECO3_SRC)/applied
 else
 # spares of the plan in the final layout, tied and open, every cell within reach of a cluster
 SPARE_LEF_FILES = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS)
+# The placement stage writes the cluster table (flow/spare_cells.tcl), so that a clean build knows where it comes from.
+$(RESULTS)/spare_clusters.tsv: $(RESULTS)/3_place.odb
+	test -f $@
 $(eval $(call stamp,compact_spares,$(ECO_RESULTS)/6_final.def $(RESULTS)/spare_clusters.tsv scripts/spare_plan.py,))
 $(REPORTS)/spares.txt $(FLOW_BUILD)/$(DESIGN_NAME)_spares.png &: $(STAMPS)/compact_spares
 	python3 scripts/spare_plan.py check --def $(ECO_RESULTS)/6_final.def --lef $(SPARE_LEF_FILES) \
