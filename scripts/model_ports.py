@@ -234,11 +234,11 @@ def load_allowances(args):
 
 
 # The model's output tables at the clock port's zero slew: for each output, clock port, clock edge and output edge,
-# the largest late and the smallest early delay over the model's timing groups, at each of the table's load points.
+# the largest late and the smallest early delay over the model's timing groups, at each load point of any group.
 def model_output_arcs(path):
     text = open(path).read()
     templates = read_templates(text)
-    arcs = {}
+    tables = {}
     for pin in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M):
         body = text[pin.start():group_end(text, pin.start())]
         if "direction : output;" not in body:
@@ -269,13 +269,31 @@ def model_output_arcs(path):
                     loads, row = axes[0][1], values
                 else:
                     sys.exit(f"FAIL arcs: the {table.group(1)} table of {pin.group(1)} in {path} has axes {names}")
-                for load, value in zip(loads, row):
-                    key = (pin.group(1), related.group(1), edge, table.group(1), round(load, 4))
-                    late, early = arcs.get(key, (value, value))
-                    arcs[key] = (max(late, value), min(early, value))
+                if len(loads) != len(row) or len(loads) < 2 or sorted(loads) != loads:
+                    sys.exit(f"FAIL arcs: the {table.group(1)} table of {pin.group(1)} in {path} has no rising "
+                             "load axis")
+                tables.setdefault((pin.group(1), related.group(1), edge, table.group(1)), []).append((loads, row))
+    # The timing groups of one arc may have different load axes (the writer leaves out a point in one group that
+    # another has). A timer reads every group at every load, between points linearly, so each group is read so at
+    # the union of the axes, and the latest and earliest of the groups are the arc's late and early delays.
+    arcs = {}
+    for arc, groups in tables.items():
+        for load in sorted({round(load, 4) for loads, _ in groups for load in loads}):
+            values = [interpolate(loads, row, load) for loads, row in groups]
+            arcs[arc + (load,)] = (max(values), min(values))
     if not arcs:
         sys.exit(f"FAIL arcs: no clock-to-output table in {path}")
     return arcs
+
+
+# A table row read at a load as a Liberty timer reads it: linearly between its points, and beyond its ends along the
+# nearest two.
+def interpolate(loads, row, load):
+    index = 1
+    while index < len(loads) - 1 and loads[index] < load:
+        index += 1
+    (x0, y0), (x1, y1) = (loads[index - 1], row[index - 1]), (loads[index], row[index])
+    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
 # The model's check tables at zero clock and data slew: for each input, clock port, clock edge, check (recovery
