@@ -1,7 +1,7 @@
 Artvin-DEI releases
 ===================
 
-The released chip, ``artvin_chip``, stands on a 2,858 um square die and has four releases. Release 1.0 is the design as first signed off. Release 1.1 adds lock hysteresis as a functional ECO on the routed release 1.0 design, release 1.2 adds spare cells to the routed release 1.1 design, and release 1.3 adds an active-low ``irq`` pin by rewiring ten of those spares in metal. Every release stays buildable and signed off.
+The released chip, ``artvin_chip``, stands on a 2,858 um square die and has four releases, and the compact part, ``artvin_chip_compact``, carries release 1.3 on a 2,500 um square die. Release 1.0 is the design as first signed off. Release 1.1 adds lock hysteresis as a functional ECO on the routed release 1.0 design, release 1.2 adds spare cells to the routed release 1.1 design, and release 1.3 adds an active-low ``irq`` pin by rewiring ten of those spares in metal. Every release stays buildable and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -13,27 +13,49 @@ The released chip, ``artvin_chip``, stands on a 2,858 um square die and has four
    * - 1.0
      - 08d445b
      - ba897f7
-     - run 5 on a clean checkout of ba897f7, again in run 6, and with the release bars in run 8
+     - run 5 on a clean checkout of ba897f7, again in run 6, and with the release bars in runs 8, 9 and 10
    * - 1.1
      - 227df7a
      - 15d163b
-     - run 6 on a clean checkout of 15d163b, and with the release bars in run 8
+     - run 6 on a clean checkout of 15d163b, and with the release bars in runs 8, 9 and 10
    * - 1.2
      - 09fe600
      - fc746c5
-     - run 8 on a clean checkout of fc746c5, with the release bars
+     - run 8 on a clean checkout of fc746c5, with the release bars, again in runs 9 and 10
    * - 1.3
      - 204c3e6
      - fa5d989
-     - run 9 on a clean checkout of fa5d989, with the release bars
+     - run 9 on a clean checkout of fa5d989, with the release bars, again in run 10
+   * - compact part
+     - 5e7030e
+     - 7086258
+     - run 10 on a clean checkout of 7086258, with the release bars
 
-A release is named by its commit. The design column gives the commit whose sign-off inputs the release carries. Sign-off run 9 ran ``signoff run --release`` on all four configurations from one clean checkout of fa5d989. Sign-off run 8 ran ``signoff run --release`` on all three configurations from one clean checkout of fc746c5, so that nothing could stand open. Runs 5 and 6 ran without the release bars. Run 7, the same as run 8 from commit 39d875d, also gave SIGNOFF PASS for all three, but two of the project's own checks stopped on release 1.2's layout, and commit fc746c5 mended them.
+A release is named by its commit. The design column gives the commit whose sign-off inputs the release carries. Sign-off run 10 ran ``signoff run --release`` on all five configurations from one clean checkout of 7086258, and rebuilt the final DEFs of releases 1.0 to 1.3 byte for byte as in run 9. Sign-off run 9 ran ``signoff run --release`` on all four configurations from one clean checkout of fa5d989. Sign-off run 8 ran ``signoff run --release`` on all three configurations from one clean checkout of fc746c5, so that nothing could stand open. Runs 5 and 6 ran without the release bars. Run 7, the same as run 8 from commit 39d875d, also gave SIGNOFF PASS for all three, but two of the project's own checks stopped on release 1.2's layout, and commit fc746c5 mended them.
 
 The commits after a release's design change only documents, records, the hand-off and its read-back, and CI's document check (after release 1.3). After release 1.1 there is also one build fix (69d3b4e), after which a make called from another no longer added the own don't-use cells twice. It leaves every stamp and result of the top-level make as it was.
 
 Release 1.2 changes the testbench of releases 1.0 and 1.1 in one place. Each run is forked into a process of its own, which leaves every run's output as it was and cuts the bench's build time to about a third. The designs, layouts and figures of releases 1.0 and 1.1 are unchanged, and run 8 rebuilt and signed off both again.
 
 The picture of the routed chip (``doc/images/artvin_chip_route.png``) is release 1.0 from sign-off run 5, made by ``flow/picture.tcl`` on the final DEF and scaled to 400 pixels with ImageMagick. Release 1.1 differs from it only in about a thousand cells, most of them around the register file (``runs/signoff-6/artvin_chip_eco1_patch.png``). Release 1.2 adds 63 clusters of spare cells (``runs/signoff-8/artvin_chip_eco2_spares.png``), and release 1.3 rewires ten of them in metal (``runs/eco3/artvin_chip_eco3_wires.png``).
+
+Compact part
+------------
+
+The compact part, ``artvin_chip_compact``, is a cost-down part: release 1.3's function, package, pins and pad order, clocks, modes, constraints and board budgets on a 2,500 um square die, 76.5% of the released die's area, with the core at 75.75% utilization of cells, spares and SRAMs. It is a new layout from release 1.3's synthesized netlist, which it uses byte for byte: outline, floorplan, macro and pin placement, power grid, clock tree, spare clusters and routing are designed again for the core of 1,753.92 um (specification, Compact derivative). It changes no RTL, testbench, model or patch, and releases 1.0 to 1.3 build as before.
+
+- ``make compact`` builds it from release 1.3's sources in ``build/compact`` with the settings of ``flow/compact.mk``, and ``make signoff-compact``, ``checks-compact`` and ``handoff-compact`` give its sign-off, own checks and hand-off views. CI runs its flow through placement, its early check, the equivalence of its placed netlist and its floorplan check.
+- Seven trials led to the layout: two floorplans and two settings of global routing capacity, judged at placement and global route, then the forwarded clock's drivers with a setup margin for repair, the top-metal straps and GatPoly fill that sign-off's DRC asked for, and the status pads' drivers that the board budget check asked for (``runs/2026-12-23-compact-floorplans.rst``).
+- Its specification departs from the 52% utilization at RTL freeze by purpose (review table, C1), and its limits are the released part's with the die area at most 6,250,000 um2.
+
+The compact part is signed off. One ``make signoff`` from a clean checkout of commit 7086258 gave SIGNOFF PASS with the release bars for it, with 30 checks, and the project's six own checks passed on its layout (sign-off run 10, ``runs/2026-12-23-signoff-10.rst``): setup +0.434 ns, hold +0.049 ns, drop 3.42 mV (0.285%), 59.5 mW on the workload, 3.33 m of wire, insertion delay 2.34 ns, four scan chains of 2,092 cycles. ``make handoff-compact`` built its views and read each back.
+
+The following are open in the compact part.
+
+- Global routing left one track of overflow on one Metal2 edge before detailed routing, which routed with 0 violations.
+- The GatPoly fill over the Activ fill is drawn to the kit's fill rules GFil.a, GFil.c and GFil.j, which belong to the kit's extra rules and which sign-off's deck does not run.
+- The worst distance from a cell to a spare cluster, 147.7 um, leaves 2.3 um to the 150 um rule.
+- Release 1.3's open items hold for it too, since it carries release 1.3's RTL.
 
 Release 1.3
 -----------
@@ -254,7 +276,7 @@ The following are open in releases 1.2 and 1.3.
 Building and testing
 --------------------
 
-CI runs ``make ci`` on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks of all four configurations side by side, and release 1.3's runs beyond its sign-off bench (``make bench-eco3-corners``). It compares the pins of the release 1.0 and 1.1 RTLs under the 1.0 bench (``make eco1-pins``) and of the 1.2 and 1.3 RTLs under the 1.2 bench (``make eco3-pins``). Release 1.2's RTL is release 1.1's, so it needs no pin comparison of its own. It checks that every repository path that the README, documents and run records name exists (``make check-doc-paths``). It runs the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check. CI leaves nothing out.
+CI runs ``make ci`` on a clean checkout. It runs sign-off's lock, design, bench, mutant and coverage checks of all four configurations side by side, and release 1.3's runs beyond its sign-off bench (``make bench-eco3-corners``). It compares the pins of the release 1.0 and 1.1 RTLs under the 1.0 bench (``make eco1-pins``) and of the 1.2 and 1.3 RTLs under the 1.2 bench (``make eco3-pins``). Release 1.2's RTL is release 1.1's, so it needs no pin comparison of its own. It checks that every repository path that the README, documents and run records name exists (``make check-doc-paths``). It runs the flow through placement, and after placement the flow check, the equivalence check of the placed netlist against the RTL, sign-off's early constraint check and the floorplan check, for release 1.0 and, beside it, for the compact part with its own targets. CI leaves nothing out.
 
 .. list-table::
    :header-rows: 1
@@ -302,4 +324,4 @@ CI runs ``make ci`` on a clean checkout. It runs sign-off's lock, design, bench,
    * - ``make handoff-1.2``, ``handoff-1.1``, ``handoff-1.0``
      - the same for the earlier releases, in ``build/handoff-1.2``, ``build/handoff-1.1`` and ``build/handoff-1.0``
 
-``make signoff`` builds three releases side by side as their layouts are done, each with four threads, because four side by side ran out of memory. Each release's output goes to ``build/signoff-logs``. ``SIGNOFF_RECORD=1`` runs without the release bars and writes the configurations' figures to ``runs/signoff.csv``, which the bars compare and never write.
+``make signoff`` builds releases 1.0 to 1.3 and the compact part and signs off three side by side as their layouts are done, each with four threads, because four side by side ran out of memory. Each release's output goes to ``build/signoff-logs``. ``SIGNOFF_RECORD=1`` runs without the release bars and writes the configurations' figures to ``runs/signoff.csv``, which the bars compare and never write.

@@ -153,13 +153,29 @@ fill squares (specification, Compact derivative, Settings). Its placement moved 
      - 3.33 m
 
 Trial 6's fill reads Activ 35.93% and GatPoly 17.21%, its spare check 147.7 um at worst with 62,160 other cells, and
-detailed routing 0 violations. It is the layout that sign-off run 10 judges. The released parts' fill is unchanged
+detailed routing 0 violations. The released parts' fill is unchanged
 by the new option: release 1.0's chip GDS from the previous fill script and from this one compare equal in KLayout's
 layout comparison.
 
 Pictures of trial 6: ``runs/compact/artvin_chip_compact_place.png`` (placed, the floorplan),
 ``runs/compact/artvin_chip_compact_route.png`` and ``runs/compact/artvin_chip_compact_spares.png`` (clusters and
 their 150 um reach over the placed cells).
+
+Trial 6's sign-off and trial 7
+------------------------------
+
+A sign-off run without the release bars on trial 6 (``SIGNOFF_RECORD=1 make signoff-compact``, design of commit
+c8c7ccb) gave SIGNOFF PASS with 29 checks in 1,633 s: setup +0.440 ns, hold +0.054 ns,
+power 59.51 mW, drop 3.42 mV (0.285%), wire 3.33 m, cell area 1.058 mm2, 78.5% of the core placed. Its 18 figures are
+the rows of ``artvin_chip_compact`` in ``runs/signoff.csv``, which the release bars of sign-off run 10 compared. Five
+of the six own checks passed. The board budget check failed on the status group at the slow corner: the ``lock`` pad
+cell took 4.841 ns into the 10 pF board load against the group's 4.8 ns share, because the lock register's sg13g2_buf_2
+drove the long wire to its west pad, and the pad's delay grows with its input's slew.
+
+Trial 7 sizes the buffers that drive the ``irq`` and ``lock`` pads to sg13g2_buf_16 after the global route, beside the
+forwarded clock's drivers (``flow/compact_grt.tcl``). Sign-off's parasitics and slack alone on that layout (``signoff
+run --only parasitics,slack`` into a folder of its own) read setup +0.434 ns and hold +0.049 ns, and the budget check
+then passed on all seven groups. Trial 7 is the layout of sign-off run 10 (``runs/2026-12-23-signoff-10.rst``).
 
 Not done: no trial moved the maps out of their rows, since the review found that columns would gain no width (review
 table, C3). The pictures of trials 1 to 3 were not kept.

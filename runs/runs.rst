@@ -249,3 +249,30 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - router 0
      -
      - ``2026-12-23-compact-floorplans.rst``
+   * - compact part, sign-off without the bars on trial 6, ``SIGNOFF_RECORD=1 make signoff-compact``
+     - SIGNOFF PASS, 29 checks, 1,633 s; own checks 5 of 6: the ``lock`` pad took 4.841 ns against the status group's 4.8 ns
+     - +0.440 (sign-off, all modes and corners)
+     - 0
+     - +0.054
+     - 1 track before detailed routing
+     - 0
+     - 1.058
+     - figures written to ``runs/signoff.csv`` (``2026-12-23-compact-floorplans.rst``)
+   * - compact part, trial 7: status pad drivers at the strongest size after global routing, ``signoff run --only parasitics,slack``
+     - slack and the budget check only: PASS, 7 groups within their shares
+     - +0.434 (sign-off)
+     - 0
+     - +0.049
+     - 1 track
+     - not run
+     - 1.058
+     - ``2026-12-23-compact-floorplans.rst``
+   * - sign-off run 10, ``make signoff`` on a clean checkout of 7086258: releases 1.0 to 1.3 and the compact part with the release bars
+     - SIGNOFF PASS for all five, own checks 6 of 6 on each, 4,861 s; release DEFs byte for byte as run 9; compact hand-off read back (commit 5e7030e)
+     - +0.235, +0.237, +0.237, +0.237; compact +0.434
+     - 0
+     - +0.059; compact +0.049
+     - compact: 1 track before detailed routing
+     - 0
+     - 1.050, 1.056, 1.067, 1.067; compact 1.058
+     - ``2026-12-23-signoff-10.rst``

@@ -8,29 +8,29 @@ The picture shows release 1.0's routed chip from sign-off run 5, which later rel
 
 ## Targets and results
 
-Release 1.3's figures come from sign-off run 9, a whole `make signoff` with the release bars from a clean checkout of commit fa5d989 (`runs/2026-12-22-signoff-9.rst`).
+The figures come from sign-off run 10, one `make signoff` with the release bars from a clean checkout of commit 7086258 (`runs/2026-12-23-signoff-10.rst`). Release 1.3's figures are the same as in sign-off run 9 (commit fa5d989), since its layout was rebuilt byte for byte.
 
-| target | specification | release 1.3 (sign-off run 9) | compact part |
+| target | specification | release 1.3 (sign-off run 10) | compact part (sign-off run 10) |
 |---|---|---|---|
-| core clock, slow corner, both modes (hold also fast) | 10 ns, 5% OCV, 0.3 ns setup and 0.05 ns hold uncertainty | setup +0.237 ns, hold +0.059 ns, 42 of 42 slack items | not yet measured |
-| board budgets at the pins, every mode and corner | interface specification | met, `irq` setup margin 0.615 ns (slow corner) | not yet measured |
-| clock insertion from the adc_clk pad, slow corner | at most 3.5 ns | 2.44 ns at worst (falling edge) | not yet measured |
-| port registers to mean clock arrival, slow corner | 0.5 ns (core_clk), 1.5 ns (spi_sclk) | 0.145 ns and 0.480 ns | not yet measured |
-| clock pin slew, typical corner | at most 150 ps | 69 ps | not yet measured |
-| cell count | about 30,000, corrected to about 52,000 | 52,629 synthesized, release 1.2's cells kept in the layout | not yet measured |
-| search map at 1,023 chips | ceil(2,046 / 48) = 43 periods | 87,978 cycles, margin 29 bins | not yet measured |
-| core utilization | 52% at RTL freeze (specification); compact part: 75 to 76% | 51.8% at synthesis, 54.1% placed | not yet measured; 52% is not met by this part, by design (review C1) |
-| die area | 2,858 um square = 8,168,164 um2; compact part at most 6,250,000 um2 | 8,168,164 um2, frozen | not yet measured |
-| static IR drop per rail, sustained workload | at most 3% | 0.26% (3.17 mV) | not yet measured |
-| core supply current, pads to straps | within the LEF's DC limits | 13.2% of the limit (a Metal1 rail) | not yet measured |
-| I/O supply current, pads and ring | within the LEF's DC limits | 4.9% and 8.7%, a bound from the pads' power | not yet measured |
-| signal layers | Metal1 to Metal5 | 6 of 6 | not yet measured |
-| DRC and LVS of the assembled chip | no error, no waiver | DRC 3 of 3, LVS 25 of 25 | not yet measured |
-| testbench, coverage, mutants | all runs pass, 90% of lines and branches, the bars | 12 runs on the RTL and 24 of 24 on the netlists pass, coverage 98.5% of lines and 96% of branches, mutants pass, corner runs pass but the listed miss `mode_held_by_map` | not yet measured |
-| scan shift, outputs after reset | every bit out after the chain length, no unknown | chains of 2,085, 2,086, 2,112 and 2,085 cycles, none unknown | not yet measured |
-| ECO: release 1.2's layout kept | ports, pins, outline, placement, base layers, clock tree and top metals frozen | 12 of 12, no cell changed, 27 nets rerouted (at most 100) | not yet measured |
-| spare cells | about 1% of the logic, within about 150 um of every cell | 10 used from clusters c37 and c33, 620 left | not yet measured |
-| ECO: function | the patched RTL | equivalent, 6 of 6 | not yet measured |
+| core clock, slow corner, both modes (hold also fast) | 10 ns, 5% OCV, 0.3 ns setup and 0.05 ns hold uncertainty | setup +0.237 ns, hold +0.059 ns, 42 of 42 slack items | setup +0.434 ns, hold +0.049 ns, 42 of 42 slack items |
+| board budgets at the pins, every mode and corner | interface specification | met, `irq` setup margin 0.615 ns (slow corner) | met, `irq` setup margin 1.295 ns (slow corner) |
+| clock insertion from the adc_clk pad, slow corner | at most 3.5 ns | 2.44 ns at worst (falling edge) | 2.34 ns at worst (falling edge) |
+| port registers to mean clock arrival, slow corner | 0.5 ns (core_clk), 1.5 ns (spi_sclk) | 0.145 ns and 0.480 ns | 0.120 ns and 0.628 ns |
+| clock pin slew, typical corner | at most 150 ps | 69 ps | 67 ps |
+| cell count | about 30,000, corrected to about 52,000 | 52,629 synthesized, release 1.2's cells kept in the layout | 52,629 synthesized, release 1.3's netlist; 63,042 standard cells placed |
+| search map at 1,023 chips | ceil(2,046 / 48) = 43 periods | 87,978 cycles, margin 29 bins | 87,978 cycles, margin 29 bins |
+| core utilization | 52% at RTL freeze (specification); compact part: 75 to 76% | 51.8% at synthesis, 54.1% placed | 75.75% at synthesis with the spares, 78.5% placed; 52% is not met by this part, by design (review C1) |
+| die area | 2,858 um square = 8,168,164 um2; compact part at most 6,250,000 um2 | 8,168,164 um2, frozen | 6,250,000 um2 (2,500 um square) |
+| static IR drop per rail, sustained workload | at most 3% | 0.26% (3.17 mV) | 0.28% (3.42 mV) |
+| core supply current, pads to straps | within the LEF's DC limits | 13.2% of the limit (a Metal1 rail) | 21.8% of the limit (a Metal1 rail) |
+| I/O supply current, pads and ring | within the LEF's DC limits | 4.9% and 8.7%, a bound from the pads' power | 4.9% and 8.6%, a bound from the pads' power |
+| signal layers | Metal1 to Metal5 | 6 of 6 | 6 of 6 |
+| DRC and LVS of the assembled chip | no error, no waiver | DRC 3 of 3, LVS 25 of 25 | DRC 3 of 3, LVS 23 of 23 |
+| testbench, coverage, mutants | all runs pass, 90% of lines and branches, the bars | 12 runs on the RTL and 24 of 24 on the netlists pass, coverage 98.5% of lines and 96% of branches, mutants pass, corner runs pass but the listed miss `mode_held_by_map` | the same RTL and runs: 12 runs and 24 of 24 on its netlists pass, coverage 98.5% and 96%, mutants pass |
+| scan shift, outputs after reset | every bit out after the chain length, no unknown | chains of 2,085, 2,086, 2,112 and 2,085 cycles, none unknown | 4 chains of 2,092 cycles, none unknown |
+| ECO: release 1.2's layout kept | ports, pins, outline, placement, base layers, clock tree and top metals frozen | 12 of 12, no cell changed, 27 nets rerouted (at most 100) | not applicable: a new layout from synthesis |
+| spare cells | about 1% of the logic, within about 150 um of every cell | 10 used from clusters c37 and c33, 620 left | 63 clusters, 630 spares, none used; 147.7 um at worst |
+| ECO: function | the patched RTL | equivalent, 6 of 6 | routed netlist equivalent to release 1.3's synthesis, 6 of 6 |
 
 ## Open
 
@@ -42,7 +42,9 @@ Release 1.3's figures come from sign-off run 9, a whole `make signoff` with the 
 - In releases 1.1 and 1.2 the ECO's repair shifted or resized four dont-touch buffers, and the stage put them back.
 - In releases 1.2 and 1.3 the spare flip-flops are held in reset with their clocks tied low.
 - In releases 1.2 and 1.3 the spare plan's own failure has not been seen on a bad input.
-- The compact part's layout and sign-off are in progress (specification, Compact derivative).
+- Compact part: global routing left one track of overflow on one Metal2 edge, which detailed routing cleared (0 violations).
+- Compact part: the GatPoly fill laid over the Activ fill is drawn to the kit's fill rules GFil.a, GFil.c and GFil.j (4.8 um squares, 1 um apart, 0.2 um over the Activ fill), which are among the kit's extra rules and which sign-off's deck does not run.
+- Compact part: the worst spare distance, 147.7 um, leaves 2.3 um to the 150 um rule.
 
 ## Building and testing
 
@@ -57,11 +59,11 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make bench-eco3-corners` | release 1.3's corner runs and `irq_polarity`, with `mode_held_by_map` a listed miss |
 | `make check-doc-paths` | every repository path that the documents name exists |
 | `make ci` | the CI run above |
-| `make signoff` | all four releases to GDS, `signoff run --release` on each and the own checks (`make checks`, `checks-eco1`, `checks-eco2`, `checks-eco3`), 4,489 s on a clean checkout (run 9) |
+| `make signoff` | all four releases and the compact part to GDS, `signoff run --release` on each and the own checks (`make checks`, `checks-eco1`, `checks-eco2`, `checks-eco3`, `checks-compact`), 4,861 s on a clean checkout of 7086258 (run 10) |
 | `make handoff` | after `make signoff`, release 1.3's hand-off views, each read back (`handoff-1.2`, `handoff-1.1`, `handoff-1.0` for earlier releases) |
-| `make compact` | the compact part's layout to GDS |
+| `make compact` | the compact part's layout to GDS, with its spare check (`compact-place`, `compact-early`, `compact-equiv`, `compact-check-floorplan`, `compact-check-flow` for CI) |
 | `make signoff-compact` | its sign-off and own checks |
-| `make handoff-compact` | its hand-off views |
+| `make handoff-compact` | after `make signoff`, its hand-off views, each read back |
 
 The installed command `signoff` is the project's sign-off, a tool the project needs, and only SIGNOFF PASS counts. The project also needs OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, OpenSTA, Verilator and KLayout. `tools/README.rst` lists which tool runs each step. `build/` may be a link to a cache folder, and make rebuilds all of it from the committed files.
 
