@@ -456,6 +456,14 @@ $(REPORTS)/spares.txt $(FLOW_BUILD)/$(DESIGN_NAME)_spares.png &: $(STAMPS)/compa
 	  --picture $(FLOW_BUILD)/$(DESIGN_NAME)_spares.png 2>&1 | tee $(LOGS)/spares.log
 	mv $(REPORTS)/spares.tmp $(REPORTS)/spares.txt
 
+# The kit's GatPoly fill rules that sign-off's deck does not run (GFil.a, b, c, f and j), on the chip GDS, whose GatPoly
+# fill covers the Activ fill
+$(eval $(call stamp,compact_fill_rules,$(ECO_RESULTS)/6_final.gds scripts/check_fill_rules.py,))
+$(REPORTS)/fill_rules.txt: $(STAMPS)/compact_fill_rules
+	python3 scripts/check_fill_rules.py $(ECO_RESULTS)/6_final.gds --report $(REPORTS)/fill_rules.tmp \
+	  --threads $(NUM_CORES) 2>&1 | tee $(LOGS)/fill_rules.log
+	mv $(REPORTS)/fill_rules.tmp $(REPORTS)/fill_rules.txt
+
 .PHONY: compact-gds
-compact-gds: gds $(REPORTS)/spares.txt $(FLOW_BUILD)/$(DESIGN_NAME)_place.png
+compact-gds: gds $(REPORTS)/spares.txt $(REPORTS)/fill_rules.txt $(FLOW_BUILD)/$(DESIGN_NAME)_place.png
 endif
