@@ -53,7 +53,7 @@ The compact part is signed off. One ``make signoff`` from a clean checkout of co
 The following are open in the compact part.
 
 - Global routing left one track of overflow on one Metal2 edge before detailed routing, which routed with 0 violations.
-- The GatPoly fill over the Activ fill is drawn to the kit's fill rules GFil.a, GFil.c and GFil.j, which belong to the kit's extra rules and which sign-off's deck does not run.
+- The GatPoly fill over the Activ fill is judged by the kit's fill rules GFil.a, b, c, f and j only in the project's own check in ``make compact`` (``scripts/check_fill_rules.py``, 0 faults on run 10's GDS), since they belong to the kit's extra rules, which sign-off's deck does not run.
 - The worst distance from a cell to a spare cluster, 147.7 um, leaves 2.3 um to the 150 um rule.
 - Release 1.3's open items hold for it too, since it carries release 1.3's RTL.
 

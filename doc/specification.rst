@@ -944,7 +944,7 @@ The compact part runs the released flow's stages and scripts with the settings b
    * - GatPoly fill
      - outside the bond pads
      - also over every Activ fill square, 4.8 um squares over 4.4 um ones
-     - 12.4% global GatPoly against the kit's 15% minimum, since the rows hold few fillers, whose GatPoly density is 28%
+     - 12.4% global GatPoly against the kit's 15% minimum, since the rows hold few fillers, whose GatPoly density is 28%; the squares keep the kit's GatPoly fill rules GFil.a, b, c, f and j, which sign-off's deck does not run and ``scripts/check_fill_rules.py`` checks in ``make compact``
    * - spare clusters
      - added by the release 1.2 ECO
      - planned on the floorplan and locked after the first global placement

@@ -177,6 +177,20 @@ Pictures: ``runs/signoff-10/artvin_chip_compact_route.png`` (routed), ``artvin_c
 floorplan) and ``artvin_chip_compact_spares.png`` (clusters and their 150 um reach), made by ``flow/picture.tcl`` and
 the spare check on this run's layout and scaled to 800 pixels with ImageMagick.
 
+Fill rules outside sign-off's deck
+----------------------------------
+
+The compact part lays GatPoly fill over its Activ fill. The kit's rules for that fill, GFil.a, b, c, f and j, are
+among its extra rules, which sign-off's deck does not run. The project's own check (``scripts/check_fill_rules.py``,
+part of ``make compact`` from commit f3caa5d) found 0 faults on this run's compact GDS in 15 s: 27,165 GatPoly fill
+shapes, all 12,887 Activ fill squares under GatPoly fill. It also passed on release 1.3's GDS, where no GatPoly fill
+covers Activ fill. With the fill laid 0.1 um past the Activ fill (``tests/cases/fill_cap_short.sed`` on
+``flow/chip_gds.py``, the GDS merged again from this run's layout), it failed on GFil.j with 51,548 faults, four
+edges of each square.
+
+The compact part's spare check on its final DEF failed as it should with one spare taken out of that DEF
+(``tests/cases/spare_cell_removed.sed``): ``spare_c0_buf is missing``, 1 error.
+
 Hand-off views of the compact part
 ----------------------------------
 
@@ -208,10 +222,13 @@ every group of an arc at every load point of the arc, linearly between its point
 at all 314 table points, with ``mod_code``'s setup allowance from 3.0 to 4.9 ps. On the same layout the check still
 failed as it should with the session's outputs timed under the derates (``tests/cases/model_arcs_derated.sed``), on
 the first 20 output tables that it lists at the slow corner, ``irq``'s and ``lock``'s (0.23 to 0.44 ns optimistic),
-and the views were then built again without it.
+and the views were then built again without it. ``make handoff`` on release 1.3's layout then passed in the same
+clone with the new reading, every view read back, and its writer tables at all three corners are identical to those of
+the hand-off models' record (``runs/handoff-models/writer_1.3_CORNER.tsv``), since its timing groups share their load
+axes.
 
 Not run
 -------
 
-Release 1.0 to 1.3's hand-off views were not built again in this clone; their layouts are byte for byte those of run
-9, whose hand-off they were read back from.
+The hand-off views of releases 1.0 to 1.2 were not built again in this clone; their layouts are byte for byte those
+of run 9. The kit's maximal DRC deck, which holds the extra rules, was not run on any layout.

@@ -43,12 +43,12 @@ The figures come from sign-off run 10, one `make signoff` with the release bars 
 - In releases 1.2 and 1.3 the spare flip-flops are held in reset with their clocks tied low.
 - In releases 1.2 and 1.3 the spare plan's own failure has not been seen on a bad input.
 - Compact part: global routing left one track of overflow on one Metal2 edge, which detailed routing cleared (0 violations).
-- Compact part: the GatPoly fill laid over the Activ fill is drawn to the kit's fill rules GFil.a, GFil.c and GFil.j (4.8 um squares, 1 um apart, 0.2 um over the Activ fill), which are among the kit's extra rules and which sign-off's deck does not run.
+- Compact part: the GatPoly fill laid over the Activ fill is judged by the kit's fill rules GFil.a, b, c, f and j only in the project's own check in `make compact` (0 faults on run 10's GDS), since those rules are among the kit's extra rules, which sign-off's deck does not run.
 - Compact part: the worst spare distance, 147.7 um, leaves 2.3 um to the 150 um rule.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the benches of all four configurations, the pin comparisons, the document path check and the flow through placement. On a clean clone of commit c1889ee with an empty HOME it passed all thirteen steps in 345 s, the longest being release 1.3's bench (343 s). Clones of 15c0618 and ece3afe passed the twelve steps before the document check in 375 and 372 s, the second beside a sign-off run.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the benches of all four configurations, the pin comparisons, the document path check, and the flow through placement with its four checks for release 1.0 and, beside it, for the compact part. On a clean clone of commit decdef4 with an empty HOME and no other environment it passed all eighteen steps in 286 s, beside a hand-off run, the longest being release 1.3's bench. The clone of 46a465e passed the same eighteen steps in 489 s, beside a sign-off run.
 
 | target | result |
 |---|---|
