@@ -738,6 +738,11 @@ Compact derivative
 
 The released outline holds cells and SRAMs at 52% of the core, the figure that the RTL freeze set (Sizes and margins). No die under 2,858 um meets it, so the compact part departs from it on purpose and is sized at 75 to 76%. Its results report utilization against 52% as not met by this part (review table, C1).
 
+.. image:: images/artvin_chip_compact_route.png
+   :alt: the routed compact part
+
+The picture shows the routed compact part of sign-off run 10: the FIFO SRAMs under the north pads, the map SRAMs in rows of two above and below the lane field, and the corridors between them (``flow/picture.tcl`` on the final DEF, scaled to 400 pixels with ImageMagick).
+
 Outline
 ~~~~~~~
 

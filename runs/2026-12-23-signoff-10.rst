@@ -21,13 +21,15 @@ Before this run
 
 - The first attempt, on commit 46a465e, was cut off when its machine was shut down, and left no result.
 - The second attempt, on a clean clone of commit d931662, gave SIGNOFF PASS with the release bars and six of six own
-  checks for releases 1.0, 1.1 and 1.2, with the same final DEFs as run 9. The compact part's GDS was built, but its
+  checks for releases 1.0, 1.1 and 1.2, and the final DEFs of all four releases were those of run 9. The compact part's GDS was built, but its
   spare check stopped: make had no rule for the spare cluster table, which the placement stage writes, so a clean
   build could not start that check. The attempt was stopped during release 1.3's sign-off. Commit 7086258 names the
   placement stage as the table's source, and ``make compact`` then ran the spare check on the same clone (63 of 63
   clusters, 147.7 um at worst).
 - The compact part's figures, which the release bars compared, came from a run without the bars on trial 6, and its
   board budget miss was mended by trial 7 (``runs/2026-12-23-compact-floorplans.rst``, Trial 6's sign-off and trial 7).
+  Trial 7's setup and hold slack, +0.434 and +0.049 ns, lie within the bars around trial 6's +0.440 and +0.054 ns
+  (``record``, 20 of 20 items).
 
 Results
 -------

@@ -48,7 +48,7 @@ The figures come from sign-off run 10, one `make signoff` with the release bars 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the benches of all four configurations, the pin comparisons, the document path check, and the flow through placement with its four checks for release 1.0 and, beside it, for the compact part. On a clean clone of commit decdef4 with an empty HOME and no other environment it passed all eighteen steps in 286 s, beside a hand-off run, the longest being release 1.3's bench. The clone of 46a465e passed the same eighteen steps in 489 s, beside a sign-off run.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the benches of all four configurations, the pin comparisons, the document path check, and the flow through placement with its four checks for release 1.0 and, beside it, for the compact part. On a clean clone of commit dcca3dc with an empty HOME and no other environment it passed all eighteen steps in 281 s, the longest being release 1.3's bench; a clone of decdef4 took 286 s beside a hand-off run, and one of 46a465e 489 s beside a sign-off run.
 
 | target | result |
 |---|---|
