@@ -25,8 +25,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
-FLOW_SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/common.sdc
-MODE_SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+# SDC_DIR holds a part's constraints by mode: constraints for the released chip and the compact part
+FLOW_SDC_FILES = $(SDC_DIR)/flow.sdc $(SDC_DIR)/func.sdc $(SDC_DIR)/common.sdc
+MODE_SDC_FILES = $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc $(SDC_DIR)/common.sdc
 DESIGN_SETTINGS = DESIGN_NAME PLATFORM ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
 FLOORPLAN_SETTINGS = $(DESIGN_SETTINGS) SCAN_FLOP_MAP DIE_AREA CORE_AREA CORE_RING_SPACE REMOVE_ABC_BUFFERS \
   SOUTH_BAND_HEIGHT NORTH_CHANNEL_HEIGHT MACRO_CHANNEL_LIMIT MACRO_PLACE_HALO MODULATOR_FENCE \
@@ -65,7 +66,7 @@ $(eval $(call stamp,place_report,$(RESULTS)/3_place.odb flow/report_place.tcl $(
 $(RESULTS)/3_place.def $(REPORTS)/3_place_func_slow.rpt &: $(STAMPS)/place_report
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place \
 	  PLACE_DB=$(abspath $(RESULTS)/3_place.odb) PLACE_DEF=$(abspath $(RESULTS)/3_place.def) \
-	  PLACE_TIMING=$(abspath $(REPORTS)/3_place_func_slow.rpt) FUNC_SDC=$(CURDIR)/constraints/func.sdc
+	  PLACE_TIMING=$(abspath $(REPORTS)/3_place_func_slow.rpt) FUNC_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc
 
 # clock tree, with the constraints read again on the built tree and repair after it
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(POST_CTS_TCL) $(SRAM_BUFFERS_TCL),$(CTS_SETTINGS)))
@@ -91,7 +92,7 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_
 # timing of a stage in both modes at both corners, each in a session of its own
 define layout_report
 	for mode in func shift; do for corner in slow fast; do \
-	  LAYOUT_DB=$(2) LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_DB=$(2) LAYOUT_SDC=$(SDC_DIR)/$$mode.sdc LAYOUT_PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LAYOUT_LIBS="$$([ $$corner = slow ] && echo $(SLOW_LIB_FILES) || echo $(FAST_LIB_FILES))" \
 	  LAYOUT_REPORT=$(REPORTS)/$(1)_$${mode}_$$corner.rpt \
 	  $(LAYOUT) -exit -no_splash -threads $(NUM_CORES) flow/report_layout.tcl > $(LOGS)/$(1)_$${mode}_$$corner.log \

@@ -49,18 +49,18 @@ $(HANDOFF_VIEW)_%.spef: $(HANDOFF_WORK)/extracted.spef
 	grep -q '^\*D_NET' $@.new && mv $@.new $@
 
 # each mode's constraints, written back by the timer at the slow corner
-$(HANDOFF_VIEW)_%.sdc: $(HANDOFF_RESULTS)/6_final.odb constraints/%.sdc constraints/common.sdc flow/write_timing_views.tcl
+$(HANDOFF_VIEW)_%.sdc: $(HANDOFF_RESULTS)/6_final.odb $(SDC_DIR)/%.sdc $(SDC_DIR)/common.sdc flow/write_timing_views.tcl
 	mkdir -p $(HANDOFF_LOGS)
-	VIEW_DB=$< VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_SDC=constraints/$*.sdc VIEW_SDC_OUT=$@ \
+	VIEW_DB=$< VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_SDC=$(SDC_DIR)/$*.sdc VIEW_SDC_OUT=$@ \
 	  timeout 1800 $(LAYOUT) -exit -no_splash -threads 2 flow/write_timing_views.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
 
 # Models are written from the functional constraints without the board driver, because the clock port's
 # driving cell would otherwise count into every arc.
-$(HANDOFF_WORK)/model/func.sdc: constraints/func.sdc constraints/common.sdc
+$(HANDOFF_WORK)/model/func.sdc: $(SDC_DIR)/func.sdc $(SDC_DIR)/common.sdc
 	mkdir -p $(@D)
-	cp constraints/func.sdc $@
-	sed '/^set_driving_cell/d' constraints/common.sdc > $(@D)/common.sdc
+	cp $(SDC_DIR)/func.sdc $@
+	sed '/^set_driving_cell/d' $(SDC_DIR)/common.sdc > $(@D)/common.sdc
 
 # Inputs bounded by set_max_delay -ignore_clock_latency. The written model takes their checks against its clock
 # pins and so credits the insertion delay of each register, 1.3 to 1.6 ns. Their tables are timed again flat
