@@ -105,4 +105,10 @@ What failed on the way
 #. Sign-off's frozen check (``--only``, working tree) failed clock_tree with the 63 spare flip-flops as added, until the configuration excepted ``spare_*``.
 #. In the development clone, a make called from the GDS target rebuilt release 1.1's layout stage, because that clone's flow settings, at commit 15d163b, still added the own don't-use cells once more at each level of make. Commit 69d3b4e had already fixed it, and the clean checkout of run 8 shows no such rebuild.
 
-Checks of the stage itself: ``spare_plan.py check`` failed on a DEF with one spare input taken off its tie (``tests/cases/spares_input_open.sed``, "spare_c0_nand2/A is not connected") and on the real result with the limit set to 120 um ("_086308_ lies 147.0 um from the nearest cluster, over 120 um"), ``make eco2-frozen`` on a DEF with one release 1.1 gate renamed (``tests/cases/eco2_frozen_cell_renamed.sed``), and the release 1.2 sources on a patch that adds an RTL file (``tests/cases/eco2_patch_adds_rtl.sed``). The plan's own failure, a cell out of reach of every candidate centre, was not tried on a bad input.
+Checks of the stage itself: ``spare_plan.py check`` failed on a DEF with one spare input taken off its tie (``tests/cases/spares_input_open.sed``, "spare_c0_nand2/A is not connected") and on the real result with the limit set to 120 um ("_086308_ lies 147.0 um from the nearest cluster, over 120 um"), ``make eco2-frozen`` on a DEF with one release 1.1 gate renamed (``tests/cases/eco2_frozen_cell_renamed.sed``), and the release 1.2 sources on a patch that adds an RTL file (``tests/cases/eco2_patch_adds_rtl.sed``). On 2026-12-23 ``spare_plan.py plan``, run with the options of the release 1.2 rule, failed on a copy of release 1.1's final DEF with the gate ``_059283_`` moved into the middle of the map0 SRAM (``tests/cases/spare_plan_cell_out_of_reach.sed``), where the nearest candidate centre stands 199 um away. It exited with status 1 after 19 s, before any covering and without writing a plan:
+
+.. code-block:: text
+
+   FAIL spares: 1 cells are out of reach of every candidate centre, such as _059283_
+
+The same run on the unchanged DEF exited with status 0 after 169 s, and its cluster list, spare list and report are identical to those of the release 1.2 build.
