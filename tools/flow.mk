@@ -69,7 +69,8 @@ $(RESULTS)/3_place.def $(REPORTS)/3_place_func_slow.rpt &: $(STAMPS)/place_repor
 	  PLACE_TIMING=$(abspath $(REPORTS)/3_place_func_slow.rpt) FUNC_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc
 
 # clock tree, with the constraints read again on the built tree and repair after it
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(POST_CTS_TCL) $(SRAM_BUFFERS_TCL),$(CTS_SETTINGS)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SRAM_BUFFERS_TCL) \
+  $(CTS_HOOK_FILES),$(CTS_SETTINGS) $(CTS_EXTRA_SETTINGS)))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 
