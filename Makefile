@@ -7,7 +7,8 @@ export FLOW_HOME PDK_ROOT
 
 FLOW_BUILD ?= build/flow
 RTL_FILES ?= rtl/artvin_pkg.sv $(filter-out rtl/artvin_pkg.sv,$(wildcard rtl/*.sv))
-SYNTH_SDC_FILE = constraints/flow.sdc
+SDC_DIR ?= constraints
+SYNTH_SDC_FILE = $(SDC_DIR)/flow.sdc
 FLOW_CONFIG = flow/config.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
@@ -26,6 +27,27 @@ UTILIZATION_ARGS = --target $(CORE_UTILIZATION_TARGET) --tolerance 0 --above 1 -
 # Its rows hold few fillers, whose GatPoly kept the released die above the kit's 15% global minimum, so GatPoly fill
 # also covers the Activ fill squares (12.4% without, run record of sign-off run 10).
 CHIP_GDS_ARGS = --stacked-gatpoly
+endif
+
+# The speed grade runs the same stages on its own sources, release 1.3's with the grade's RTL patch, with its own
+# constraints, outline and settings, into a build folder of its own (make GRADE=1 STAGE, or the grade125 targets).
+GRADE_SRC = build/grade125/src
+GRADE_PATCH = grade125/rtl.patch
+# files that the grade's patch adds to release 1.3's sources
+GRADE_NEW_RTL =
+ifneq ($(GRADE),)
+FLOW_CONFIG = flow/grade125.mk
+FLOW_BUILD = build/grade125/flow
+SDC_DIR = constraints/grade125
+ECO_SDC_DIR = constraints/grade125
+RTL_FILES = $(GRADE_SRC)/rtl/artvin_pkg.sv \
+  $(filter-out $(GRADE_SRC)/rtl/artvin_pkg.sv,$(addprefix $(GRADE_SRC)/,$(wildcard rtl/*.sv) $(GRADE_NEW_RTL)))
+SIGNOFF_CONFIG = signoff/artvin_chip_125.toml
+DESIGN_JSON = designs/artvin_chip_125.json
+PLACE_HOOK_FILES = flow/scan_stitch.tcl flow/status_registers.tcl flow/spare_cells.tcl scripts/spare_floorplan.py \
+  scripts/spare_plan.py
+PLACE_EXTRA_SETTINGS = SPARE_CLUSTERS SPARE_MACRO_HALO STATUS_PADS
+GRT_HOOK_FILES = flow/antennas.tcl
 endif
 
 include $(FLOW_CONFIG)
@@ -71,6 +93,20 @@ $(ECO3_SRC)/applied: $(STAMPS)/eco3_src $(ECO2_SRC)/applied
 	diff $(ECO2_SRC)/applied $(ECO3_SRC)/applied.tmp | grep '^[<>]' | grep -v ' rtl/reg_file.sv$$' \
 	  && { echo "FAIL release 1.3 sources: the patch changes RTL beyond the register file"; exit 1; } || true
 	mv $(ECO3_SRC)/applied.tmp $@
+
+# Speed grade: release 1.3's sources with the grade's RTL patch, which changes the RTL only. Its testbench and model
+# must stay release 1.3's.
+$(eval $(call stamp,grade_src,$(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(ECO3_TESTS_PATCH) $(GRADE_PATCH) \
+  $(ECO1_SOURCES),))
+$(GRADE_SRC)/applied: $(STAMPS)/grade_src $(ECO3_SRC)/applied
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/model $(GRADE_SRC)/
+	test ! -s $(GRADE_PATCH) || patch -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $(GRADE_PATCH)
+	cd $(ECO3_SRC) && sha256sum tb/* model/* > $(CURDIR)/$(GRADE_SRC)/bench.release
+	cd $(GRADE_SRC) && sha256sum -c --quiet bench.release \
+	  || { echo "FAIL grade sources: the patch changes release 1.3's testbench or model"; exit 1; }
+	cd $(GRADE_SRC) && sha256sum rtl/*.sv > applied
 
 # release 1.2 bench on the release 1.2 RTL and on release 1.3's, every pin compared
 .PHONY: eco3-pins
@@ -142,18 +178,20 @@ CI_LOGS = build/ci
 # RTLs under the 1.2 bench, run beside the layout steps of the released part and of the compact part. Each part's
 # layout steps read its one placed database, so its placement comes first among them. Each step's output goes to its
 # own log, printed when the step ends.
-CI_STEPS = bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) bench-$(ECO3)-corners $(ECO1)-pins $(ECO3)-pins check-doc-paths
+CI_STEPS = bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) bench-$(ECO3)-corners bench-grade125 $(ECO1)-pins $(ECO3)-pins \
+  check-doc-paths
 .PHONY: ci check-doc-paths bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) check-flow equiv early check-floorplan
-ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied $(ECO3_SRC)/applied
+ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied $(ECO3_SRC)/applied $(GRADE_SRC)/applied
 	@mkdir -p $(CI_LOGS); \
 	step() { start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 > $(CI_LOGS)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  cat $(CI_LOGS)/$$1.log; echo "ci: $$1 $$result in $$(($$(date +%s) - start)) s" | tee $(CI_LOGS)/$$1.result; }; \
 	layout() { step $$1place; grep -q passed $(CI_LOGS)/$$1place.result || return 0; \
 	  for name in check-flow equiv early check-floorplan; do step $$1$$name & done; wait; }; \
-	rm -f $(CI_LOGS)/*.result; for name in $(CI_STEPS); do step $$name & done; layout & layout compact- & wait; \
+	rm -f $(CI_LOGS)/*.result; for name in $(CI_STEPS); do step $$name & done; layout & layout compact- & layout grade125- & \
+	wait; \
 	passed=0; failed=0; \
-	for name in $(CI_STEPS) {,compact-}{place,check-flow,equiv,early,check-floorplan}; do \
+	for name in $(CI_STEPS) {,compact-,grade125-}{place,check-flow,equiv,early,check-floorplan}; do \
 	  if grep -qs passed $(CI_LOGS)/$$name.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
 	  test -f $(CI_LOGS)/$$name.result || echo "ci: $$name not run"; fi; \
 	done; \
@@ -269,7 +307,7 @@ check-xprop: $(CHECK_NETLIST) scripts/xprop_tb.sv
 INSERTION_LIMIT_NS = 3.5
 check-insertion: scripts/check_insertion.tcl
 	mkdir -p $(CHECKS_BUILD)/insertion
-	CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/func.sdc \
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(SDC_DIR)/func.sdc \
 	  CHECK_SPEF="$(CHECK_SPEF_slow)" PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CLOCK_PORT=adc_clk \
 	  CHECK_LIMIT_NS=$(INSERTION_LIMIT_NS) CHECK_REPORT=$(CHECKS_BUILD)/insertion/registers.tsv \
 	  timeout 1200 openroad -no_splash -threads 4 -exit scripts/check_insertion.tcl \
@@ -314,7 +352,7 @@ check-budget: scripts/budget_paths.tcl scripts/check_budget.py
 	  test -f "$$spef" || { echo "FAIL board budgets: no $$spef, which a sign-off run writes"; exit 1; }; \
 	  echo "$$corner corner: parasitics from $$spef"; \
 	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$$(test $$corner = slow && echo $(SLOW_LIB_FILES) || echo $(FAST_LIB_FILES))" \
-	    CHECK_DEF=$(CHECK_DEF) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$$spef \
+	    CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(SDC_DIR)/func.sdc CHECK_SPEF=$$spef \
 	    CHECK_PATHS=$(CHECKS_BUILD)/budget/$$corner timeout 1200 openroad -no_splash -threads 4 -exit \
 	    scripts/budget_paths.tcl > $(CHECKS_BUILD)/budget/$$corner.log 2>&1 \
 	    || { tail -5 $(CHECKS_BUILD)/budget/$$corner.log; echo "FAIL board budgets: no paths at $$corner"; exit 1; }; \
@@ -421,7 +459,7 @@ COMPACT_CHECKS = SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) CHECKS_BUILD=build/checks-co
 .PHONY: compact compact-synthesis compact-place compact-early compact-equiv compact-check-floorplan compact-check-flow \
   signoff-compact checks-compact handoff-compact
 
-ifeq ($(COMPACT),)
+ifeq ($(COMPACT)$(GRADE),)
 compact: $(ECO3_SRC)/applied
 	$(COMPACT_MAKE) compact-gds
 
@@ -443,6 +481,32 @@ checks-compact: $(ECO3_SRC)/applied
 handoff-compact: $(ECO3_SRC)/applied
 	$(COMPACT_MAKE) $(COMPACT_CHECKS) HANDOFF=build/handoff-compact HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_compact.toml \
 	  handoff-views-reports
+
+# Speed grade 125 MHz: the grade's sources to a filled, sealed GDS, its bench, its sign-off with its own checks, and
+# its hand-off views, in build/grade125
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1
+GRADE_SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)_125
+GRADE_CHECKS = SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) CHECKS_BUILD=build/grade125/checks
+GRADE_STAGES = synth floorplan place cts grt route early equiv check-floorplan check-flow
+.PHONY: grade125 bench-grade125 signoff-grade125 checks-grade125 handoff-grade125 $(addprefix grade125-,$(GRADE_STAGES))
+grade125: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) grade125-gds
+
+$(addprefix grade125-,$(GRADE_STAGES)): $(GRADE_SRC)/applied
+	$(GRADE_MAKE) $(patsubst grade125-%,%,$@)
+
+bench-grade125: $(GRADE_SRC)/applied
+	signoff run signoff/$(DESIGN_NAME)_125.toml --only lock,design,bench,mutants,coverage -j 4
+
+signoff-grade125: grade125
+	$(call release_signoff,$(DESIGN_NAME)_125,GRADE=1 $(GRADE_CHECKS))
+
+checks-grade125: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) $(GRADE_CHECKS) checks
+
+handoff-grade125: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) $(GRADE_CHECKS) HANDOFF=build/grade125/handoff HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_125.toml \
+	  handoff-views-reports
 else
 # spares of the plan in the final layout, tied and open, every cell within reach of a cluster
 SPARE_LEF_FILES = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS)
@@ -456,6 +520,11 @@ $(REPORTS)/spares.txt $(FLOW_BUILD)/$(DESIGN_NAME)_spares.png &: $(STAMPS)/compa
 	  --picture $(FLOW_BUILD)/$(DESIGN_NAME)_spares.png 2>&1 | tee $(LOGS)/spares.log
 	mv $(REPORTS)/spares.tmp $(REPORTS)/spares.txt
 
+.PHONY: grade125-gds
+grade125-gds: gds $(REPORTS)/spares.txt $(FLOW_BUILD)/$(DESIGN_NAME)_place.png
+
+ifneq ($(COMPACT),)
+
 # The kit's GatPoly fill rules that sign-off's deck does not run (GFil.a, b, c, f and j), on the chip GDS, whose GatPoly
 # fill covers the Activ fill
 $(eval $(call stamp,compact_fill_rules,$(ECO_RESULTS)/6_final.gds scripts/check_fill_rules.py,))
@@ -466,4 +535,5 @@ $(REPORTS)/fill_rules.txt: $(STAMPS)/compact_fill_rules
 
 .PHONY: compact-gds
 compact-gds: gds $(REPORTS)/spares.txt $(REPORTS)/fill_rules.txt $(FLOW_BUILD)/$(DESIGN_NAME)_place.png
+endif
 endif

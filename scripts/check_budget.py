@@ -32,7 +32,7 @@ def budget_table(path, title):
     with open(path) as stream:
         lines = stream.read().split("\n")
     try:
-        start = next(i for i, line in enumerate(lines[:-1]) if line.strip() == title and set(lines[i + 1]) == {"-"})
+        start = next(i for i, line in enumerate(lines[:-1]) if line.strip() == title and len(set(lines[i + 1])) == 1 and lines[i + 1][0] in "=-~^")
     except StopIteration:
         fail(f"{path} has no section '{title}'")
     rows = []
