@@ -50,43 +50,44 @@ $(eval $(call stamp,synth_db,$(RESULTS)/1_2_yosys.v,$(DESIGN_SETTINGS)))
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth_db
 	$(ORFS) do-1_synth
 
-$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(FLOW_SDC_FILES) $(PRE_FLOORPLAN_TCL) $(MAKE_TRACKS) \
+# STAGE_FILES: files that every layout stage reads, such as a part's own layer parasitics
+$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(FLOW_SDC_FILES) $(STAGE_FILES) $(PRE_FLOORPLAN_TCL) $(MAKE_TRACKS) \
   $(FASTROUTE_TCL) $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL) \
   $(POST_PDN_TCL),$(FLOORPLAN_SETTINGS)))
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) do-floorplan
 
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_SDC_FILES) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) \
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_SDC_FILES) $(STAGE_FILES) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) \
   $(PLACE_HOOK_FILES),$(PLACE_SETTINGS)))
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
 
 # placed design as DEF, with its timing at the slow corner in functional mode
-$(eval $(call stamp,place_report,$(RESULTS)/3_place.odb flow/report_place.tcl $(MODE_SDC_FILES),SLOW_LIB_FILES))
+$(eval $(call stamp,place_report,$(RESULTS)/3_place.odb $(STAGE_FILES) flow/report_place.tcl $(MODE_SDC_FILES),SLOW_LIB_FILES))
 $(RESULTS)/3_place.def $(REPORTS)/3_place_func_slow.rpt &: $(STAMPS)/place_report
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place \
 	  PLACE_DB=$(abspath $(RESULTS)/3_place.odb) PLACE_DEF=$(abspath $(RESULTS)/3_place.def) \
 	  PLACE_TIMING=$(abspath $(REPORTS)/3_place_func_slow.rpt) FUNC_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc
 
 # clock tree, with the constraints read again on the built tree and repair after it
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SRAM_BUFFERS_TCL) \
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(STAGE_FILES) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SRAM_BUFFERS_TCL) \
   $(CTS_HOOK_FILES),$(CTS_SETTINGS) $(CTS_EXTRA_SETTINGS)))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 
 # global routing with repair and antenna diodes
-$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(FLOW_SDC_FILES) $(FASTROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) \
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(FLOW_SDC_FILES) $(STAGE_FILES) $(FASTROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) \
   $(GRT_HOOK_FILES),$(GRT_SETTINGS)))
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(ORFS) do-5_1_grt
 
 # fill cells and detailed routing
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(FLOW_SDC_FILES) $(PRE_DETAIL_ROUTE_TCL),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(FLOW_SDC_FILES) $(STAGE_FILES) $(PRE_DETAIL_ROUTE_TCL),$(ROUTE_SETTINGS)))
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, netlist and extracted parasitics
-$(eval $(call stamp,final,$(RESULTS)/5_route.odb,RCX_RULES))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(STAGE_FILES),RCX_RULES))
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef &: $(STAMPS)/final
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
@@ -101,11 +102,11 @@ define layout_report
 	grep -H "^wns\|^tns\|^worst" $(REPORTS)/$(1)_*_*.rpt > $(REPORTS)/$(1)_timing.txt
 endef
 
-$(eval $(call stamp,cts_report,$(RESULTS)/4_cts.odb flow/report_layout.tcl $(MODE_SDC_FILES),$(DESIGN_SETTINGS)))
+$(eval $(call stamp,cts_report,$(RESULTS)/4_cts.odb $(STAGE_FILES) flow/report_layout.tcl $(MODE_SDC_FILES),$(DESIGN_SETTINGS)))
 $(REPORTS)/4_cts_timing.txt: $(STAMPS)/cts_report
 	$(call layout_report,4_cts,$(RESULTS)/4_cts.odb,placement)
 
-$(eval $(call stamp,grt_report,$(RESULTS)/5_1_grt.odb flow/report_layout.tcl $(MODE_SDC_FILES),$(DESIGN_SETTINGS)))
+$(eval $(call stamp,grt_report,$(RESULTS)/5_1_grt.odb $(STAGE_FILES) flow/report_layout.tcl $(MODE_SDC_FILES),$(DESIGN_SETTINGS)))
 $(REPORTS)/5_grt_timing.txt: $(STAMPS)/grt_report
 	$(call layout_report,5_grt,$(RESULTS)/5_1_grt.odb,global_routing)
 
