@@ -34,4 +34,9 @@ CTS_HOOK_FILES = flow/post_cts.tcl flow/forwarded_delay.tcl
 
 # res_clk towards the middle of the result port's window
 export FORWARDED_DELAY_PAD = u_io_res_clk
-export FORWARDED_DELAY_CELLS = sg13g2_dlygate4sd2_1 sg13g2_buf_16
+export FORWARDED_DELAY_CELLS = sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_buf_16
+
+# layer parasitics fitted to sign-off's extraction of release 1.3's routed layout (finding F22), read at every
+# stage's load and by the final extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/grade125_rc.tcl
+STAGE_FILES = flow/grade125_rc.tcl

@@ -6,7 +6,12 @@ foreach lib $::env(LAYOUT_LIBS) {
 }
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# a part's own layer parasitics where it has them, as the flow's stages read them
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 if {$::env(LAYOUT_PARASITICS) eq "placement" || $::env(LAYOUT_PARASITICS) eq "global_routing"} {
   estimate_parasitics -$::env(LAYOUT_PARASITICS)
 } else {

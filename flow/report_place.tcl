@@ -5,7 +5,12 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# a part's own layer parasitics where it has them, as the flow's stages read them
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 report_checks -path_delay max -group_path_count 5 -format end -digits 3 > $::env(PLACE_TIMING)
