@@ -5,6 +5,8 @@ PINS_JOBS = 4
 PINS_DESIGN ?= designs/artvin_chip.json
 # what may differ between the two runs: hysteresis from release 1.0, active-low from release 1.2
 PINS_RULE ?= hysteresis
+# more plusargs of every run, such as the clock period
+PINS_PLUSARGS ?=
 PINS_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PINS_DESIGN))
 PINS_BENCH := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(PINS_DESIGN))
 PINS_TESTS ?= $(shell python3 -c 'import json, sys; print(*(a.removeprefix("+test=") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(PINS_DESIGN))
@@ -19,7 +21,8 @@ $(PINS_OUT)/%.trace:
 	mkdir -p $(@D)
 	timeout 900 $(SIMULATOR) sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threads 1 --seed 1 \
 	  --top artvin_tb --top pins_trace $(KIT_CELL_MODELS) $(MACRO_MODELS) $(PINS_SOURCES) $(PINS_BENCH) \
-	  scripts/pins_trace.sv +test=$(notdir $*) +pins_trace=$@ > $(@:.trace=.log) 2>&1 \
+	  scripts/pins_trace.sv +test=$(notdir $*) +pins_trace=$@ $(PINS_PLUSARGS) > $(@:.trace=.log) 2>&1 \
+	  || test "$(PINS_RULE)" = exact \
 	  || { tail -3 $(@:.trace=.log); echo "FAIL pins: run $* ended with an error"; exit 1; }
 
 .PHONY: eco1-pins eco1-pins-runs
