@@ -48,6 +48,7 @@ PLACE_HOOK_FILES = flow/scan_stitch.tcl flow/status_registers.tcl flow/spare_cel
   scripts/spare_plan.py
 PLACE_EXTRA_SETTINGS = SPARE_CLUSTERS SPARE_MACRO_HALO STATUS_PADS
 GRT_HOOK_FILES = flow/antennas.tcl
+BUDGET_SECTION = Board timing budgets at 8 ns
 endif
 
 include $(FLOW_CONFIG)
@@ -107,6 +108,17 @@ $(GRADE_SRC)/applied: $(STAMPS)/grade_src $(ECO3_SRC)/applied
 	cd $(GRADE_SRC) && sha256sum -c --quiet bench.release \
 	  || { echo "FAIL grade sources: the patch changes release 1.3's testbench or model"; exit 1; }
 	cd $(GRADE_SRC) && sha256sum rtl/*.sv > applied
+
+# release 1.3 bench on release 1.3's RTL and on the grade's, every pin compared at the grade's period and at 10 ns.
+# At 8 ns the unchanged bench fails some runs on release 1.3's RTL itself, so the rule asks for the same verdicts.
+.PHONY: grade125-pins
+grade125-pins: $(ECO3_SRC)/applied $(GRADE_SRC)/applied
+	for period in 8 10; do \
+	  $(MAKE) --no-print-directory PINS_DESIGN=designs/$(DESIGN_NAME)_$(ECO3).json PINS_OUT=build/grade125/pins/$$period \
+	    PINS_RULE=exact PINS_PLUSARGS=+period_ns=$$period \
+	    PINS_ECO_RTL='$$(subst $(ECO3_SRC)/,$(GRADE_SRC)/,$$(PINS_RTL)) $(addprefix $(GRADE_SRC)/,$(GRADE_NEW_RTL))' \
+	    eco1-pins || exit 1; \
+	done
 
 # release 1.2 bench on the release 1.2 RTL and on release 1.3's, every pin compared
 .PHONY: eco3-pins
@@ -342,6 +354,7 @@ check-current: scripts/supply_shapes.tcl scripts/check_current.py scripts/check_
 
 # board budgets by pad group, split from the worst path of each port at both corners on extracted parasitics
 BUDGET_SPEC ?= doc/specification.rst
+BUDGET_SECTION ?= Board timing budgets
 BUDGET_TOLERANCE_NS = 0.02
 check-budget: scripts/budget_paths.tcl scripts/check_budget.py
 	mkdir -p $(CHECKS_BUILD)/budget
@@ -357,7 +370,7 @@ check-budget: scripts/budget_paths.tcl scripts/check_budget.py
 	    scripts/budget_paths.tcl > $(CHECKS_BUILD)/budget/$$corner.log 2>&1 \
 	    || { tail -5 $(CHECKS_BUILD)/budget/$$corner.log; echo "FAIL board budgets: no paths at $$corner"; exit 1; }; \
 	done
-	python3 scripts/check_budget.py --spec $(BUDGET_SPEC) --tolerance $(BUDGET_TOLERANCE_NS) \
+	python3 scripts/check_budget.py --spec $(BUDGET_SPEC) --section '$(BUDGET_SECTION)' --tolerance $(BUDGET_TOLERANCE_NS) \
 	  --paths slow $(CHECKS_BUILD)/budget/slow --paths fast $(CHECKS_BUILD)/budget/fast \
 	  | tee $(CHECKS_BUILD)/budget/budget.txt
 

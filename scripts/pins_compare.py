@@ -285,6 +285,8 @@ def verdict(path):
 RULES = {
     "hysteresis": "base is release 1.0: reads of LOCK_HYSTERESIS after a non-zero write may answer the written value",
     "active-low": "base is release 1.2: irq is inverted and IRQ_ENABLE reads bit 7 while ACTIVE_LOW is written as 1",
+    "exact": "base is release 1.3 at the patched design's period: every pin equal at every time and the same verdict, "
+             "which at 8 ns is a failure in some runs of the unchanged bench",
 }
 
 
@@ -305,7 +307,11 @@ def main():
         eco = f"{arguments.eco}/{test}"
         try:
             base_verdict, eco_verdict = verdict(f"{base}.log"), verdict(f"{eco}.log")
-            if base_verdict != "BENCH PASS":
+            if arguments.rule == "exact":
+                if base_verdict is None or eco_verdict != base_verdict:
+                    raise TraceError(f"verdicts differ: base '{base_verdict or 'no verdict'}', patched "
+                                     f"'{eco_verdict or 'no verdict'}', see {base}.log and {eco}.log")
+            elif base_verdict != "BENCH PASS":
                 raise TraceError(f"base run ended with '{base_verdict or 'no verdict'}', see {base}.log")
             if eco_verdict is None:
                 raise TraceError(f"patched run gave no verdict, see {eco}.log")
