@@ -34,7 +34,7 @@ endif
 GRADE_SRC = build/grade125/src
 GRADE_PATCH = grade125/rtl.patch
 # files that the grade's patch adds to release 1.3's sources
-GRADE_NEW_RTL =
+GRADE_NEW_RTL = rtl/reset_stage.sv
 ifneq ($(GRADE),)
 FLOW_CONFIG = flow/grade125.mk
 FLOW_BUILD = build/grade125/flow
@@ -44,9 +44,9 @@ RTL_FILES = $(GRADE_SRC)/rtl/artvin_pkg.sv \
   $(filter-out $(GRADE_SRC)/rtl/artvin_pkg.sv,$(addprefix $(GRADE_SRC)/,$(wildcard rtl/*.sv) $(GRADE_NEW_RTL)))
 SIGNOFF_CONFIG = signoff/artvin_chip_125.toml
 DESIGN_JSON = designs/artvin_chip_125.json
-PLACE_HOOK_FILES = flow/scan_stitch.tcl flow/status_registers.tcl flow/spare_cells.tcl scripts/spare_floorplan.py \
-  scripts/spare_plan.py
-PLACE_EXTRA_SETTINGS = SPARE_CLUSTERS SPARE_MACRO_HALO STATUS_PADS
+PLACE_HOOK_FILES = flow/scan_stitch.tcl flow/reset_stages.tcl flow/status_registers.tcl flow/spare_cells.tcl \
+  scripts/spare_floorplan.py scripts/spare_plan.py
+PLACE_EXTRA_SETTINGS = SPARE_CLUSTERS SPARE_MACRO_HALO STATUS_PADS STATUS_PAD_BUFFER
 GRT_HOOK_FILES = flow/antennas.tcl
 BUDGET_SECTION = Board timing budgets at 8 ns
 endif

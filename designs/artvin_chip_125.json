@@ -13,6 +13,7 @@
     "build/grade125/src/rtl/front_end.sv",
     "build/grade125/src/rtl/sample_fanout.sv",
     "build/grade125/src/rtl/modulator.sv",
+    "build/grade125/src/rtl/reset_stage.sv",
     "build/grade125/src/rtl/lane.sv",
     "build/grade125/src/rtl/channel.sv",
     "build/grade125/src/rtl/cordic_stage.sv",

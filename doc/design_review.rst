@@ -1,7 +1,7 @@
 Artvin-DEI design review
 ========================
 
-The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, R15 from the electrical check of sign-off run 2, R16 from the change of release 1.1, and R17 and R18 from the testbench of release 1.2. C1 to C4 come from the review of the compact derivative's plan against its budgets, K1 to K4 from a second reading of that plan, before any of its layout, and F20 and F21 from the findings on release 1.3's documents. Later changes to the architecture are reviewed the same way and added here.
+The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, R15 from the electrical check of sign-off run 2, R16 from the change of release 1.1, and R17 and R18 from the testbench of release 1.2. C1 to C4 come from the review of the compact derivative's plan against its budgets, K1 to K4 from a second reading of that plan, before any of its layout, F20 and F21 from the findings on release 1.3's documents, S1 to S6 from the findings on the speed grade's plan before it was written down, S7 to S11 from an independent reading of that plan against its budgets, before any of its layout, and F22 to F24 from the findings on the compact part. Later changes to the architecture are reviewed the same way and added here.
 
 The test column names runs of the testbench unless it says otherwise.
 
@@ -184,3 +184,73 @@ The test column names runs of the testbench unless it says otherwise.
      - low
      - It names the clone by its commit. No project file names a machine path.
      - a search of the README, documents and records for absolute paths (none left)
+   * - S1
+     - A two-cycle SRAM read under a multicycle exception needs a schedule with no access to the macro between the read and its capture. The map engine reads and writes the same map SRAM in alternate cycles, and the FIFO may read in any cycle in which the port frees a slot, so neither schedule has that cycle.
+     - high
+     - Every read stays one cycle. The SRAMs take their clock from an early branch, a chain of buffers from beside the ``adc_clk`` pad laid after the registers' tree, and each map SRAM's read goes straight into a register of its own (S7). No multicycle exception is used.
+     - the grade's timing at both corners in sign-off and the read's slack and skew in the run record of the grade's layout
+   * - S2
+     - The grade's synthesis at 8 ns with scan flip-flops and the SRAMs fills 52.25% of the released core before any restructured adder, so 52% cannot hold on the released die.
+     - medium
+     - The outline is fixed at the grade's RTL freeze: a core of 71 steps of 30.24 um, 2,147.04 um, with the released offsets, on a 2,888.24 um die.
+     - the grade's utilization check against 52% and ``make grade125-check-floorplan``
+   * - S3
+     - ``rst_n`` reached the lane flip-flops 7.47 ns after its pad at the trial placement, 0.19 ns inside the 8 ns bound before the reset tree's wires, and release 1.3's single datapath reset register drives about 8,000 flip-flops, so neither the bound nor the release's recovery holds with margin.
+     - high
+     - The datapath reset leaves 64 reset stages, one a block, channel and lane, each cleared from the pad and released one edge after the synchronizer, as release 1.3's register was, and placed at the centre of its registers. Every register leaves reset at the same edge as in release 1.3.
+     - ``make grade125-pins`` (every pin of release 1.3's RTL and the grade's equal in all twelve runs at 8 and 10 ns), the sign-off bench's reset runs, the recovery, removal and ``rst_n`` bounds in sign-off timing in both modes
+   * - S4
+     - At 8 ns each ``res_clk`` edge lies 4 ns from the data transitions, so setup keeps 1 ns before the duty cycle, which at 45 to 55% takes 0.4 ns, and the pads' rise and fall differ.
+     - high
+     - The constraints state the duty cycle and time both ends with a source latency of the falling edge. The timer takes each pad edge with its own delay. ``res_clk`` is delayed by two delay cells in front of its pad.
+     - the result group of the grade's budget check at both corners, and sign-off timing of ``res_data`` and ``res_valid`` on both edges
+   * - S5
+     - ``irq`` was a term of the register file across the die, and at the trial tree it missed its pad by 0.70 ns.
+     - high
+     - ``irq`` leaves a register that takes the pin's next value, so that the pin changes in the same cycle. Both status registers are placed beside their pads, and their pads' input slew stays small.
+     - ``make grade125-pins``, the register file's equivalence with release 1.3's, and the status group of the grade's budget check
+   * - S6
+     - The released grid was judged at 10 ns, and the grade draws about 25% more current.
+     - medium
+     - The grade's own power analysis in sign-off and the project's supply current check judge the same grid at the grade's current.
+     - the grade's supply current check (record of the grade's sign-off)
+   * - S7
+     - The SRAM's early clock cannot come early enough: a chain to the upper maps arrives at about 1.2 to 1.7 ns, and the map read needs its capture 1.52 ns later than the SRAM when the read's route crosses the core to a register shared by two SRAMs on opposite sides.
+     - high
+     - Each map SRAM's read goes into a register of its own, and the half select follows the registers, so the read's route is short. The chains and the registers' tree are measured per SRAM.
+     - the map read's slack at both corners in the run record of the grade's layout and in sign-off timing; ``make grade125-pins``
+   * - S8
+     - The status pads take 4.28 ns into 10.25 pF at the slow corner, not 3.6 ns, and an early branch puts the status registers outside the port registers' 500 ps window.
+     - medium
+     - The status registers stay on the registers' tree, beside their pads, and the status row gives the pad 4.6 ns.
+     - the status group of the grade's budget check and sign-off's port skew
+   * - S9
+     - A reset stage behind the synchronizer releases every register one edge later than the interface manual states.
+     - medium
+     - The stages replace release 1.3's datapath reset register and take its input, so each rises at the same edge as that register did. The core reset stays release 1.3's.
+     - ``make grade125-pins``, and a simulation of every stage against release 1.3's register in all runs at 8 and 10 ns (run record of the grade's RTL)
+   * - S10
+     - The result row's shares add up to more than its 0.3 ns of setup window, the pads' asymmetry is 0.36 to 0.40 ns at the fast corner, and ``res_clk``'s delay stays in shift mode.
+     - medium
+     - The row's shares are the measured parts with their signs, judged together by the margin against flat slack at both corners. The delay is chosen from the four slacks of both corners and both sides, and shift mode is timed with it in place. The code row counts the duty cycle.
+     - the result group of the grade's budget check at both corners, and sign-off timing in shift mode
+   * - S11
+     - Registering ``lock`` from its own value would move the pin one cycle late.
+     - low
+     - ``lock`` was already a register in release 1.3 and is only placed beside its pad. ``irq`` takes the next value of its term.
+     - ``make grade125-pins``
+   * - F22
+     - The flow's parasitics read about 12% less capacitance than sign-off's extraction at the slow corner, and 2 ohm a via against sign-off's 20.
+     - medium
+     - The grade's flow reads layer parasitics fitted to sign-off's extraction of release 1.3's routed layout. The released parts keep the platform's.
+     - the run record of the parasitic fit (the 20 worst ends within 43 ps of sign-off's at global route, against 179 ps)
+   * - F23
+     - The compact part's detailed routing started with 2 tracks of global routing overflow.
+     - low
+     - The grade starts detailed routing only with no overflow.
+     - the grade's global route (run record of the grade's layout)
+   * - F24
+     - The spare planner's own failure had not been seen on a bad input for releases 1.2 and 1.3.
+     - low
+     - The planner was run on a start DEF with one gate moved into an SRAM.
+     - ``tests/cases/spare_plan_cell_out_of_reach.sed`` (record of the release 1.2 ECO)

@@ -959,3 +959,180 @@ Targets of the layout
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each floorplan is judged at placement and global route, from the worst paths, the congestion map and the picture. Detailed routing starts only with no global routing overflow and a placed setup slack within 5% of the period (-0.5 ns) at the slow corner. The compact part is signed off by ``signoff/artvin_chip_compact.toml`` with the locked limits of the released part and a die area of at most 6,250,000 um2, and the project's own checks run on its layout with the targets above.
+
+Speed grade 125 MHz
+-------------------
+
+``artvin_chip_125`` carries release 1.3's function for a 125 MSPS converter. The core clock comes from the ``adc_clk`` pad at 8 ns, the chip rate and the forwarded ``mod_clk`` and ``res_clk`` run at 16 ns, and the result port sends at 62.5 MHz double data rate. Scan shift stays at 25 MHz and SPI at up to 20 MHz. The package, the pads and their order, the modes, the clock and port names, the board figures in nanoseconds and the latency bounds in cycles are those of release 1.3, and every target of this specification holds with 8 ns in place of 10 ns. The grade is a new layout from its own synthesis. Its RTL is release 1.3's with the patch ``grade125/rtl.patch``, which make applies to a copy, so the released sources do not change. Its testbench and model are release 1.3's, unchanged.
+
+Paths at 8 ns
+~~~~~~~~~~~~~
+
+A trial placement of release 1.3's RTL at 8 ns, with scan flip-flops, ideal clocks, 5% OCV and 0.3 ns uncertainty at the slow corner (run record of the grade's RTL), found the paths below. The tree adds the spread of its insertion, about 0.6 ns, to each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack at trial placement
+     - cause
+     - fix
+   * - map SRAM read to ``word`` in the map engine
+     - -0.84 to -1.52 ns (128 ends)
+     - 7.70 ns clock to output at the slow corner with the derate
+     - early clock for every SRAM (Memories)
+   * - FIFO SRAM read to the FIFO's output register
+     - -0.31 to -0.32 ns (64 ends)
+     - 6.56 ns clock to output
+     - early clock for every SRAM
+   * - map engine's head select to an SRAM's write data
+     - -0.31 ns, and about 1.2 ns more once the SRAMs' clock is early
+     - the add of the read-modify-write behind the head select
+     - head selected in the read cycle (Map engine)
+   * - period restart to the lanes' accumulators
+     - -0.26 ns (302 ends)
+     - one register drives all 48 lanes through the 26-bit add
+     - carry-select accumulator that takes the restart last (Lane)
+   * - loop engine's count to its carrier and delay errors, divider and CORDIC stages
+     - -0.08 to -0.43 ns
+     - long single-cycle operators
+     - restructured within their stages (Loop engine)
+   * - front end's phase and mixer
+     - -0.01 to -0.15 ns
+     - phase add and products in one stage
+     - restructured within its stage
+   * - ``rst_n`` to every register
+     - +0.19 ns against the 8 ns bound at placement, before the reset tree's wires
+     - one net from the synchronizer to about 8,000 flip-flops
+     - pipelined reset distribution (Resets at 8 ns)
+   * - ``irq`` to its pad
+     - -0.70 ns after the trial tree
+     - combinational output from the register file across the die
+     - register beside the pad on the early branch (Status outputs)
+
+Memories
+~~~~~~~~
+
+No SRAM read fits one 8 ns cycle with a clock balanced to its registers. The 1024x64 macro takes 7.70 ns from clock to output at the slow corner with the 5% derate, the route to a capture register in the middle of the core about 0.6 ns, its setup 0.31 ns and the uncertainty 0.3 ns. Every read stays one cycle, by three means.
+
+* Every SRAM takes its clock from an early branch of ``core_clk``: a chain of buffers for each SRAM from beside the ``adc_clk`` pad, upright through the corridor at the pad's column and across below the SRAM's clock pin, with a repeater every 400 um. The chains are laid after the registers' tree is built, since the tree builder balances every sink of its net, also behind a buffer.
+* Each map SRAM's read goes into a capture register of its own, and the half select of a buffer's two SRAMs follows the registers (review table, S7). In release 1.3 one register took the read of either SRAM of a buffer, which lie on opposite sides of the core.
+* The capture of the buffer whose SRAMs' chains are longest, ``u_map0`` and ``u_map1``, takes its gated clock through a delay cell, whose paths onward to the SRAMs' write data have room.
+
+The early clock shortens the cycle of every path into an SRAM by the same amount, so the address, enables and write data must leave registers through short logic. The run record of the grade's layout gives each SRAM's clock arrival, the skew to its capture and the read's slack at both corners.
+
+A two-cycle read under a multicycle exception was rejected. The map engine reads and writes the same map SRAM in alternate cycles (Map read-modify-write), and the FIFO may read in any cycle in which the port frees a slot, so neither schedule leaves the cycle after a read free of an access to the same macro (review table, S1).
+
+Lane
+~~~~
+
+The lane keeps its accumulate in one cycle. Only the low 14 bits of the sum depend on the sample and code, which arrive last through register 6's fan-out. The upper 12 bits are the old sum's upper bits, less one, unchanged or plus one, which the lane computes from its own register in parallel and selects by the low part's carry and the sign of the term. The restart (``start``) selects last. Register 6's fan-out is buffered by the router for slew, and no register is added to the sample path.
+
+Map engine and loop engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map engine selects the shadow head for a bin in the read cycle of its two, so that only the 32-bit add lies between registers and an SRAM's write data. The loop engine's stages are restructured within their cycles, and its schedule keeps every NCO write by cycle 31. The front end's mixer is restructured within its stage, and the sample path stays six registers.
+
+Resets at 8 ns
+~~~~~~~~~~~~~~
+
+``rst_n`` reaches every register within 8 ns of its pad (``set_max_delay`` in the grade's constraints), and the release of every register is timed as recovery on ``core_clk``. In release 1.3 one register, cleared by the synchronized reset and loaded with the soft reset, released the whole datapath, about 8,000 flip-flops. The grade replaces it by 64 reset stages, one for each datapath block, channel and lane. Each stage is a flip-flop cleared from the pad's ``rst_n`` that loads the synchronized core reset and the soft reset at every edge, the function of release 1.3's register, so it rises at the same edge, one after the synchronizer, and every register of the datapath leaves reset at exactly the edge of release 1.3 (review table, S9). Each stage is placed at the centre of its registers, and drives them through a test-mode bypass cell, so that in test mode ``rst_n`` resets them directly as before. The core reset, about 300 flip-flops, stays release 1.3's net from the synchronizer. The reset and restart edges of the interface manual hold unchanged.
+
+Result port
+~~~~~~~~~~~
+
+``res_data`` and ``res_valid`` change on the rising core edge and each ``res_clk`` edge follows from the falling one, so each edge lies half a core period, 4 ns, from the data transitions. With data valid 3 ns before each edge and held 1 ns after it, the data path less the clock path through the divider must lie between -3 and +1 ns. The grade states the ``adc_clk`` duty cycle at its pad as 45 to 55%, which moves the falling edge by up to 0.4 ns either way, and its constraints time both ends with a source latency of the falling edge of -0.4 and +0.4 ns. The data and ``res_clk`` pads are the same cell, sg13g2_IOPadOut30mA, which into 10 pF rises about 0.17 ns more slowly than it falls at the slow corner. The timer takes each edge with its own delay, so the asymmetry is timed, and the budget below counts it. ``res_clk`` is delayed towards the middle of the window by the amount that centres the measured setup and hold margins at the slow corner (Board timing budgets at 8 ns).
+
+Status outputs
+~~~~~~~~~~~~~~
+
+``irq`` and ``lock`` must be valid by the next core edge at the pad, into 10 pF. The output pad cell, sg13g2_IOPadOut16mA, rises in 4.28 ns into the 10.25 pF of the board and its own pin with a sharp input at the slow corner, 4.5 ns with the derate, and in more with the slow input that a long route gives it. Both pins therefore leave registers placed beside their pads. ``lock`` is release 1.3's register, moved. ``irq`` was a term of the register file's status and enable registers, and in the grade it leaves a register whose input is the next value of that term, so the pin changes in the same cycle as in release 1.3. Both registers stay on the registers' tree, since the early branch would put them about 1 ns ahead of the port registers' mean arrival, outside the 500 ps window (review table, S8). With the tree's insertion T, the pin needs T + 0.56 + 4.5 + 0.3 ns within 8 ns, so T may reach 2.6 ns. The slew at each pad's core pin is at most 0.2 ns at the slow corner.
+
+Board timing budgets at 8 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The board figures are release 1.3's, so only the core period and the half-period of the forwarded clocks shrink. The table splits them as the release's table does (Board timing budgets), and the project's budget check judges the grade's layout against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - board figure
+     - pad cell
+     - core routing
+     - clock insertion
+     - margin
+   * - ADC input (``adc_data``, ``adc_ovr``)
+     - changes 1.0 to 4.5 ns after the ``adc_clk`` edge at the pad
+     - up to 1.3 ns
+     - up to 2.5 ns, hold delay cells included
+     - up to 2.5 ns to the capture registers
+     - 8 ns less the board figure, the parts, setup time and uncertainty
+   * - code output (``mod_code``)
+     - valid 8 ns before the rising ``mod_clk`` edge, held 1 ns, into 10 pF
+     - up to 1.0 ns between ``mod_code`` and ``mod_clk``
+     - up to 0.5 ns between the code register and the divider's output
+     - up to 1.0 ns between the code register and the divider
+     - 12 ns of validity less 8 ns and 0.4 ns of duty cycle, and 1 ns on the hold side
+   * - result output (``res_data``, ``res_valid``)
+     - valid 3 ns before each ``res_clk`` edge, held 1 ns, into 10 pF
+     - up to 1.0 ns between data and ``res_clk``, the pads' 0.17 ns of asymmetry included
+     - up to 1.5 ns between data and ``res_clk``, the delay of ``res_clk`` included
+     - up to 1.0 ns between the result registers and the divider
+     - 4 ns between a data transition and the next edge less 3 ns and 0.4 ns of duty cycle, and 3 ns less 0.4 ns on the hold side
+   * - SPI input (``spi_mosi``)
+     - changes up to 15 ns after the falling ``spi_sclk`` edge at 20 MHz
+     - up to 1.3 ns
+     - up to 1.5 ns
+     - up to 2.5 ns to the shift register
+     - 50 ns less 15 ns and the parts
+   * - SPI output (``spi_miso``)
+     - valid 15 ns before the rising ``spi_sclk`` edge at 20 MHz, into 10 pF
+     - up to 5.0 ns
+     - up to 1.5 ns
+     - up to 3.0 ns from the falling ``spi_sclk`` edge
+     - 25 ns less 15 ns, 0.3 ns uncertainty and the parts
+   * - status outputs (``irq``, ``lock``)
+     - valid by the next core edge at the pad, into 10 pF
+     - up to 4.6 ns
+     - up to 0.7 ns
+     - up to 2.6 ns
+     - 8 ns less 0.3 ns uncertainty and the parts
+   * - scan input (``scan_in``)
+     - changes 1.0 to 4.5 ns after the ``adc_clk`` edge at the pad
+     - up to 1.3 ns
+     - up to 2.5 ns, hold delay cells included
+     - up to 2.5 ns to the first flip-flop of each chain
+     - 8 ns less the board figure, the parts, setup time and uncertainty
+
+With the pad cell and the core routing of the ADC inputs at their shares, their capture clock must arrive at least 0.9 ns after the pad's edge, which the registers' tree does by about 1.3 ns.
+
+Clock plan
+~~~~~~~~~~
+
+The registers' tree is built as on the released part from the ``adc_clk`` pad, with clusters of 8, and its insertion stays within 3.5 ns. Its port registers keep their fences beside their pads. The six SRAMs and the two status registers leave the root net before the tree is built and are joined to the pad afterwards by chains of buffers, one a memory and one for the status registers, each starting beside the pad and running upright through the corridor at the pad's column and across below its sinks, with a repeater every 400 um. The skew between each SRAM's clock and the registers that capture its read is the useful skew of the read, and the run record of the grade's layout gives it at the slow and fast corners together with the read's slack at both. Hold on the read at the fast corner gains from the SRAM's clock-to-output, about 1.1 ns there, against a skew that shrinks with the corner.
+
+Power and current
+~~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock. The released part drew 60.2 mW in sign-off run 10 at 10 ns, so the grade is planned at about 75 mW, 63 mA from the 1.2 V core supply, before its own synthesis and sign-off give the figures. The released grid carried 13.2% of the LEF's DC limit at its most loaded Metal1 rail, so the same grid carries the grade's current at about 17% and stays, and the project's current check judges it on the grade's sign-off power analysis (review table, S6).
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries spare clusters by the release 1.2 rule, as the compact part does (Compact derivative, Spare cells): clusters of ten spares and four tie cells, about 1% of the logic's cells, every standard cell within 150 um of a cluster, planned on the floorplan and locked after the first global placement. The number of clusters follows from the covering of the grade's outline at its RTL freeze.
+
+Outline
+~~~~~~~
+
+The adders, the reset stages and the repair at 8 ns add cells, so 52% of the released core cannot hold once the RTL grows (review table, S2). The trial synthesis of release 1.3's RTL at 8 ns already filled 52.25% of the released core. The grade's outline is therefore fixed at its RTL freeze from its own synthesized area, on the released row and site grid and with the released offsets from the die edge.
+
+RTL freeze of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL is frozen with the patch ``grade125/rtl.patch`` of this specification's commit. Its synthesis at 8 ns counts 55,139 cells and 8,560 registers, 0.998 mm2 once every flip-flop is a scan flip-flop. With the SRAMs' 1.357 mm2, 52% needs a core of 2,129 um, which the row and site grid rounds up to 71 steps of 30.24 um, 2,147.04 um, one step more than the released core. The die is 2,888.24 um square with the released offsets, and the cells and SRAMs fill 51.1% of the core at synthesis. The grade's spare clusters cover this outline with 86 clusters.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off read about 12% more capacitance at the slow corner than the router's extraction on the compact part (finding F22). The grade's flow takes its layer parasitics from a fit to sign-off's extraction on release 1.3's routed layout (``flow/grade125_rc.tcl``, run record of the parasitic fit), and the released parts keep the platform's.

@@ -77,6 +77,7 @@ foreach inst [$block getInsts] {
   if {[string match early_clock_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 puts "early clock: [llength $::early_clock_sinks] sinks on [dict size $groups] chains of $count buffers"
+source [file join [file dirname [info script]] capture_delay.tcl]
 
 source [file join [file dirname [info script]] post_cts.tcl]
 source [file join [file dirname [info script]] forwarded_delay.tcl]

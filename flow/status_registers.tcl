@@ -30,5 +30,19 @@ foreach name $::env(STATUS_PADS) {
   }
   $register setLocation $x $y
   $register setPlacementStatus LOCKED
+
+  # the pad alone behind a strong buffer, since the register's own loads in the core slow its edge at the pad
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(STATUS_PAD_BUFFER)] ${name}_driver]
+  set pad_net [odb::dbNet_create $block ${name}_driven]
+  set pad_pin [$pad findITerm c2p]
+  $pad_pin disconnect
+  $pad_pin connect $pad_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $pad_net
+  $buffer setOrient [$register getOrient]
+  $buffer setLocation $x [expr {$y + ($y + 2 * $row_height <= [$core yMax] ? $row_height : -$row_height)}]
+  $buffer setPlacementStatus LOCKED
+  $buffer setDoNotTouch 1
   puts "status register: [$register getName] beside $name at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
 }
+global_connect

@@ -106,4 +106,4 @@ reason = "frame reset: spi_cs_n high or armed low holds the frame logic in reset
 scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
-reason = "chip reset: asserted asynchronously everywhere and released in the core domain by reset_sync, whose test-mode bypass is built of gates that the functional mode's case analysis holds on the synchronized reset. The SPI domain takes rst_n directly, because spi_sclk runs only during frames, and its release is timed as recovery against spi_sclk"
+reason = "chip reset: asserted asynchronously everywhere and released in the core domain by reset_sync, whose test-mode bypass is built of gates that the functional mode's case analysis holds on the synchronized reset. The datapath is released by its reset stages (u_core.*_reset.stage, one for each block, channel and lane), flip-flops cleared by rst_n that take the synchronized reset and the soft reset at every core_clk edge, so that they rise one edge after reset_sync as the single datapath register of release 1.3 did. Each stage drives its group through a bypass cell that case analysis holds on the stage. The SPI domain takes rst_n directly, because spi_sclk runs only during frames, and its release is timed as recovery against spi_sclk"
