@@ -40,7 +40,7 @@ foreach name $::env(STATUS_PADS) {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $pad_net
   $buffer setOrient [$register getOrient]
-  $buffer setLocation $x [expr {$y + ($y + 2 * $row_height <= [$core yMax] ? $row_height : -$row_height)}]
+  $buffer setLocation [expr {$x + $width}] $y
   $buffer setPlacementStatus LOCKED
   $buffer setDoNotTouch 1
   puts "status register: [$register getName] beside $name at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
