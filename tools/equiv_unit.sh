@@ -33,7 +33,7 @@ mkdir -p "$work/in"
 work=$(realpath "$work")
 
 gatesyn --top "$top" "${params[@]}" --lib "$lib" --lef "$platform/lef/sg13g2_tech.lef" --threads "$threads" \
-  --same-polarity --stages "$work/in/st" -o "$work/in/net.v" "${files[@]/#/$new/}" > "$work/synth.log" 2>&1 \
+  --same-polarity --registers keep --stages "$work/in/st" -o "$work/in/net.v" "${files[@]/#/$new/}" > "$work/synth.log" 2>&1 \
   || { tail -20 "$work/synth.log"; echo "FAIL equivalence of $top: no netlist"; exit 1; }
 gatesyn ref --top "$top" "${params[@]}" --lib "$lib" --findings "$work/ref_findings.txt" -o "$work/in/ref.v" \
   "${files[@]/#/$old/}" > "$work/ref.log" 2>&1 \
