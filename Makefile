@@ -401,8 +401,8 @@ handoff-1.0:
 
 handoff-views-reports: handoff-views handoff-reports
 
-# Every release from a clean checkout to GDS, the sign-off command on each with the release bars, and the project's
-# own checks on each layout. The releases run side by side: release 1.0's sign-off starts while the ECO stages of
+# Every release, the compact part and the speed grade from a clean checkout to GDS, the sign-off command on each with
+# the release bars, and the project's own checks on each layout. The releases run side by side: release 1.0's sign-off starts while the ECO stages of
 # releases 1.1 to 1.3 run. Each release's output goes to its own log, printed when it ends.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 # The release bars compare each configuration's figures with runs/signoff.csv and refuse to write it. A new
@@ -423,7 +423,7 @@ SIGNOFF_RELEASES = 3
 signoff:
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_RELEASES) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
-	  signoff-compact; status=$$?; \
+	  signoff-compact signoff-grade125; status=$$?; \
 	echo "signoff: all releases in $$(($$(date +%s) - start)) s"; \
 	test $$status -eq 0
 

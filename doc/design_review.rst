@@ -198,11 +198,11 @@ The test column names runs of the testbench unless it says otherwise.
      - ``rst_n`` reached the lane flip-flops 7.47 ns after its pad at the trial placement, 0.19 ns inside the 8 ns bound before the reset tree's wires, and release 1.3's single datapath reset register drives about 8,000 flip-flops, so neither the bound nor the release's recovery holds with margin.
      - high
      - The datapath reset leaves 64 reset stages, one a block, channel and lane, each cleared from the pad and released one edge after the synchronizer, as release 1.3's register was, and placed at the centre of its registers. Every register leaves reset at the same edge as in release 1.3.
-     - ``make grade125-pins`` (every pin of release 1.3's RTL and the grade's equal in all twelve runs at 8 and 10 ns), the sign-off bench's reset runs, the recovery, removal and ``rst_n`` bounds in sign-off timing in both modes
+     - ``make grade125-pins`` (every pin of release 1.3's RTL and the grade's equal in all twelve runs at 8 and 10 ns), the recovery, removal and ``rst_n`` bounds in sign-off timing in both modes
    * - S4
      - At 8 ns each ``res_clk`` edge lies 4 ns from the data transitions, so setup keeps 1 ns before the duty cycle, which at 45 to 55% takes 0.4 ns, and the pads' rise and fall differ.
      - high
-     - The constraints state the duty cycle and time both ends with a source latency of the falling edge. The timer takes each pad edge with its own delay. ``res_clk`` is delayed by two delay cells in front of its pad.
+     - The constraints state the duty cycle and time both ends with a source latency of the falling edge. The timer takes each pad edge with its own delay. One and two delay cells in front of ``res_clk``'s pad were tried, and each moved its edges past the middle of the window, which is bound by hold at the slow corner, so ``res_clk`` has only a strong driver beside its pad.
      - the result group of the grade's budget check at both corners, and sign-off timing of ``res_data`` and ``res_valid`` on both edges
    * - S5
      - ``irq`` was a term of the register file across the die, and at the trial tree it missed its pad by 0.70 ns.
@@ -232,7 +232,7 @@ The test column names runs of the testbench unless it says otherwise.
    * - S10
      - The result row's shares add up to more than its 0.3 ns of setup window, the pads' asymmetry is 0.36 to 0.40 ns at the fast corner, and ``res_clk``'s delay stays in shift mode.
      - medium
-     - The row's shares are the measured parts with their signs, judged together by the margin against flat slack at both corners. The delay is chosen from the four slacks of both corners and both sides, and shift mode is timed with it in place. The code row counts the duty cycle.
+     - The delay was chosen from the four slacks of both corners and both sides (none beyond the driver), and shift mode is timed with the driver in place. The code row counts the duty cycle. The row's shares bound each part's size, and the margin against flat slack at both corners judges the parts together.
      - the result group of the grade's budget check at both corners, and sign-off timing in shift mode
    * - S11
      - Registering ``lock`` from its own value would move the pin one cycle late.

@@ -988,7 +988,7 @@ A trial placement of release 1.3's RTL at 8 ns, with scan flip-flops, ideal cloc
    * - map engine's head select to an SRAM's write data
      - -0.31 ns, and about 1.2 ns more once the SRAMs' clock is early
      - the add of the read-modify-write behind the head select
-     - head selected in the read cycle (Map engine)
+     - closed by the capture beside each SRAM, which shortens the add's inputs (Map engine and loop engine)
    * - period restart to the lanes' accumulators
      - -0.26 ns (302 ends)
      - one register drives all 48 lanes through the 26-bit add
@@ -996,7 +996,7 @@ A trial placement of release 1.3's RTL at 8 ns, with scan flip-flops, ideal cloc
    * - loop engine's count to its carrier and delay errors, divider and CORDIC stages
      - -0.08 to -0.43 ns
      - long single-cycle operators
-     - restructured within their stages (Loop engine)
+     - closed by the repair after the tree, beside the restructured lane and front end (Map engine and loop engine)
    * - front end's phase and mixer
      - -0.01 to -0.15 ns
      - phase add and products in one stage
@@ -1031,7 +1031,7 @@ The lane keeps its accumulate in one cycle. Only the low 14 bits of the sum depe
 Map engine and loop engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The map engine selects the shadow head for a bin in the read cycle of its two, so that only the 32-bit add lies between registers and an SRAM's write data. The loop engine's stages are restructured within their cycles, and its schedule keeps every NCO write by cycle 31. The front end's mixer is restructured within its stage, and the sample path stays six registers.
+The map engine keeps its schedule. With each read captured beside its SRAM, the paths from the captures through the 32-bit add to the SRAMs' write data kept 0.53 ns at global route with the early clock in place, so the head select stays where it was. The loop engine's misses at the trial placement closed with the repair after the tree, and its RTL is release 1.3's. A restructure of its stages within their cycles was tried beside the layout: it moved the carrier error from -0.51 to +0.99 ns, but the divider and CORDIC stages then came back between -0.45 and 0 ns at placement, since synthesis spends any room on area, and it was not taken into the freeze. The front end's mixer is restructured within its stage, and the sample path stays six registers.
 
 Resets at 8 ns
 ~~~~~~~~~~~~~~
@@ -1041,7 +1041,7 @@ Resets at 8 ns
 Result port
 ~~~~~~~~~~~
 
-``res_data`` and ``res_valid`` change on the rising core edge and each ``res_clk`` edge follows from the falling one, so each edge lies half a core period, 4 ns, from the data transitions. With data valid 3 ns before each edge and held 1 ns after it, the data path less the clock path through the divider must lie between -3 and +1 ns. The grade states the ``adc_clk`` duty cycle at its pad as 45 to 55%, which moves the falling edge by up to 0.4 ns either way, and its constraints time both ends with a source latency of the falling edge of -0.4 and +0.4 ns. The data and ``res_clk`` pads are the same cell, sg13g2_IOPadOut30mA, which into 10 pF rises about 0.17 ns more slowly than it falls at the slow corner. The timer takes each edge with its own delay, so the asymmetry is timed, and the budget below counts it. ``res_clk`` is delayed towards the middle of the window by the amount that centres the measured setup and hold margins at the slow corner (Board timing budgets at 8 ns).
+``res_data`` and ``res_valid`` change on the rising core edge and each ``res_clk`` edge follows from the falling one, so each edge lies half a core period, 4 ns, from the data transitions. With data valid 3 ns before each edge and held 1 ns after it, the data path less the clock path through the divider must lie between -3 and +1 ns. The grade states the ``adc_clk`` duty cycle at its pad as 45 to 55%, which moves the falling edge by up to 0.4 ns either way, and its constraints time both ends with a source latency of the falling edge of -0.4 and +0.4 ns. The data and ``res_clk`` pads are the same cell, sg13g2_IOPadOut30mA, which into 10 pF rises about 0.17 ns more slowly than it falls at the slow corner. The timer takes each edge with its own delay, so the asymmetry is timed, and the budget below counts it. ``res_clk`` was to be delayed towards the middle of the window. Measured at global route with one corner loaded at a time, the window is bound by hold at the slow corner: with ``res_clk``'s own driver alone the slacks are +0.63 ns of setup and +0.16 ns of hold at the slow corner and +0.32 and +1.10 ns at the fast one, and each delay cell of about 0.35 ns in front of the pad takes that from the slow corner's hold (-0.12 ns with one, -0.40 ns with two). The grade therefore delays ``res_clk`` by no more than a strong driver beside its pad (run record of the grade's layout).
 
 Status outputs
 ~~~~~~~~~~~~~~
@@ -1120,7 +1120,7 @@ Dynamic power rises with the clock. The released part drew 60.2 mW in sign-off r
 Spare cells
 ~~~~~~~~~~~
 
-The grade carries spare clusters by the release 1.2 rule, as the compact part does (Compact derivative, Spare cells): clusters of ten spares and four tie cells, about 1% of the logic's cells, every standard cell within 150 um of a cluster, planned on the floorplan and locked after the first global placement. The number of clusters follows from the covering of the grade's outline at its RTL freeze.
+The grade carries spare clusters by the release 1.2 rule, as the compact part does (Compact derivative, Spare cells): clusters of ten spares and four tie cells, about 1% of the logic's cells, every standard cell within 150 um of a cluster, planned on the floorplan and locked after the first global placement. The covering of the grade's outline takes 82 clusters at a radius of 145 um, and the grade carries 86, 860 spares, with the last four at the points farthest from the covering.
 
 Outline
 ~~~~~~~

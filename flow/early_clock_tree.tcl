@@ -56,7 +56,7 @@ dict for {group iterms} $groups {
   foreach point $points {
     lassign $point x y
     set buffer [odb::dbInst_create $block $master early_clock_${name}_$number]
-    set out [odb::dbNet_create $block early_clock_${name}_$number]
+    set out [odb::dbNet_create $block early_clock_${name}_${number}_net]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out

@@ -15,7 +15,7 @@ foreach master_name $::env(FORWARDED_DELAY_CELLS) {
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 992 "no master $master_name" }
   set cell [odb::dbInst_create $block $master forwarded_delay_$number]
-  set out [odb::dbNet_create $block forwarded_delay_$number]
+  set out [odb::dbNet_create $block forwarded_delay_${number}_net]
   $pin disconnect
   [$cell findITerm A] connect $net
   [$cell findITerm X] connect $out
