@@ -276,3 +276,12 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - 0
      - 1.050, 1.056, 1.067, 1.067; compact 1.058
      - ``2026-12-23-signoff-10.rst``
+   * - speed grade, sign-off run 11 (record, no bars)
+     - GDS and sign-off
+     - +0.048
+     - 0
+     - +0.028
+     - 0
+     - 3 of 3
+     - 1.115
+     - ``2026-12-23-signoff-11.rst``

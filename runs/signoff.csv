@@ -17,6 +17,24 @@ artvin_chip,setup_slack_ns,0.234548
 artvin_chip,synth_cells,52186
 artvin_chip,timed_endpoints,59321
 artvin_chip,wire_length_um,3.438e+06
+artvin_chip_125,bench_code_chips,1023
+artvin_chip_125,bench_lanes,6
+artvin_chip_125,bench_map_cycles,87978
+artvin_chip_125,cell_area_um2,1.11482e+06
+artvin_chip_125,core_area_um2,4.60978e+06
+artvin_chip_125,die_area_um2,8.34193e+06
+artvin_chip_125,excepted_endpoints,20752
+artvin_chip_125,exceptions,13
+artvin_chip_125,hold_slack_ns,0.02848
+artvin_chip_125,max_delays_ns,8
+artvin_chip_125,multicycles,3
+artvin_chip_125,period_ns,8
+artvin_chip_125,power_mw,77.3199
+artvin_chip_125,search_map_margin,29
+artvin_chip_125,setup_slack_ns,0.048158
+artvin_chip_125,synth_cells,55095
+artvin_chip_125,timed_endpoints,60942
+artvin_chip_125,wire_length_um,3.71075e+06
 artvin_chip_compact,bench_code_chips,1023
 artvin_chip_compact,bench_lanes,6
 artvin_chip_compact,bench_map_cycles,87978

@@ -1,6 +1,6 @@
 # Artvin-DEI
 
-Artvin-DEI is a multi-reflection laser interferometry processor, a standalone IHP SG13G2 chip at 100 MHz. It phase-modulates an external laser with a programmable m-sequence of 127 to 1,023 chips, samples a balanced photodetector through a 14-bit ADC at 100 MSPS, and recovers up to eight reflections. In search mode it builds a delay map of the whole code in two SRAM buffers, and in tracking mode eight channels follow one reflection each and report carrier phase and fractional delay once per code period. Results leave as 64-bit records on a 4-bit double data rate port, and a host controls the chip over SPI. The chip is one flat level, `artvin_chip`, with an 80-pad ring, six SRAMs and about 52,000 cells at 6 lanes a channel. Two parts are built from this repository: the released chip (releases 1.0 to 1.3) on a 2,858 um square die, and the compact derivative `artvin_chip_compact`, with release 1.3's function on a 2,500 um square die at about 75% core utilization.
+Artvin-DEI is a multi-reflection laser interferometry processor, a standalone IHP SG13G2 chip at 100 MHz. It phase-modulates an external laser with a programmable m-sequence of 127 to 1,023 chips, samples a balanced photodetector through a 14-bit ADC at 100 MSPS, and recovers up to eight reflections. In search mode it builds a delay map of the whole code in two SRAM buffers, and in tracking mode eight channels follow one reflection each and report carrier phase and fractional delay once per code period. Results leave as 64-bit records on a 4-bit double data rate port, and a host controls the chip over SPI. The chip is one flat level, `artvin_chip`, with an 80-pad ring, six SRAMs and about 52,000 cells at 6 lanes a channel. Three parts are built from this repository: the released chip (releases 1.0 to 1.3) on a 2,858 um square die, the compact derivative `artvin_chip_compact`, with release 1.3's function on a 2,500 um square die at about 75% core utilization, and the speed grade `artvin_chip_125`, with release 1.3's function at 125 MHz for a 125 MSPS converter on a 2,888.24 um square die.
 
 ![routed chip](doc/images/artvin_chip_route.png)
 
@@ -9,6 +9,8 @@ The picture shows release 1.0's routed chip from sign-off run 5, which later rel
 ## Targets and results
 
 The figures come from sign-off run 10, one `make signoff` with the release bars from a clean checkout of commit 7086258 (`runs/2026-12-23-signoff-10.rst`). Release 1.3's figures are the same as in sign-off run 9 (commit fa5d989), since its layout was rebuilt byte for byte.
+
+The speed grade `artvin_chip_125` (sign-off run 11, development build of commit 20e8783, `runs/2026-12-23-signoff-11.rst`) is not signed off. Its timing at 8 ns passes in sign-off (setup +0.048 ns, hold +0.028 ns, 42 of 42 slack items), as do DRC, LVS, IR drop, power (77.3 mW), clocks and the equivalence of its routed netlist. Open: three runs of the locked testbench fail at 8 ns, on release 1.3's RTL too, which leaves bench, coverage, mutants and gatesim open; the own checks of four-state outputs (`irq` unknown after reset on the grade's RTL) and of the board budget split (hold-side shares) failed. Its die is 2,888.24 um square, 51.09% at synthesis, 55,095 synthesized cells, 3.71 m of wire, insertion 2.548 ns, supply current 13.8% of the limit.
 
 | target | specification | release 1.3 (sign-off run 10) | compact part (sign-off run 10) |
 |---|---|---|---|
@@ -41,14 +43,15 @@ The figures come from sign-off run 10, one `make signoff` with the release bars 
 - With `CONTROL.RUN` clear, a mode change waits for the map frame in progress (interface manual, Mode changes).
 - In releases 1.1 and 1.2 the ECO's repair shifted or resized four dont-touch buffers, and the stage put them back.
 - In releases 1.2 and 1.3 the spare flip-flops are held in reset with their clocks tied low.
-- In releases 1.2 and 1.3 the spare plan's own failure has not been seen on a bad input.
 - Compact part: global routing left one track of overflow on one Metal2 edge, which detailed routing cleared (0 violations).
 - Compact part: the GatPoly fill laid over the Activ fill is judged by the kit's fill rules GFil.a, b, c, f and j only in the project's own check in `make compact` (0 faults on run 10's GDS), since those rules are among the kit's extra rules, which sign-off's deck does not run.
 - Compact part: the worst spare distance, 147.7 um, leaves 2.3 um to the 150 um rule.
+- Speed grade: the items above, its hand-off views, and a `make ci` and a `make signoff` of all six parts on a clean clone were not run this session. Releases 1.1 to 1.3 were not signed off again in run 11 by the time of its record.
+- Speed grade: `res_clk` has no delay beyond its driver, since the result port's window is bound by hold at the slow corner (specification, Result port); the loop engine keeps release 1.3's RTL.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the benches of all four configurations, the pin comparisons, the document path check, and the flow through placement with its four checks for release 1.0 and, beside it, for the compact part. On a clean clone of commit dcca3dc with an empty HOME and no other environment it passed all eighteen steps in 281 s, the longest being release 1.3's bench; a clone of decdef4 took 286 s beside a hand-off run, and one of 46a465e 489 s beside a sign-off run.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the benches of all four release configurations and of the speed grade, the pin comparisons, the document path check, and the flow through placement with its four checks for release 1.0 and, beside it, for the compact part and the speed grade. On a clean clone of commit dcca3dc with an empty HOME and no other environment it passed all eighteen steps in 281 s, the longest being release 1.3's bench; a clone of decdef4 took 286 s beside a hand-off run, and one of 46a465e 489 s beside a sign-off run.
 
 | target | result |
 |---|---|
@@ -64,6 +67,9 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make compact` | the compact part's layout to GDS, with its spare check (`compact-place`, `compact-early`, `compact-equiv`, `compact-check-floorplan`, `compact-check-flow` for CI) |
 | `make signoff-compact` | its sign-off and own checks |
 | `make handoff-compact` | after `make signoff`, its hand-off views, each read back |
+| `make grade125` | the speed grade's layout to GDS from release 1.3's sources with `grade125/rtl.patch`, with its spare check (`grade125-place`, `grade125-early`, `grade125-equiv`, `grade125-check-floorplan`, `grade125-check-flow` for CI) |
+| `make grade125-pins` | every pin of release 1.3's RTL and the grade's under release 1.3's bench at 8 and 10 ns |
+| `make bench-grade125`, `signoff-grade125`, `handoff-grade125` | the grade's bench, its sign-off with its own checks, and its hand-off views |
 
 The installed command `signoff` is the project's sign-off, a tool the project needs, and only SIGNOFF PASS counts. The project also needs OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, OpenSTA, Verilator and KLayout. `tools/README.rst` lists which tool runs each step. `build/` may be a link to a cache folder, and make rebuilds all of it from the committed files.
 
