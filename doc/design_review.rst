@@ -22,8 +22,8 @@ The test column names runs of the testbench unless it says otherwise.
    * - R2
      - The SPI reset is released through a synchronizer on ``spi_sclk``. That clock runs only during transfers, so the first two edges of the first transfer after reset only clock the synchronizer and bits 0 and 1 are lost. With ``spi_cs_n`` through the same synchronizer every transfer loses two bits.
      - high
-     - The SPI domain has no synchronizer. Its bit counter and shift register are held while ``rst_n`` is low or ``spi_cs_n`` is high and are released by the falling ``spi_cs_n`` with ``spi_sclk`` low, which timing checks as recovery against ``spi_sclk``.
-     - reset_chip, reset_spi (a write and a read-back in the first transfer after each), and the recovery check on the SPI reset in sign-off timing
+     - The SPI domain has no synchronizer. Its bit counter and shift register are held while ``rst_n`` is low or ``spi_cs_n`` is high and are released by the falling ``spi_cs_n`` with ``spi_sclk`` low, at least 25 ns before the first rising ``spi_sclk`` edge. Timing bounds ``spi_cs_n`` at 10 ns from its pad to every register and does not relate it to ``spi_sclk``, so the release lies within that lead.
+     - reset_chip, reset_spi (a write and a read-back in the first transfer after each), and the 10 ns bound on ``spi_cs_n`` in sign-off timing
    * - R3
      - A write is cleared while it crosses to the core. With the last bit at 0 ns and ``spi_cs_n`` rising at 25 ns, the core takes the word between 22 and 32 ns and in about half the clock phases loads a cleared word. A request toggle reset to 0 also makes a second request.
      - high
@@ -107,7 +107,7 @@ The test column names runs of the testbench unless it says otherwise.
    * - R19
      - Release 1.2 left three corners of the manual untested: a mode write that the SPI synchronizer takes one edge late near the decision edge, a mode change held back by a completed map that waits to be sent, and a period stopped by clearing ``CONTROL.RUN`` with a channel disabled.
      - medium
-     - Release 1.3's testbench adds one run for each, beside the sign-off bench, which already has the twelve runs that sign-off takes. ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss. Read from the map engine's change condition, the cause is an erratum of every release: with ``CONTROL.RUN`` clear the change waits for the frame in progress, and a map already taken for sending is still sent. The spares cannot change the condition without changing the behaviour that releases 1.0 to 1.2 signed off, so the interface manual states the erratum under Mode changes.
+     - Release 1.3's testbench adds one run for each, beside the sign-off bench, which already has the twelve runs that sign-off takes. ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss. Read from the map engine's change condition, every release makes the change with ``CONTROL.RUN`` clear only after the frame in progress, and still sends a map already taken for sending. That behaviour meets the requirements, and the interface manual states it as the rule (Mode changes), so the run expects more than the rule gives.
      - ``make bench-eco3-corners``: ``mode_sync_late`` and ``run_stop_disabled`` pass, ``mode_held_by_map`` fails with 3 errors (``STATUS.MODE_PENDING set with CONTROL.RUN clear``) and is listed; the target fails if a listed miss passes or another run fails, seen on both with the list changed
    * - R20
      - The README named a picture and a run record of sign-off run 7 that were never committed.

@@ -133,7 +133,7 @@ Code and period
 
 The code has N = 2^d - 1 chips, with d from ``CODE.LENGTH`` (d = 7 to 10, so N = 127 to 1,023). Chips are sent at 50 Mchip/s, two core cycles each, so a code period has 2N cycles and 2N delay bins.
 
-The code generator is a 10-bit shift register s. The current chip is s[0] and s[i] holds the chip sent i chips earlier. One step sets s to {s[8:0], f} with f the XOR of the bits of (s AND ``TAPS``). Chip 0 of every period is sent with s = ``SEED``. For an m-sequence, ``TAPS`` must hold a primitive recurrence of degree d that uses bits 0 to d-1 only, and ``SEED`` bits d-1 to 0 must not all be zero. The defaults (d = 10, ``TAPS`` = 0x240, ``SEED`` = 0x001) give c[j+1] = c[j-6] XOR c[j-9].
+The code generator is a 10-bit shift register s. The current chip is s[0] and s[i] holds the chip sent i chips earlier. One step sets s to {s[8:0], f} with f the XOR of the bits of (s AND ``TAPS``). Chip 0 of every period is sent with s = ``SEED``. The lanes' code generators start from ``SEED`` at a restart and run on across epochs, which matches the sent code only for an m-sequence of degree d. Every code that a restart puts in force must therefore have ``TAPS`` hold a primitive recurrence of degree d that uses bits 0 to d-1 only, and ``SEED`` bits d-1 to 0 not all zero. Otherwise maps and records are undefined until a restart puts such a code in force. The host changes ``CODE``, ``TAPS`` and ``SEED`` with ``CONTROL.RUN`` clear, or with no restart between the writes. The defaults (d = 10, ``TAPS`` = 0x240, ``SEED`` = 0x001) give c[j+1] = c[j-6] XOR c[j-9].
 
 Bins
 ~~~~
@@ -157,7 +157,9 @@ Each sample x1 (``adc_data``, signed) passes through DC removal and a heterodyne
 
 #. Mixer. I = sat((x2 C(u) + 256) >>> 9) and Q = sat((-x2 S(u) + 256) >>> 9), where sat limits to -16,384 to 16,383. I and Q are 15-bit signed.
 
-Every sample reaches the lane accumulators exactly six core cycles after the edge that took it at the pin, in every mode and configuration.
+Every sample reaches the lane accumulators exactly six core cycles after the edge that took it at the pin, in every mode and configuration. The lanes, the loop engine and the map engine act six edges after the pins in the same way, so their events for the period that starts at epoch E fall at edge E + 6 and later.
+
+The ADC capture, its overrange count and the front end (DC accumulator and oscillator phase included) take every sample whether ``CONTROL.RUN`` is set or not, and only ``rst_n`` and the soft reset hold them. A write of ``DC`` taken at edge T applies from the sample taken at edge T. After the write that clears the soft reset is taken at edge T, the first sample is taken at edge T + 2. After ``rst_n`` the first sample is taken at the fourth rising core edge after ``rst_n`` rises.
 
 Lanes and channels
 ~~~~~~~~~~~~~~~~~~
@@ -167,9 +169,9 @@ The chip has 8 channels of L lanes. L is read from ``ID.LANES``. Lane k (0 to L-
 Search
 ~~~~~~
 
-With ``CONTROL.MODE`` = 0 the windows tile the bins. Pass j of a map places channel c at w_c = 8Lj + cL, so a map takes M = ceil(2N / 8L) passes, one period each. A lane whose bin is 2N or more takes no part, so no bin wraps or is counted twice. A map is ``MAP.SWEEPS`` + 1 sweeps of M passes. The first sweep writes each bin, and later sweeps add to it, with 32-bit sums that wrap.
+With ``CONTROL.MODE`` = 0 the windows tile the bins. Pass j of a map places channel c at w_c = 8Lj + cL, so a map takes M = ceil(2N / 8L) passes, one period each. A lane whose bin is 2N or more takes no part, so no bin wraps or is counted twice. A map is ``MAP.SWEEPS`` + 1 sweeps of M passes. ``MAP.SWEEPS`` is read at edge E + 6 of the period that runs the last pass of each sweep, and the map ends with that sweep when its index, counted from 0, is ``SWEEPS`` or more. The first sweep writes each bin, and later sweeps add to it, with 32-bit sums that wrap.
 
-The map has two buffers. One fills while the other is drained to the result port. When the last pass of a map has been written, the buffers swap if the drain of the other buffer has finished, and the next map starts with the pass that has already run. If the drain has not finished, the completed map is held, the next pass is run again each period until the swap, ``STATUS.MAP_WAITING`` is set, ``WAIT_COUNT`` counts the periods lost and ``IRQ_STATUS.MAP_WAIT`` is set. At N = 1,023 the drain takes about 32,800 cycles and a map at least 65,472, so no wait occurs. Waits occur at short codes.
+The map has two buffers. One fills while the other is drained to the result port. The swap is decided at the decision edge E + 38 of the period after the map's last pass (see Mode changes). The map is taken for sending there if the other buffer's last record was queued by edge E + 37 (``IRQ_STATUS.FRAME_DONE`` set), the buffers swap once its last pass has been written, and the next map starts with the pass that has already run. Otherwise the completed map waits and that period is lost. While the map waits, the next pass is run again each period until a decision edge takes the map for sending, ``STATUS.MAP_WAITING`` is set, ``WAIT_COUNT`` counts the decision edges at which it waits and ``IRQ_STATUS.MAP_WAIT`` is set. At N = 1,023 the drain takes about 32,800 cycles and a map at least 65,472, so no wait occurs. Waits occur at short codes.
 
 After each swap the drained buffer is sent as a map frame: one header record and then the 2N bin records in bin order. Frame records are contiguous in the FIFO.
 
@@ -188,9 +190,9 @@ After each period the loop engine updates every enabled channel from the period'
 #. Lock. A channel that is not locked becomes locked when |Pr| >= ``LOCK_THRESHOLD``. A locked channel stays locked while |Pr| >= ``LOCK_THRESHOLD`` - ``LOCK_HYSTERESIS``, where the difference is taken as 0 when ``LOCK_HYSTERESIS`` is the larger, and is unlocked otherwise. The channel's own lock bit, as the previous update or event left it, selects the threshold (see Lock hysteresis).
 #. Record. A tracking record with the new F and D is queued, in channel order.
 
-All eight updates land within 32 cycles of the end of the period. The estimate D as it stands 32 cycles after the end of a period sets the window of the period after next: the channel's second code generator is moved to the new window during the current period and takes over at the next epoch. A delay change therefore reaches the window two periods after the period that was measured.
+All eight updates land within 32 cycles of the end of the period. The estimate D as it stands after edge E + 37, E being the epoch that ends the measured period, sets the window of the period that starts at the next epoch, so a ``CH_DELAY`` write that the core takes at edge E + 37 or earlier reaches that window. The channel's second code generator is moved to the new window during the period that starts at E and takes over at the next epoch. A delay change therefore reaches the window two periods after the period that was measured.
 
-A disabled channel makes no update and no record, its lock bit is 0 and its estimate holds. ``CHANNEL_ENABLE`` is read at each epoch. In search mode every channel takes part.
+A disabled channel makes no update and no record, its lock bit is 0 and its estimate holds. ``CHANNEL_ENABLE`` is read at edge E + 6 of each period, so a write that the core takes at edge E + 5 or earlier applies to the period that starts at E. In search mode every channel takes part.
 
 Lock hysteresis
 ~~~~~~~~~~~~~~~
@@ -206,10 +208,10 @@ The lock bit is the state of the decision, and only the loop update and the even
 
    * - case
      - outcome
-   * - ``LOCK_THRESHOLD`` or ``LOCK_HYSTERESIS`` written while tracking
-     - A write changes no lock bit by itself. Each update reads both registers within the first 32 cycles after the epoch that ends the measured period. A write that the core takes 32 or more cycles after an epoch, and before the next epoch, applies to the update made at that next epoch and to every later one. A write taken within the first 32 cycles after an epoch may reach that epoch's update for some channels and not for others, so the host writes outside that window when the result must be defined.
+   * - ``LOCK_THRESHOLD``, ``LOCK_HYSTERESIS`` or ``LOOP`` written while tracking
+     - A write changes no lock bit by itself. Each update reads the three registers within the first 32 cycles after the epoch that ends the measured period. A write that the core takes 32 or more cycles after an epoch, and before the next epoch, applies to the update made at that next epoch and to every later one. A write taken within the first 32 cycles after an epoch may reach that epoch's update for some channels and not for others, so the host writes outside that window when the result must be defined.
    * - channel disabled
-     - Its lock bit is 0 from the end of the first period for which it is disabled, and it gets no update.
+     - Its lock bit is cleared at edge E + 7, E being the epoch that ends the first period for which it is disabled, and it gets no update. The ``lock`` pin follows the bits one edge later (E + 8).
    * - channel enabled again
      - It starts unlocked, and locks at the first update whose |Pr| is ``LOCK_THRESHOLD`` or more.
    * - ``CH_DELAY`` written
@@ -223,27 +225,27 @@ The lock bit is the state of the decision, and only the loop update and the even
    * - mode change back to tracking
      - The first update decides from the held bits, so a channel that was locked when tracking stopped is released only below the lower threshold.
    * - restart
-     - The discarded periods make no update and the lock bits hold, with one exception. A period that the restart cuts short ends at the restart edge R, so a channel disabled for that period has its lock bit cleared at R, as at the end of a full period. A period stopped by clearing ``CONTROL.RUN`` ends in the same way at the restart that follows. The ``lock`` pin follows the bits and ``CHANNEL_ENABLE`` as at any other time. A channel that is still disabled at R takes no part in the pin, so the pin and ``IRQ_STATUS.LOCK_CHANGE`` do not move. A channel enabled again by a write that the core takes before R is unlocked from R on, so in tracking a high pin falls at R and ``LOCK_CHANGE`` is set.
+     - The discarded periods make no update. The lock bits hold, except that a channel disabled for any period, a discarded one included, has its bit cleared at that period's end. A period that the restart cuts short ends at the restart edge R, so a channel disabled for that period has its lock bit cleared at edge R + 7. A period stopped by clearing ``CONTROL.RUN`` ends in the same way at the restart that follows. The ``lock`` pin follows the bits one edge later (R + 8), and ``CHANNEL_ENABLE`` as at any other time. A channel that is still disabled at R takes no part in the pin, so the pin and ``IRQ_STATUS.LOCK_CHANGE`` do not move. A channel enabled again by a write that the core takes before R is unlocked from edge R + 7 on, so in tracking a high pin falls at R + 8 and ``LOCK_CHANGE`` is set.
 
 Restart
 ~~~~~~~
 
 A restart starts a new period at its restart edge R: ``mod_code`` begins chip 0 with s = ``SEED``, every channel's code generators restart with it, the heterodyne phase is cleared, and the current ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` take effect. R is always a rising core edge that follows a rising edge of ``mod_clk``. When ``sync_in`` is first seen high at edge s (it must stay high for 20 ns), R is edge s + 2 or s + 3, whichever follows a rising ``mod_clk`` edge. For a request made by a register write, R lies two to five edges after the core takes the write. The sources are: ``sync_in`` rising, a write of 1 to ``CONTROL.RESTART``, ``CONTROL.RUN`` set from 0, and the end of the soft reset while ``CONTROL.RUN`` is set.
 
-The period interrupted by a restart is discarded without touching the lanes' held sums, so the loop and map work on the last complete period finishes with its own data. The first full period after the restart (the one that starts at R) is discarded too, because far reflections still carry the old code in it: it gives no loop update, no record and no map pass. A partial map is discarded and the next map starts at pass 0. A frame already being drained is completed. Writes to ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` do nothing until the next restart. Until the first restart after ``rst_n``, the code in force is the one of the registers' reset values (N = 1,023).
+The period interrupted by a restart is discarded without touching the lanes' held sums, so the loop and map work on the last complete period finishes with its own data. A restart on an epoch edge (R = E) cuts the period that would have ended there. The first full period after the restart (the one that starts at R) is discarded too, because far reflections still carry the old code in it: it gives no loop update, no record and no map pass. A partial map is discarded and the next map starts at pass 0. A completed map that still waits for its swap is discarded in the same way. A frame already being drained is completed. Writes to ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` do nothing until the next restart. Until the first restart after ``rst_n``, the code in force is the one of the registers' reset values (N = 1,023).
 
-With ``CONTROL.RUN`` clear the modulator holds ``mod_code`` low, the lanes are idle and no record is made. Clearing ``RUN`` stops at once and discards the current period and map. A frame being drained is completed.
+With ``CONTROL.RUN`` clear the modulator holds ``mod_code`` low, the lanes are idle and no record is made. A write that clears ``RUN``, taken at edge T, stops the code after T and discards the current period and the partial map. A period that ends at T or earlier is complete, and its update is made. A frame being drained is completed.
 
 Mode changes
 ~~~~~~~~~~~~
 
-The mode changes only at a decision edge, the rising core edge E + 38 of the period that starts at epoch E. The change is made there when ``CONTROL.MODE`` holds the new value from edge E + 37 or earlier, no map frame is being queued (the last frame's ``IRQ_STATUS.FRAME_DONE`` was set at edge E + 37 or earlier) and no completed map waits to be sent, including a map whose last pass is the period that ends at E. Otherwise the change waits for the next decision edge, so a frame is never cut. With ``CONTROL.RUN`` clear the change is made at once. (but see the erratum below)
+Unless ``CONTROL.RUN`` is clear, the mode changes only at a decision edge, the rising core edge E + 38 of the period that starts at epoch E. A period has its decision edge unless a restart comes at edge E + 32 or earlier or a write that clears ``CONTROL.RUN`` is taken at edge E + 31 or earlier, so with R from E + 33 to E + 37 the decision is still made. The change is made there when ``CONTROL.MODE`` holds the new value from edge E + 37 or earlier, no map frame is being queued (the last frame's ``IRQ_STATUS.FRAME_DONE`` was set at edge E + 37 or earlier) and no completed map waits to be sent, including a map whose last pass is the period that ends at E. Otherwise the change waits for the next decision edge, so a frame is never cut.
+
+With ``CONTROL.RUN`` clear the change needs no decision edge. It is made at the first core edge at which the map engine has stopped, no map frame is being queued (``STATUS`` bit 3) and no completed map is held. The map engine stops six edges after the code, so the change is made at edge T + 7 at the earliest, T being the edge that takes the write that clears ``RUN``. A completed map that still waits after the last decision edge of the stopped code is discarded, whether or not ``MODE`` changes in the same write. A map already taken for sending (see Search) is swapped in and sent whole as one more frame, and the change waits for that frame too.
 
 ``CONTROL`` takes a write on the third rising core edge after the 40th rising ``spi_sclk`` edge of its frame. A mode write therefore reaches the period that starts at E when that ``spi_sclk`` edge comes before core edge E + 35, and it waits for the next period when the edge comes after core edge E + 35. Within the synchronizer's setup and hold window around edge E + 35 the write may be taken one edge later, so a host that needs a defined period keeps the 40th rising edge clear of that window.
 
-``STATUS.MODE_PENDING`` is set from the write until the decision edge that makes the change. The period in which the change takes effect gives no record and no pass, and the next period is the first in the new mode. A change to tracking discards the partial map, and the first tracking period's window comes from the current D. A change to search starts a new map with pass 0 in that next period.
-
-**Erratum, releases 1.0 to 1.3.** With ``CONTROL.RUN`` clear the change is not made at once while a map frame is being queued (``STATUS`` bit 3): it is made at the first core edge after the frame's last record is queued, and ``STATUS.MODE_PENDING`` stays set until then. A completed map that was already taken for sending when ``RUN`` is cleared is not discarded with the current map: it is swapped in and sent whole as one more frame, and the change then waits for that frame too. A host that needs the new mode before it sets ``RUN`` again polls ``STATUS`` until bits 3 and 4 are clear. The map engine's change condition requires that no frame is being queued and no completed map is held, whether or not the code runs. The testbench run ``mode_held_by_map`` follows this section without the erratum and fails on the release 1.2 and 1.3 RTL, with ``STATUS.MODE_PENDING set with CONTROL.RUN clear``. The spares cannot change the condition in metal alone without changing the behaviour that releases 1.0 to 1.2 signed off, so the erratum stands.
+``STATUS.MODE_PENDING`` is set from the write until the edge that makes the change. The period in which the change takes effect gives no record and no pass, and the next period is the first in the new mode. A change to tracking discards the partial map, and the first tracking period's window comes from D as it stands after edge E + 37 of the period in which the change is made. A change to search starts a new map with pass 0 in that next period.
 
 Records and the result port
 ---------------------------
@@ -276,15 +278,15 @@ Records are 64 bits and are sent most significant nibble first, one nibble per c
    * - bits
      - field
    * - 63:48
-     - map sequence number: the count of maps completed since the datapath reset, before this one, modulo 2^16
+     - map sequence number: the count of maps swapped in for sending since the datapath reset, before this one, modulo 2^16
    * - 47:36
      - bin count 2N
    * - 35
-     - buffer sent (0 or 1)
+     - buffer sent: 0 for the first map after the datapath reset, then alternating
    * - 34:14
      - 0
    * - 13:8
-     - ``MAP.SWEEPS``
+     - index of the map's last sweep, counted from 0 (see Search)
    * - 7:6
      - type, 1
    * - 5:0
@@ -292,12 +294,12 @@ Records are 64 bits and are sent most significant nibble first, one nibble per c
 
 A bin record holds the bin's I sum in bits 63:32 and its Q sum in bits 31:0. It has no type field: the header says how many follow.
 
-The result FIFO holds 512 records. When it is full a tracking record is dropped, ``DROP_COUNT`` counts it and ``IRQ_STATUS.RECORD_DROPPED`` is set, while the map drain waits for space and loses nothing.
+The result FIFO holds 512 records, the record being sent on the port included. When it is full a tracking record is dropped, ``DROP_COUNT`` counts it and ``IRQ_STATUS.RECORD_DROPPED`` is set, while the map drain waits for space and loses nothing.
 
 SPI
 ---
 
-The slave works in mode 0: ``spi_mosi`` is taken on the rising ``spi_sclk`` edge and ``spi_miso`` changes on the falling edge, most significant bit first. A frame starts when ``spi_cs_n`` falls with ``spi_sclk`` low, and ``spi_cs_n`` must be high for at least 50 ns between frames.
+The slave works in mode 0: ``spi_mosi`` is taken on the rising ``spi_sclk`` edge and ``spi_miso`` changes on the falling edge, most significant bit first. A frame starts when ``spi_cs_n`` falls with ``spi_sclk`` low, and ``spi_cs_n`` must be high for at least 50 ns between frames. After a frame that ``rst_n`` cut, ``spi_cs_n`` must be high for at least 100 ns before the next frame starts (see Resets). ``spi_sclk`` must be high and low for at least 25 ns each, and ``spi_cs_n`` must fall at least 25 ns before the first rising ``spi_sclk`` edge.
 
 ``spi_miso`` is driven at all times and is low while ``spi_cs_n`` is high; it goes low after ``spi_cs_n`` rises, when the host no longer samples it. It is not three-state, because the kit's three-state and bidirectional pads are characterized only up to 10 pF, below the 10 pF board load with the pad's own 0.25 pF, so their delay could not be timed at the specified load. The output pad sg13g2_IOPadOut16mA is characterized up to 15 pF. A board that shares the MISO line between several slaves needs a three-state buffer enabled by ``spi_cs_n``.
 
@@ -314,7 +316,7 @@ The slave works in mode 0: ``spi_mosi`` is taken on the rising ``spi_sclk`` edge
      - command (bit 7 = 1, bits 6:0 address), 8 turnaround bits, 32 bits ignored
      - zeros for 16 bits, then the 32-bit register value
 
-A write takes effect in the core domain within 100 ns of the 40th rising ``spi_sclk`` edge. A read returns the register as it stood about 50 ns after the 8th rising edge. Edges after the 40th (write) or 48th (read) are ignored until ``spi_cs_n`` rises. Unused addresses read as 0 and ignore writes.
+Every register takes a write on the third rising core edge after the 40th rising ``spi_sclk`` edge of its frame, or one edge later when that ``spi_sclk`` edge falls within the synchronizer's setup and hold window. A read returns the register as it stood about 50 ns after the 8th rising edge. Edges after the 40th (write) or 48th (read) are ignored until ``spi_cs_n`` rises. Unused addresses read as 0 and ignore writes.
 
 Registers
 ---------
@@ -418,7 +420,7 @@ Addresses are word addresses. Fields not listed read as 0.
      - ``MAP_COUNT``
      - read
      - 0
-     - [15:0] maps completed since the datapath reset
+     - [15:0] maps swapped in for sending since the datapath reset. A completed map discarded while it waits is not counted.
    * - 0x12
      - ``LOCK_HYSTERESIS``
      - read, write
@@ -444,7 +446,7 @@ Addresses are word addresses. Fields not listed read as 0.
 
 The pin's level follows from the bit's reset value. While ``rst_n`` is low, and from its release until the write that sets ``ACTIVE_LOW``, ``irq`` is low, which a board with an active-low interrupt input sees as asserted, so such a board must ignore the pin until its software has set the bit. The soft reset keeps ``ACTIVE_LOW`` and ``IRQ_ENABLE``, and the pin keeps following ``IRQ_STATUS`` during it (``WRITE_IGNORED`` can be set then). In scan shift the flip-flops hold scan data, so ``irq`` toggles and has no meaning until ``rst_n`` has been asserted in functional mode. A write of ``IRQ_ENABLE`` takes effect, for the enables and for ``ACTIVE_LOW`` alike, at the core edge that takes the write, the third rising core edge after the 40th rising ``spi_sclk`` edge of its frame, and the pin changes within the output delay after that edge.
 
-A write to ``CH_DELAY`` sets D, clears F and R of that channel and takes effect at once. A value of 2N x 8192 or more is replaced by 0. The window follows by the rule of the tracking section.
+A write to ``CH_DELAY`` sets D, clears F and R of that channel and takes effect at once. A value of 2N x 8192 or more, with N of the code in force when the core takes the write, is replaced by 0. The window follows by the rule of the tracking section.
 
 Concurrent requests
 -------------------
@@ -467,10 +469,10 @@ Concurrent requests
    * - ``sync_in`` mid-drain
      - The drain completes its frame. The partial map is discarded.
    * - SPI write against a hardware update of one register
-     - For ``CH_DELAY``, the written value wins and that channel's update in the same cycle is lost. For ``IRQ_STATUS``, a bit that hardware sets in the cycle of its clearing write stays set. For a counter, a write in the cycle of an increment leaves 1.
+     - For ``CH_DELAY``, a write that the core takes at edge E + 12 + c to E + 14 + c, E being the epoch that ends the measured period, wins over channel c's update, which is lost. D takes the written value, F and R are 0, the update's record carries the written D and F = 0, and the lock bit keeps the update's decision. For ``IRQ_STATUS``, a bit that hardware sets in the cycle of its clearing write stays set. For a counter, a write in the cycle of an increment leaves 1.
    * - ``CODE``, ``TAPS``, ``SEED`` or ``HET_FREQ`` written while running
      - No effect until the next restart.
    * - a channel enabled or disabled while running
-     - Takes effect at the next epoch. A channel enabled again tracks from its held D.
+     - Applies to the period that starts at epoch E when the core takes the write at edge E + 5 or earlier (see Tracking). A channel enabled again tracks from its held D.
    * - two restart sources in one cycle
      - One restart.

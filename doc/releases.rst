@@ -64,7 +64,7 @@ Release 1.3 adds ``IRQ_ENABLE.ACTIVE_LOW`` (bit 7), which makes the ``irq`` pin 
 
 - The change is ``eco/irq_polarity.patch``, applied after release 1.2's patches, and its RTL changes the register file only. ``make eco3`` plans the change from the release 1.2 netlist, rewires the spares, routes the 25 changed nets incrementally and checks itself. The plan takes the register's MUX, flip-flop and XOR from cluster c37, the read-back from c33 and the clock from the leaf ``eco1_clock_leaf_5_net``. ``make eco3-gds`` builds its GDS, and ``runs/eco3/artvin_chip_eco3_wires.png`` shows the spares used and the new wires (specification, Release 1.3).
 - The ``irq`` port path went from +1.330 to +0.891 ns setup at the slow corner on the router's extraction. On sign-off's extraction its slack is 0.615 ns, within the status outputs' board budget.
-- The interface manual states an erratum of every release (Mode changes). With ``CONTROL.RUN`` clear a mode change waits for the map frame in progress, and a map already taken for sending is still sent. The testbench run ``mode_held_by_map``, written against the manual without the erratum, fails on the release 1.2 and 1.3 RTL. It stays in as a listed miss of ``make bench-eco3-corners``, which also runs ``mode_sync_late``, ``run_stop_disabled`` and ``irq_polarity`` (review table, R19).
+- With ``CONTROL.RUN`` clear a mode change waits for the map frame in progress, and a map already taken for sending is still sent (interface manual, Mode changes). The testbench run ``mode_held_by_map`` expects the change while that frame is still queued, and fails on the release 1.2 and 1.3 RTL. It stays in as a listed miss of ``make bench-eco3-corners``, which also runs ``mode_sync_late``, ``run_stop_disabled`` and ``irq_polarity`` (review table, R19).
 - The release 1.2 bench gives the same pins on the release 1.2 and 1.3 RTL in eleven of its twelve runs. The register test of ``spi_sweep`` writes all ones to ``IRQ_ENABLE``, including bit 7, which release 1.2 called reserved. There ``irq`` is inverted and bit 7 reads back 1 until the test writes the register's reset value again, and every other pin is identical. ``make eco3-pins`` checks exactly that, and the 1.2 bench's ``spi_sweep`` reports those two reads as errors on the release 1.3 RTL.
 - The hand-off models are read back against flat timing at all three corners, and each limit of that comparison follows from a stated cause. The causes are the shared clock path's credit, the pad's load axis, the writer's own pessimism measured against its session at every table point, and 1 ps of rounding either way (integration notes, Hand-off views; review table, R21 and R22).
 
@@ -72,7 +72,7 @@ Release 1.3 is signed off. One ``make signoff`` from a clean checkout of commit 
 
 The following are open in release 1.3.
 
-- ``mode_held_by_map`` fails (3 errors), the listed miss of the erratum above.
+- ``mode_held_by_map`` fails (3 errors), the listed miss above.
 - The 1.2 bench's ``spi_sweep`` does not give identical pins on the release 1.3 RTL, because it writes the new bit. The comparison accepts only the inverted ``irq`` and the bit's read-back while the bit is written.
 - The hand-off models' writer puts 3 to 8 ps of pessimism into its late clock-to-output tables (8.1 ps on ``irq`` and ``lock`` at the slow corner), from a cause inside the writer that is not found. Each model is checked against its own session at every table point, and the read-back allows exactly that pessimism (``runs/2026-12-22-handoff-models.rst``). Against OpenSTA's flat timing of the same views, the timer of sign-off, the models read ``spi_miso``'s hold up to 3.2 ps optimistic (0.9 ps at the fast corner, with 27 ns of slack), because the writer's timer calculates some stages' delays differently on the same parasitics. That difference is reported, not judged, and the bounded inputs' tables are OpenSTA's own (integration notes, Hand-off views).
 - The sign-off bench holds twelve runs, its maximum, so the corner runs and ``irq_polarity`` alone run outside sign-off, in ``make bench-eco3-corners``, which CI and ``make signoff`` run. ``ACTIVE_LOW`` is checked in sign-off's bench at the end of ``spi_sweep``.
@@ -264,7 +264,7 @@ The following are open in every release, and each is listed in the integration n
 - The kit's fill generator could serve Metal1, TopMetal1 and TopMetal2 but is not used (``runs/2026-12-21-fill.rst``).
 - The I/O supply current is measured only as a bound from the pads' power (specification), not by an analysis of ``IOVDD`` and ``IOVSS``.
 - The testbenches of releases 1.0 to 1.2 do not run a mode write that the synchronizer takes one edge late near the decision edge, a mode change held back by a completed map that waits to be sent, or a period stopped by clearing ``CONTROL.RUN`` with a channel disabled. Release 1.3's corner runs do. The release 1.0 and 1.1 testbenches keep the manual's old mode-change rule, which gives the same period as the corrected one for every write they make.
-- The erratum of mode changes with ``CONTROL.RUN`` clear (interface manual, Mode changes).
+- The testbench run ``mode_held_by_map`` expects a mode change with ``CONTROL.RUN`` clear while a map frame is still queued, which the interface manual's rule does not give (Mode changes), and stays in as a listed miss.
 
 In releases 1.1 and 1.2 the release 1.1 ECO's repair shifted or resized four release 1.0 buffers despite their dont-touch mark. The stage put them back before legalization, and the frozen comparison found no moved or resized cell.
 

@@ -94,6 +94,8 @@ Code period
 
 A chip lasts two core cycles, so a code of N chips gives a period of 2N cycles and 2N delay bins (2,046 at N = 1,023). The modulator's generator sets one epoch that every lane shares. At the epoch each lane copies its sums into its shadow pair and starts accumulating afresh. The shadows then hold still while the loop engine reads them in place and the map engine empties them.
 
+The table counts cycles from the lanes' epoch, edge E + 6, where E is the epoch edge at which ``mod_code`` begins chip 0 (interface manual, Bins).
+
 .. list-table::
    :header-rows: 1
 
@@ -135,7 +137,7 @@ Memories
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - result FIFO, low and high 32 bits of 512 records
 
-A map word holds a 32-bit I sum and a 32-bit Q sum. The first sweep of a map writes each bin and later sweeps add to it. The lanes write only to the filling buffer and the drain reads only the other, so no map SRAM is written and drained at once. The buffers swap at the epoch after a map completes, and only if the drain of the other buffer has finished. Otherwise the filling buffer keeps its completed map, search pauses, and a status bit and a counter record the wait. This happens at short codes, where the port drains a map more slowly than the lanes fill one.
+A map word holds a 32-bit I sum and a 32-bit Q sum. The first sweep of a map writes each bin and later sweeps add to it. The lanes write only to the filling buffer and the drain reads only the other, so no map SRAM is written and drained at once. The swap is decided at the decision edge of the period after a map's last pass, and is made only if the other buffer's frame has been queued by then (interface manual, Search). Otherwise the filling buffer keeps its completed map, the next pass runs again each period, and a status bit and a counter record the wait. This happens at short codes, where the port drains a map more slowly than the lanes fill one.
 
 The two-port SRAMs resolve no collision between their ports. The FIFO therefore never reads an address in the cycle that writes it. A record written into an empty FIFO goes straight to the output register instead of being read back early.
 
@@ -214,7 +216,7 @@ The chip has three resets, and each can act alone.
    * - ``spi_cs_n`` high
      - SPI bit counter and shift register
      - the completed command, its data and the request toggle of the handshake, which only ``rst_n`` resets, and everything in the core
-     - falling ``spi_cs_n`` while ``spi_sclk`` is low, timed as recovery against ``spi_sclk``
+     - falling ``spi_cs_n`` while ``spi_sclk`` is low, at least 25 ns before the first rising ``spi_sclk`` edge (interface manual, SPI). Timing bounds ``spi_cs_n`` at 10 ns from its pad to every register and does not relate it to ``spi_sclk``, so the release lies within that lead.
    * - ``CONTROL.SOFT_RESET``
      - datapath: ADC capture and overrange counter, front end, channels, loop engine, map engine, result FIFO and result port
      - registers, SPI slave, modulator
@@ -425,7 +427,7 @@ Each part is counted as it enters the data path against its capture clock, so th
      - up to 1.3 ns
      - up to 1.5 ns
      - up to 2.5 ns to the shift register
-     - 50 ns less 15 ns and the parts
+     - 25 ns less 15 ns and the parts
    * - SPI output (``spi_miso``)
      - valid 15 ns before the rising ``spi_sclk`` edge at 20 MHz, into 10 pF
      - up to 5.0 ns
@@ -727,7 +729,7 @@ Testbench
 
 The sign-off bench keeps the twelve runs of release 1.2, the most that sign-off's bench check takes. The patch widens ``spi_sweep``'s mask of ``IRQ_ENABLE`` to bit 7 and adds the ``ACTIVE_LOW`` checks at the end of that run, after a pulse of ``rst_n`` with the ADC quiet: the pin low after ``rst_n`` with nothing enabled, high with the bit set and nothing pending, low with a pending enabled interrupt under the soft reset, which keeps the bit, back to active high when the bit is cleared, and the bit cleared by ``rst_n``. The same checks run alone as ``irq_polarity``. The patch also lets the bench allow a cut of the result port from its first ``res_clk`` period, edge -1, where it allowed one from edge 0 (review table, R24).
 
-The three corners of the manual's mode and restart rules that release 1.2 left untested run beside the sign-off bench, by ``make bench-eco3-corners``: ``mode_sync_late`` (a mode write whose 40th rising ``spi_sclk`` edge falls next to core edge E + 35, so that the synchronizer may take it one edge late), ``mode_held_by_map`` (a change to tracking written while a completed map waits to be sent, then ``CONTROL.RUN`` cleared) and ``run_stop_disabled`` (a period stopped by clearing ``RUN`` with a channel disabled). ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss; the target fails if it passes, or if any other run fails. Its cause is the erratum in the interface manual under Mode changes.
+The three corners of the manual's mode and restart rules that release 1.2 left untested run beside the sign-off bench, by ``make bench-eco3-corners``: ``mode_sync_late`` (a mode write whose 40th rising ``spi_sclk`` edge falls next to core edge E + 35, so that the synchronizer may take it one edge late), ``mode_held_by_map`` (a change to tracking written while a completed map waits to be sent, then ``CONTROL.RUN`` cleared) and ``run_stop_disabled`` (a period stopped by clearing ``RUN`` with a channel disabled). ``mode_held_by_map`` fails on the release 1.2 and 1.3 RTL and stays in as a listed miss; the target fails if it passes, or if any other run fails. It expects the change while the frame is still queued, which the interface manual's rule for a change with ``RUN`` clear does not give (Mode changes).
 
 The release 1.2 testbench's runs on the release 1.2 and 1.3 RTL (``make eco3-pins``) give the same value on every pin at every time, except where a run writes ``ACTIVE_LOW`` as 1: there ``irq`` must be the inverse of release 1.2's from 100 ns after the write until the write that clears the bit, and reads of ``IRQ_ENABLE`` must answer release 1.2's value with bit 7 set. Only ``spi_sweep`` writes the bit, in its all-ones write of ``IRQ_ENABLE``, which release 1.2's manual called reserved. The comparison fails on an RTL whose pin ignores the bit (``tests/cases/pins_active_low_pin_ignored.sed``, 974 differences) and on one whose read-back ignores it (``pins_active_low_read_zero.sed``, 2 reads).
 
@@ -1085,7 +1087,7 @@ The board figures are release 1.3's, so only the core period and the half-period
      - up to 1.3 ns
      - up to 1.5 ns
      - up to 2.5 ns to the shift register
-     - 50 ns less 15 ns and the parts
+     - 25 ns less 15 ns and the parts
    * - SPI output (``spi_miso``)
      - valid 15 ns before the rising ``spi_sclk`` edge at 20 MHz, into 10 pF
      - up to 5.0 ns

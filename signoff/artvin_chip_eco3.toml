@@ -101,13 +101,13 @@ reason = "the read answer is held in a core register from about 50 ns after the 
 scheme = "other"
 from = ["spi_cs_n", "u_core.u_spi_slave.armed"]
 to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.miso", "u_core.u_spi_slave.shift"]
-reason = "frame reset: spi_cs_n high or armed low holds the frame logic in reset, released by spi_cs_n falling while spi_sclk is low and timed as recovery against spi_sclk; armed changes only while spi_cs_n already holds the reset"
+reason = "frame reset: spi_cs_n high or armed low holds the frame logic in reset, released by spi_cs_n falling while spi_sclk is low, at least 25 ns before the first rising spi_sclk edge. The constraints bound spi_cs_n at 10 ns from its pad to every register, within that lead, and do not relate it to spi_sclk. armed falls only with rst_n, which holds the frame logic in reset itself, and rises while spi_cs_n still holds the reset, because spi_cs_n stays high for at least 100 ns after rst_n rises and after a frame that rst_n cut (interface manual, Resets and SPI)"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
-reason = "chip reset: asserted asynchronously everywhere and released in the core domain by reset_sync, whose test-mode bypass is built of gates that the functional mode's case analysis holds on the synchronized reset. The SPI domain takes rst_n directly, because spi_sclk runs only during frames, and its release is timed as recovery against spi_sclk"
+reason = "chip reset: asserted asynchronously everywhere and released in the core domain by reset_sync, whose test-mode bypass is built of gates that the functional mode's case analysis holds on the synchronized reset. The SPI domain takes rst_n directly, because spi_sclk runs only during frames. The constraints bound rst_n at 10 ns from the pad to every register, and a frame may start only 100 ns or more after rst_n rises (interface manual, Resets), so no spi_sclk edge comes near the release"
 
 # Release 1.3 rewires spare cells of the routed release 1.2 design and changes nothing else of it. Every cell,
 # filler and base layer stays. The new wires stand on the signal layers Metal1 to Metal5 and their vias, so the
