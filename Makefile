@@ -12,13 +12,13 @@ SYNTH_SDC_FILE = $(SDC_DIR)/flow.sdc
 FLOW_CONFIG = flow/config.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
-# The compact derivative runs the same stages on release 1.3's sources, with its own outline and settings, into a
+# The compact derivative runs the same stages on release 1.4's sources, with its own outline and settings, into a
 # build folder of its own (make COMPACT=1 STAGE, or the compact targets below).
 ifneq ($(COMPACT),)
 FLOW_CONFIG = flow/compact.mk
 FLOW_BUILD = build/compact
-RTL_FILES = build/eco3/src/rtl/artvin_pkg.sv \
-  $(filter-out build/eco3/src/rtl/artvin_pkg.sv,$(addprefix build/eco3/src/,$(wildcard rtl/*.sv)))
+RTL_FILES = build/eco4/src/rtl/artvin_pkg.sv \
+  $(filter-out build/eco4/src/rtl/artvin_pkg.sv,$(addprefix build/eco4/src/,$(wildcard rtl/*.sv)))
 SIGNOFF_CONFIG = signoff/artvin_chip_compact.toml
 PLACE_HOOK_FILES = flow/scan_stitch.tcl flow/spare_cells.tcl scripts/spare_floorplan.py scripts/spare_plan.py
 PLACE_EXTRA_SETTINGS = SPARE_CLUSTERS SPARE_MACRO_HALO
@@ -29,11 +29,11 @@ UTILIZATION_ARGS = --target $(CORE_UTILIZATION_TARGET) --tolerance 0 --above 1 -
 CHIP_GDS_ARGS = --stacked-gatpoly
 endif
 
-# The speed grade runs the same stages on its own sources, release 1.3's with the grade's RTL patch, with its own
+# The speed grade runs the same stages on its own sources, release 1.4's with the grade's RTL patch, with its own
 # constraints, outline and settings, into a build folder of its own (make GRADE=1 STAGE, or the grade125 targets).
 GRADE_SRC = build/grade125/src
 GRADE_PATCH = grade125/rtl.patch
-# files that the grade's patch adds to release 1.3's sources
+# files that the grade's patch adds to release 1.4's sources
 GRADE_NEW_RTL = rtl/reset_stage.sv
 ifneq ($(GRADE),)
 FLOW_CONFIG = flow/grade125.mk
@@ -63,6 +63,7 @@ include tools/flow.mk
 include tools/eco1.mk
 include tools/eco2.mk
 include tools/eco3.mk
+include tools/eco4.mk
 include tools/pins.mk
 
 # Release 1.2: release 1.1's sources with the testbench cases of the manual's errata, and spare cells laid into the
@@ -95,28 +96,28 @@ $(ECO3_SRC)/applied: $(STAMPS)/eco3_src $(ECO2_SRC)/applied
 	  && { echo "FAIL release 1.3 sources: the patch changes RTL beyond the register file"; exit 1; } || true
 	mv $(ECO3_SRC)/applied.tmp $@
 
-# Speed grade: release 1.3's sources with the grade's RTL patch, which changes the RTL only. Its testbench and model
-# must stay release 1.3's.
-$(eval $(call stamp,grade_src,$(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(ECO3_TESTS_PATCH) $(GRADE_PATCH) \
+# Speed grade: release 1.4's sources with the grade's RTL patch, which changes the RTL only. Its testbench and model
+# must stay release 1.4's.
+$(eval $(call stamp,grade_src,$(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(ECO3_TESTS_PATCH) $(ECO4_PATCH) $(GRADE_PATCH) \
   $(ECO1_SOURCES),))
-$(GRADE_SRC)/applied: $(STAMPS)/grade_src $(ECO3_SRC)/applied
+$(GRADE_SRC)/applied: $(STAMPS)/grade_src $(ECO4_SRC)/applied
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
-	cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/model $(GRADE_SRC)/
+	cp -r $(ECO4_SRC)/rtl $(ECO4_SRC)/tb $(ECO4_SRC)/model $(GRADE_SRC)/
 	test ! -s $(GRADE_PATCH) || patch -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $(GRADE_PATCH)
-	cd $(ECO3_SRC) && sha256sum tb/* model/* > $(CURDIR)/$(GRADE_SRC)/bench.release
+	cd $(ECO4_SRC) && sha256sum tb/* model/* > $(CURDIR)/$(GRADE_SRC)/bench.release
 	cd $(GRADE_SRC) && sha256sum -c --quiet bench.release \
-	  || { echo "FAIL grade sources: the patch changes release 1.3's testbench or model"; exit 1; }
+	  || { echo "FAIL grade sources: the patch changes release 1.4's testbench or model"; exit 1; }
 	cd $(GRADE_SRC) && sha256sum rtl/*.sv > applied
 
-# release 1.3 bench on release 1.3's RTL and on the grade's, every pin compared at the grade's period and at 10 ns.
-# At 8 ns the unchanged bench fails some runs on release 1.3's RTL itself, so the rule asks for the same verdicts.
+# release 1.4 bench on release 1.4's RTL and on the grade's, every pin compared at the grade's period and at 10 ns.
+# At 8 ns the unchanged bench fails some runs on release 1.4's RTL itself, so the rule asks for the same verdicts.
 .PHONY: grade125-pins
-grade125-pins: $(ECO3_SRC)/applied $(GRADE_SRC)/applied
+grade125-pins: $(ECO4_SRC)/applied $(GRADE_SRC)/applied
 	for period in 8 10; do \
-	  $(MAKE) --no-print-directory PINS_DESIGN=designs/$(DESIGN_NAME)_$(ECO3).json PINS_OUT=build/grade125/pins/$$period \
+	  $(MAKE) --no-print-directory PINS_DESIGN=designs/$(DESIGN_NAME)_$(ECO4).json PINS_OUT=build/grade125/pins/$$period \
 	    PINS_RULE=exact PINS_PLUSARGS=+period_ns=$$period \
-	    PINS_ECO_RTL='$$(subst $(ECO3_SRC)/,$(GRADE_SRC)/,$$(PINS_RTL)) $(addprefix $(GRADE_SRC)/,$(GRADE_NEW_RTL))' \
+	    PINS_ECO_RTL='$$(subst $(ECO4_SRC)/,$(GRADE_SRC)/,$$(PINS_RTL)) $(addprefix $(GRADE_SRC)/,$(GRADE_NEW_RTL))' \
 	    eco1-pins || exit 1; \
 	done
 
@@ -158,6 +159,11 @@ $(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO1)_patch.png: $(ECO1_RESULTS)/6_final.def $(EC
 	python3 scripts/eco_picture.py --start $(ECO_RESULTS)/6_final.def --result $(ECO1_RESULTS)/6_final.def \
 	  --lef $(CELL_LEF_FILE) --scale 1.5 --output $@
 
+# the same for release 1.4's cells over release 1.3's layout
+$(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO4)_patch.png: $(ECO4_RESULTS)/6_final.def $(ECO3_RESULTS)/6_final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(ECO3_RESULTS)/6_final.def --result $(ECO4_RESULTS)/6_final.def \
+	  --lef $(CELL_LEF_FILE) --scale 1.5 --output $@
+
 # chip GDS from the ECO's result: the cells' layouts streamed onto the routed design, then the kit's seal ring and
 # the project's fill in its top cell
 $(eval $(call stamp,$(VARIANT_STAMP)gds_merge,$(ECO_RESULTS)/6_final.def,ADDITIONAL_GDS))
@@ -190,10 +196,10 @@ CI_LOGS = build/ci
 # RTLs under the 1.2 bench, run beside the layout steps of the released part and of the compact part. Each part's
 # layout steps read its one placed database, so its placement comes first among them. Each step's output goes to its
 # own log, printed when the step ends.
-CI_STEPS = bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) bench-$(ECO3)-corners bench-grade125 $(ECO1)-pins $(ECO3)-pins \
-  check-doc-paths
+CI_STEPS = bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) bench-$(ECO3)-corners bench-$(ECO4) bench-$(ECO4)-corners \
+  bench-$(ECO4)-before bench-grade125 $(ECO1)-pins $(ECO3)-pins check-doc-paths
 .PHONY: ci check-doc-paths bench bench-$(ECO1) bench-$(ECO2) bench-$(ECO3) check-flow equiv early check-floorplan
-ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied $(ECO3_SRC)/applied $(GRADE_SRC)/applied
+ci: $(ECO1_SRC)/applied $(ECO2_SRC)/applied $(ECO3_SRC)/applied $(ECO4_SRC)/applied $(GRADE_SRC)/applied
 	@mkdir -p $(CI_LOGS); \
 	step() { start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 > $(CI_LOGS)/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
@@ -228,6 +234,9 @@ bench-$(ECO2): $(ECO2_SRC)/applied
 bench-$(ECO3): $(ECO3_SRC)/applied
 	signoff run signoff/$(DESIGN_NAME)_$(ECO3).toml --only lock,design,bench,mutants,coverage -j 4
 
+bench-$(ECO4): $(ECO4_SRC)/applied
+	signoff run signoff/$(DESIGN_NAME)_$(ECO4).toml --only lock,design,bench,mutants,coverage -j 4
+
 # Release 1.3's runs beyond the sign-off bench, which holds twelve runs at most: ACTIVE_LOW alone (also run at the
 # end of spi_sweep) and the three corners of the manual's mode and restart rules. A listed miss must fail, and the
 # target fails if it passes, so that the list is kept true.
@@ -235,23 +244,41 @@ ECO3_CORNER_RUNS = irq_polarity mode_sync_late mode_held_by_map run_stop_disable
 ECO3_LISTED_MISSES = mode_held_by_map
 ECO3_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"])' \
   designs/$(DESIGN_NAME)_$(ECO3).json)
-.PHONY: bench-$(ECO3)-corners
-bench-$(ECO3)-corners: $(ECO3_SRC)/applied
-	mkdir -p build/$(ECO3)/corners
+# runs of a release's bench by name, each with its verdict; a listed miss must fail
+corner_runs = mkdir -p build/$(1)/corners; \
 	failed=0; \
-	for run in $(ECO3_CORNER_RUNS); do \
-	  $(call simulate,artvin_tb,$(KIT_CELL_MODELS) $(ECO3_BENCH_FILES),+test=$$run) > build/$(ECO3)/corners/$$run.log 2>&1; status=$$?; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/$(ECO3)/corners/$$run.log | tail -1); \
+	for run in $(2); do \
+	  $(call simulate,artvin_tb,$(KIT_CELL_MODELS) $(4),+test=$$run) > build/$(1)/corners/$$run.log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/$(1)/corners/$$run.log | tail -1); \
 	  test $$status -eq 0 -a "$$verdict" = "BENCH PASS" && result=pass || result=fail; \
-	  case " $(ECO3_LISTED_MISSES) " in *" $$run "*) listed=yes;; *) listed=no;; esac; \
+	  case " $(3) " in *" $$run "*) listed=yes;; *) listed=no;; esac; \
 	  echo "$$run: $$result ($${verdict:-no verdict}), listed miss: $$listed"; \
-	  test $$result = fail && grep -m 3 -E 'ERROR|error' build/$(ECO3)/corners/$$run.log; \
+	  test $$result = fail && grep -m 3 -E 'ERROR|error' build/$(1)/corners/$$run.log; \
 	  if test $$listed = yes; then \
 	    test $$result = fail -a -n "$$verdict" || { echo "FAIL corners: listed miss $$run gave '$${verdict:-no verdict}'"; failed=1; }; \
 	  else test $$result = pass || failed=1; fi; \
 	done; \
 	test $$failed -eq 0 && echo "PASS corners: every run passes but the listed misses, which fail" \
-	  || { echo "FAIL corners: see build/$(ECO3)/corners"; exit 1; }
+	  || { echo "FAIL corners: see build/$(1)/corners"; exit 1; }
+
+.PHONY: bench-$(ECO3)-corners
+bench-$(ECO3)-corners: $(ECO3_SRC)/applied
+	$(call corner_runs,$(ECO3),$(ECO3_CORNER_RUNS),$(ECO3_LISTED_MISSES),$(ECO3_BENCH_FILES))
+
+# Release 1.4's runs beyond the sign-off bench: release 1.3's, and one for each case of the restart and mode change
+# mends, each of which fails on release 1.3's RTL (make bench-eco4-before)
+ECO4_NEW_RUNS = restart_enables restart_code_loop restart_code_map restart_write_edge restart_two_sources mode_after_waits
+ECO4_CORNER_RUNS = $(ECO3_CORNER_RUNS) $(ECO4_NEW_RUNS)
+ECO4_LISTED_MISSES = mode_held_by_map
+ECO4_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"])' \
+  designs/$(DESIGN_NAME)_$(ECO4).json)
+.PHONY: bench-$(ECO4)-corners bench-$(ECO4)-before
+bench-$(ECO4)-corners: $(ECO4_SRC)/applied
+	$(call corner_runs,$(ECO4),$(ECO4_CORNER_RUNS),$(ECO4_LISTED_MISSES),$(ECO4_BENCH_FILES))
+
+# the new runs on release 1.3's RTL with release 1.4's testbench and model, where each must fail
+bench-$(ECO4)-before: $(ECO3_SRC)/applied $(ECO4_SRC)/applied
+	$(call corner_runs,$(ECO4)-before,$(ECO4_NEW_RUNS),$(ECO4_NEW_RUNS),$(subst $(ECO4_SRC)/rtl/,$(ECO3_SRC)/rtl/,$(ECO4_BENCH_FILES)))
 
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -381,11 +408,15 @@ HANDOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 include tools/handoff.mk
 include scripts/handoff.mk
 
-# release 1.3 by default, from the metal-only ECO's result and its sign-off run; the earlier releases into folders
+# release 1.4 by default, from the functional ECO's result and its sign-off run; the earlier releases into folders
 # of their own
-.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 handoff-views-reports
-handoff: $(ECO3_SRC)/applied
-	$(MAKE) --no-print-directory $(ECO3_CHECKS) HANDOFF=build/handoff HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO3).toml \
+.PHONY: handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0 handoff-views-reports
+handoff: $(ECO4_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO4_CHECKS) HANDOFF=build/handoff HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO4).toml \
+	  handoff-views-reports
+
+handoff-1.3: $(ECO3_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO3_CHECKS) HANDOFF=build/handoff-1.3 HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_$(ECO3).toml \
 	  handoff-views-reports
 
 handoff-1.2: $(ECO2_SRC)/applied
@@ -404,7 +435,7 @@ handoff-views-reports: handoff-views handoff-reports
 # Every release, the compact part and the speed grade from a clean checkout to GDS, the sign-off command on each with
 # the release bars, and the project's own checks on each layout. The releases run side by side: release 1.0's sign-off starts while the ECO stages of
 # releases 1.1 to 1.3 run. Each release's output goes to its own log, printed when it ends.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 # The release bars compare each configuration's figures with runs/signoff.csv and refuse to write it. A new
 # configuration's figures come first from a run without the bars, SIGNOFF_RECORD=1, which is no release sign-off.
 SIGNOFF_RECORD ?=
@@ -422,7 +453,7 @@ release_signoff = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
 SIGNOFF_RELEASES = 3
 signoff:
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_RELEASES) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_RELEASES) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 \
 	  signoff-compact signoff-grade125; status=$$?; \
 	echo "signoff: all releases in $$(($$(date +%s) - start)) s"; \
 	test $$status -eq 0
@@ -438,6 +469,9 @@ signoff-1.2: eco2-gds eco2-frozen $(ECO2_SRC)/applied
 
 signoff-1.3: eco3-gds eco3-frozen eco3-pins bench-eco3-corners $(ECO3_SRC)/applied
 	$(call release_signoff,$(DESIGN_NAME)_$(ECO3),$(ECO3_CHECKS))
+
+signoff-1.4: eco4-gds eco4-frozen bench-eco4-corners bench-eco4-before $(ECO4_SRC)/applied
+	$(call release_signoff,$(DESIGN_NAME)_$(ECO4),$(ECO4_CHECKS))
 
 # the project's own checks on the release 1.1 layout, with its sign-off run's files and the patched RTL
 ECO1_CHECKS = ECO_VARIANT=$(ECO1) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_$(ECO1) \
@@ -463,35 +497,43 @@ ECO3_CHECKS = ECO_VARIANT=$(ECO3) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(D
 checks-$(ECO3): $(ECO3_SRC)/applied
 	$(MAKE) --no-print-directory $(ECO3_CHECKS) checks
 
-# Compact derivative: release 1.3's sources to a filled, sealed GDS on the 2,500 um die, its sign-off with its own
-# checks, and its hand-off views. The sources come from the release 1.3 patches first, then the stages run with the
+# the same on the release 1.4 layout, with its own synthesis
+ECO4_CHECKS = ECO_VARIANT=$(ECO4) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_$(ECO4) \
+  CHECKS_BUILD=build/checks-$(ECO4) DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO4).json \
+  UTILIZATION_NETLIST=$(ECO4_RESULTS)/1_2_yosys.v
+.PHONY: checks-$(ECO4)
+checks-$(ECO4): $(ECO4_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO4_CHECKS) checks
+
+# Compact derivative: release 1.4's sources to a filled, sealed GDS on the 2,500 um die, its sign-off with its own
+# checks, and its hand-off views. The sources come from the release 1.4 patches first, then the stages run with the
 # compact settings in build/compact.
-COMPACT_MAKE = $(MAKE) --no-print-directory COMPACT=1 DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO3).json
+COMPACT_MAKE = $(MAKE) --no-print-directory COMPACT=1 DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO4).json
 COMPACT_SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)_compact
 COMPACT_CHECKS = SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) CHECKS_BUILD=build/checks-compact
 .PHONY: compact compact-synthesis compact-place compact-early compact-equiv compact-check-floorplan compact-check-flow \
   signoff-compact checks-compact handoff-compact
 
 ifeq ($(COMPACT)$(GRADE),)
-compact: $(ECO3_SRC)/applied
+compact: $(ECO4_SRC)/applied
 	$(COMPACT_MAKE) compact-gds
 
-compact-place compact-early compact-equiv compact-check-floorplan compact-check-flow: $(ECO3_SRC)/applied
+compact-place compact-early compact-equiv compact-check-floorplan compact-check-flow: $(ECO4_SRC)/applied
 	$(COMPACT_MAKE) $(patsubst compact-%,%,$@)
 
-# The compact part's synthesis must be release 1.3's, which sign-off's equivalence check then proves the routed
+# The compact part's synthesis must be release 1.4's, which sign-off's equivalence check then proves the routed
 # netlist against.
-compact-synthesis: compact $(ECO3_RESULTS)/1_2_yosys.v
-	cmp build/compact/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v $(ECO3_RESULTS)/1_2_yosys.v \
-	  && echo "compact synthesis: the netlist of release 1.3"
+compact-synthesis: compact $(ECO4_RESULTS)/1_2_yosys.v
+	cmp build/compact/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v $(ECO4_RESULTS)/1_2_yosys.v \
+	  && echo "compact synthesis: the netlist of release 1.4"
 
 signoff-compact: compact-synthesis
-	$(call release_signoff,$(DESIGN_NAME)_compact,COMPACT=1 DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO3).json $(COMPACT_CHECKS))
+	$(call release_signoff,$(DESIGN_NAME)_compact,COMPACT=1 DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO4).json $(COMPACT_CHECKS))
 
-checks-compact: $(ECO3_SRC)/applied
+checks-compact: $(ECO4_SRC)/applied
 	$(COMPACT_MAKE) $(COMPACT_CHECKS) checks
 
-handoff-compact: $(ECO3_SRC)/applied
+handoff-compact: $(ECO4_SRC)/applied
 	$(COMPACT_MAKE) $(COMPACT_CHECKS) HANDOFF=build/handoff-compact HANDOFF_CONFIG=signoff/$(DESIGN_NAME)_compact.toml \
 	  handoff-views-reports
 

@@ -18,6 +18,9 @@ proc read_lines {path} {
   return $lines
 }
 
+# new cells take the release's own prefix, since an earlier ECO's names stand in the database
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1_"}]
+
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -154,6 +157,10 @@ check_placement -verbose
 # each new register joins the chain of its nearest register on the same clock net's tree, right behind it
 proc scan_successor {inst} {
   set net [[$inst findITerm Q] getNet]
+  # spare flip-flops have no output net
+  if {$net eq "NULL"} {
+    return NULL
+  }
   foreach iterm [$net getITerms] {
     set name [[$iterm getMTerm] getName]
     if {$name eq "SCD" || ([string match sg13g2_dllr* [[[$iterm getInst] getMaster] getName]] && $name eq "D")} {
@@ -192,7 +199,7 @@ proc fanout {net} {
 set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
 set delays 0
 proc scan_delay {net register} {
-  set name eco1_scan_delay_$::delays
+  set name ${::prefix}scan_delay_$::delays
   incr ::delays
   set inst [odb::dbInst_create $::block $::delay_master $name]
   $inst setLocation {*}[$register getLocation]
@@ -274,7 +281,7 @@ while {[llength $waiting]} {
   if {$branch eq ""} {
     utl::error FLW 981 "no branch with room on the clock tree of [$register getName]"
   }
-  set name eco1_clock_leaf_[llength $new_leaves]
+  set name ${::prefix}clock_leaf_[llength $new_leaves]
   set buffer [odb::dbInst_create $block [$template getMaster] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -542,7 +549,7 @@ foreach filler $fillers {
   $inst setPlacementStatus PLACED
   incr restored
 }
-filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+filler_placement -prefix [string toupper $::prefix]FILLER_ $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 note "fillers: [llength $fillers] taken out, $restored put back in their places"

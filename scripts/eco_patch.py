@@ -15,6 +15,7 @@ from collections import defaultdict
 
 WIDTH = 8192
 MAX_FANOUT = 8
+SPLIT_BUFFER = "sg13g2_buf_2"
 MASK = (1 << WIDTH) - 1
 
 
@@ -393,6 +394,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--scan-map", nargs="+", required=True, help="pairs of flip-flop and scan flip-flop")
     parser.add_argument("--keep", nargs="*", default=[], help="instances whose inputs stay as routed")
+    parser.add_argument("--spares", nargs="*", default=[], help="unused registers of the routed design")
+    parser.add_argument("--alias", nargs="*", default=[], help="NEW=ROUTED: a new register that a routed one of another "
+                        "name already holds")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
@@ -400,7 +404,17 @@ def main():
 
     library = read_liberty(args.liberty)
     old = Netlist(read_verilog(args.routed), library, "routed")
-    new = Netlist(read_verilog(args.new), library, "new")
+    new_design = read_verilog(args.new)
+    for alias in args.alias:
+        new_name, _, routed_name = alias.partition("=")
+        if not routed_name:
+            fail(f"alias {alias!r} is not NEW=ROUTED")
+        found = [name for name in new_design["instances"] if name.replace("\\", "").split("$")[0] == new_name]
+        if len(found) != 1:
+            fail(f"alias {alias!r} names {len(found)} registers of the new netlist")
+        new_design["instances"][routed_name] = new_design["instances"].pop(found[0])
+        print(f"alias: {found[0]} of the new netlist is {routed_name} of the routed design")
+    new = Netlist(new_design, library, "new")
     positions = read_positions(args.def_file)
     scan_map = dict(zip(args.scan_map[0::2], args.scan_map[1::2]))
     report = open(args.report, "w")
@@ -437,7 +451,8 @@ def main():
     new_registers = new.registers
     added = sorted(new_registers - old_registers)
     lost = sorted(name for name in old_registers - new_registers
-                  if not old.design["instances"][name]["master"].startswith("sg13g2_dllr"))
+                  if not old.design["instances"][name]["master"].startswith("sg13g2_dllr")
+                  and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spares))
     if lost:
         fail(f"{len(lost)} registers of the routed design are not in the new netlist, first {lost[0]}")
     note(f"registers: {len(old_registers)} routed, {len(new_registers)} new, {len(added)} added")
@@ -556,10 +571,54 @@ def main():
         def fresh(name):
             return args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
 
+        # an added register's output keeps its name unless the routed design uses that name for another net
+        def own_name(net):
+            if net in old.driver or net in old.loads:
+                return fresh("net" + net)
+            return net
+
         cells = {}
         new_nets = {}
         cut = {}
         rewires = []
+        split_nets = set()
+
+        # A register's output whose every routed copy is full gets a buffer: one load of the nearest copy moves
+        # to it, so that the routed net keeps its fanout and the buffer takes the new loads.
+        changed_pins = set(changed)
+
+        def split(key, target):
+            best = None
+            for net in by_value.get(key, []):
+                if net in dead_nets or net in split_nets:
+                    continue
+                movable = [(name, pin) for name, pin in old.loads[net]
+                           if name is not None and name not in dead_first and (name, pin) not in changed_pins
+                           and not old.design["instances"][name]["master"].startswith("sg13g2_antenna")]
+                if not movable:
+                    continue
+                place = where(old, net) or target
+                score = distance(place, target)
+                if best is None or score < best[0]:
+                    best = (score, net, movable)
+            if best is None:
+                return None
+            _, net, movable = best
+            # a plain gate's input takes the buffer's delay best, so registers and clock gates keep the routed net
+            def plain(load):
+                cell = library[old.design["instances"][load[0]]["master"]]
+                return not (cell["state"] or cell["gate"])
+
+            moved = max(movable, key=lambda load: (plain(load),
+                                                   distance(positions.get(load[0], target), where(old, net) or target)))
+            buffer = fresh(f"split_{net}")
+            output = fresh(f"split_{net}_net")
+            cells[buffer] = {"master": SPLIT_BUFFER, "pins": {"A": net, "X": output}, "target": where(old, net) or target}
+            new_nets[output] = output
+            split_nets.add(net)
+            rewires.append((moved[0], moved[1], output))
+            added_loads[output] += 1
+            return output
 
         def map_net(net, target):
             if net in new_nets:
@@ -569,12 +628,15 @@ def main():
             value = new.value(net)
             source = new.driver.get(net)
             if source and source[0] in added:
-                return new_nets.setdefault(net, net)
+                return new_nets.setdefault(net, own_name(net))
             if net in cut and old.fanout(cut[net]) - dead_loads[cut[net]] + added_loads[cut[net]] < MAX_FANOUT:
                 added_loads[cut[net]] += 1
                 return cut[net]
             if value not in (0, MASK):
                 chosen = choose((value, new.support[net]), target)
+                if chosen is None and source and (source[0] in new_registers
+                                                  or not new.design["instances"][source[0]]["master"].startswith("sg13g2_")):
+                    chosen = split((value, new.support[net]), target)
                 if chosen is not None:
                     cut[net] = chosen
                     return chosen
@@ -612,7 +674,7 @@ def main():
                     if other == "D":
                         continue
                     if direction == "output":
-                        pins[other] = new_nets.setdefault(other_net, other_net)
+                        pins[other] = new_nets.setdefault(other_net, own_name(other_net))
                         continue
                     value = new.value(other_net)
                     chosen = choose((value, new.support[other_net]), target, clock=(other == "CLK"))
@@ -704,7 +766,7 @@ def main():
         for name in sorted(dead):
             stream.write(f"remove\t{name}\n")
         for net in sorted(set(new_nets.values())):
-            if net not in old.driver and net not in old.loads:
+            if net not in old.driver and not old.loads.get(net):
                 stream.write(f"net\t{net}\n")
         for name in sorted(cells):
             cell = cells[name]
