@@ -39,7 +39,7 @@ $(eval $(call stamp,eco4_patch,$(ECO3_RESULTS)/6_final.v $(ECO3_RESULTS)/6_final
 $(ECO4_RESULTS)/patch.tsv: $(STAMPS)/eco4_patch
 	python3 scripts/eco_patch.py --routed $(ECO3_RESULTS)/6_final.v --def $(ECO3_RESULTS)/6_final.def \
 	  --new $(ECO4_RESULTS)/1_2_yosys.v --liberty $(SLOW_LIB_FILES) --scan-map $(SCAN_FLOP_MAP) \
-	  --keep 'u_io_scan_out_*' --spares '$(ECO4_SPARES)' --alias $(ECO4_ALIASES) --prefix eco4_ \
+	  --keep 'u_io_scan_out_*' --spares '$(ECO4_SPARES)' --alias $(ECO4_ALIASES) --draws 8 --prefix eco4_ \
 	  --patch $@ --report $(ECO4_REPORTS)/patch.txt 2>&1 | tee $(ECO4_LOGS)/patch.log
 
 # the patch laid into the routed database, placed, stitched, repaired and routed again
@@ -58,29 +58,65 @@ $(ECO4_RESULTS)/6_final.odb $(ECO4_RESULTS)/6_final.def $(ECO4_RESULTS)/6_final.
   $(ECO4_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO4) do-6_report
 
-# timing of the result on its own extraction, in both modes at both corners
-$(ECO4_REPORTS)/6_eco_timing.txt: $(ECO4_RESULTS)/6_final.spef $(ECO4_RESULTS)/6_final.odb
-	$(call core_spef,$(ECO4_RESULTS)/6_final.spef,$(ECO4_RESULTS)/6_final_core.spef)
-	$(ORFS_ECO4) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_final \
-	  ECO_DB=$(abspath $(ECO4_RESULTS)/6_final.odb) ECO_SPEF_SLOW=$(abspath $(ECO4_RESULTS)/6_final_core.spef) \
-	  ECO_SPEF_FAST=$(abspath $(ECO4_RESULTS)/6_final_core.spef) ECO_SDC_DIR=$(abspath $(ECO_SDC_DIR)) \
-	  ECO_REPORT=$(abspath $(ECO4_REPORTS)/6_eco_final.rpt) ECO_CHECK_ONLY=1
-	grep -h -A5 '^after' $(ECO4_REPORTS)/6_eco_final.rpt > $@
-	grep -h 'violations\|run time' $(ECO4_REPORTS)/6_eco_final.rpt >> $@
-	@cat $@
-	@grep -qx '0 violations' $(ECO4_REPORTS)/6_eco_final.rpt \
-	  || { rm $@; echo "eco4: violations left, see $(ECO4_REPORTS)/6_eco_final_paths.txt"; exit 1; }
+# Sign-off read five of the ECO's new paths up to 0.11 ns short of setup that the flow's extraction passed, because
+# the new cells stand further apart than synthesis assumed. A repair on sign-off's own extraction of the routed
+# result, which may change only the ECO's own cells and add buffers, writes the release into a variant of its own.
+ECO4_REPAIR = $(ECO4)_repair
+ECO4_REPAIR_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO4_REPAIR)
+ECO4_REPAIR_REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(ECO4_REPAIR)
+ECO4_REPAIR_LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(ECO4_REPAIR)
+ORFS_ECO4_REPAIR = $(ORFS) FLOW_VARIANT=$(ECO4_REPAIR)
+ECO4_SIGNOFF = build/$(ECO4)/signoff-parasitics
+ECO4_SETUP_SLACK_MARGIN = 0.05
 
-# GDS and pictures by the release 1.0 rules, run on this result
+$(eval $(call stamp,eco4_parasitics,$(ECO4_RESULTS)/6_final.def signoff/$(DESIGN_NAME)_$(ECO4).toml,))
+$(ECO4_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO4_SIGNOFF)/parasitics/fast_1p32V_m40C.spef &: $(STAMPS)/eco4_parasitics
+	mkdir -p $(ECO4_REPAIR_LOGS)
+	signoff run signoff/$(DESIGN_NAME)_$(ECO4).toml --only parasitics -D layout=$(ECO4_RESULTS) --out $(ECO4_SIGNOFF) \
+	  -j $(NUM_CORES) 2>&1 | tee $(ECO4_REPAIR_LOGS)/6_signoff_parasitics.log
+	grep -q '^PASS  parasitics' $(ECO4_REPAIR_LOGS)/6_signoff_parasitics.log
+
+$(eval $(call stamp,eco4_repair,$(ECO4_RESULTS)/6_final.odb $(ECO4_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+  $(ECO4_SIGNOFF)/parasitics/fast_1p32V_m40C.spef flow/eco.tcl $(ECO_SDC_FILES) $(FASTROUTE_TCL),$(DESIGN_SETTINGS) \
+  $(GRT_SETTINGS) $(ROUTE_SETTINGS) ECO_HOLD_SLACK_MARGIN ECO4_SETUP_SLACK_MARGIN))
+$(ECO4_REPAIR_RESULTS)/6_1_fill.odb: $(STAMPS)/eco4_repair
+	mkdir -p $(ECO4_REPAIR_RESULTS) $(ECO4_REPAIR_REPORTS) $(ECO4_REPAIR_LOGS)
+	rm -f $@
+	$(ORFS_ECO4_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_OWN_PREFIX=eco4_ \
+	  SETUP_SLACK_MARGIN=$(ECO4_SETUP_SLACK_MARGIN) ECO_DB=$(abspath $(ECO4_RESULTS)/6_final.odb) \
+	  ECO_SPEF_SLOW=$(abspath $(ECO4_SIGNOFF)/parasitics/slow_1p08V_125C.spef) \
+	  ECO_SPEF_FAST=$(abspath $(ECO4_SIGNOFF)/parasitics/fast_1p32V_m40C.spef) ECO_SDC_DIR=$(abspath $(ECO_SDC_DIR)) \
+	  ECO_REPORT=$(abspath $(ECO4_REPAIR_REPORTS)/6_eco.rpt) ECO_RESULT=$(abspath $@)
+	cp $(ECO4_RESULTS)/6_1_fill.sdc $(ECO4_REPAIR_RESULTS)/6_1_fill.sdc
+
+$(ECO4_REPAIR_RESULTS)/6_final.odb $(ECO4_REPAIR_RESULTS)/6_final.def $(ECO4_REPAIR_RESULTS)/6_final.v \
+  $(ECO4_REPAIR_RESULTS)/6_final.spef &: $(ECO4_REPAIR_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO4_REPAIR) do-6_report
+
+# timing of the result on its own extraction, in both modes at both corners
+$(ECO4_REPAIR_REPORTS)/6_eco_timing.txt: $(ECO4_REPAIR_RESULTS)/6_final.spef $(ECO4_REPAIR_RESULTS)/6_final.odb
+	$(call core_spef,$(ECO4_REPAIR_RESULTS)/6_final.spef,$(ECO4_REPAIR_RESULTS)/6_final_core.spef)
+	$(ORFS_ECO4_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_final \
+	  ECO_DB=$(abspath $(ECO4_REPAIR_RESULTS)/6_final.odb) ECO_SPEF_SLOW=$(abspath $(ECO4_REPAIR_RESULTS)/6_final_core.spef) \
+	  ECO_SPEF_FAST=$(abspath $(ECO4_REPAIR_RESULTS)/6_final_core.spef) ECO_SDC_DIR=$(abspath $(ECO_SDC_DIR)) \
+	  ECO_REPORT=$(abspath $(ECO4_REPAIR_REPORTS)/6_eco_final.rpt) ECO_CHECK_ONLY=1
+	grep -h -A5 '^before\|^after' $(ECO4_REPAIR_REPORTS)/6_eco.rpt $(ECO4_REPAIR_REPORTS)/6_eco_final.rpt > $@
+	grep -h 'violations\|cells:\|nets routed\|run time\|nothing' $(ECO4_REPAIR_REPORTS)/6_eco.rpt \
+	  $(ECO4_REPAIR_REPORTS)/6_eco_final.rpt >> $@
+	@cat $@
+	@grep -qx '0 violations' $(ECO4_REPAIR_REPORTS)/6_eco_final.rpt \
+	  || { rm $@; echo "eco4: violations left, see $(ECO4_REPAIR_REPORTS)/6_eco_final_paths.txt"; exit 1; }
+
+# GDS and pictures by the release 1.0 rules, run on the repaired result
 .PHONY: eco4 eco4-gds
-eco4: $(ECO4_REPORTS)/6_eco_timing.txt
+eco4: $(ECO4_REPAIR_REPORTS)/6_eco_timing.txt
 
 eco4-gds: eco4 $(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO4)_route.png $(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO4)_patch.png
-	$(MAKE) --no-print-directory ECO_VARIANT=$(ECO4) FUNCTIONAL_ECO=1 $(ECO4_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory ECO_VARIANT=$(ECO4_REPAIR) FUNCTIONAL_ECO=1 $(ECO4_REPAIR_RESULTS)/6_final.gds
 
-$(eval $(call stamp,eco4_route_picture,$(ECO4_RESULTS)/6_final.def flow/picture.tcl,))
+$(eval $(call stamp,eco4_route_picture,$(ECO4_REPAIR_RESULTS)/6_final.def flow/picture.tcl,))
 $(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO4)_route.png: $(STAMPS)/eco4_route_picture
-	$(call picture,$(ECO4_RESULTS)/6_final.def,$@)
+	$(call picture,$(ECO4_REPAIR_RESULTS)/6_final.def,$@)
 
 # The frozen comparison's exceptions follow from the layout stage. The committed list must equal the one this
 # result gives; make eco4-frozen-update renews it.
