@@ -27,6 +27,9 @@ UTILIZATION_ARGS = --target $(CORE_UTILIZATION_TARGET) --tolerance 0 --above 1 -
 # Its rows hold few fillers, whose GatPoly kept the released die above the kit's 15% global minimum, so GatPoly fill
 # also covers the Activ fill squares (12.4% without, run record of sign-off run 10).
 CHIP_GDS_ARGS = --stacked-gatpoly
+# The ECO stage repairs against sign-off's own extraction of the routed design, which read a front-end path of
+# release 1.4's layout 0.35 ns slower than the flow's extraction (run record of sign-off run 12).
+ECO_SIGNOFF = $(FLOW_BUILD)/signoff-parasitics
 endif
 
 # The speed grade runs the same stages on its own sources, release 1.4's with the grade's RTL patch, with its own
@@ -49,6 +52,7 @@ PLACE_HOOK_FILES = flow/scan_stitch.tcl flow/reset_stages.tcl flow/status_regist
 PLACE_EXTRA_SETTINGS = SPARE_CLUSTERS SPARE_MACRO_HALO STATUS_PADS STATUS_PAD_BUFFER
 GRT_HOOK_FILES = flow/antennas.tcl
 BUDGET_SECTION = Board timing budgets at 8 ns
+ECO_SIGNOFF = $(FLOW_BUILD)/signoff-parasitics
 endif
 
 include $(FLOW_CONFIG)
@@ -60,6 +64,15 @@ PICTURE_LEF_FILES = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2
                     $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(ADDITIONAL_LEFS)
 
 include tools/flow.mk
+
+# sign-off's extraction of the routed design before the ECO stage, for the parts whose ECO reads it
+ifneq ($(ECO_SIGNOFF),)
+$(eval $(call stamp,signoff_parasitics,$(RESULTS)/6_final.def $(SIGNOFF_CONFIG),))
+$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(STAMPS)/signoff_parasitics
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(RESULTS) --out $(ECO_SIGNOFF) -j $(NUM_CORES) \
+	  2>&1 | tee $(LOGS)/6_signoff_parasitics.log
+	grep -q '^PASS  parasitics' $(LOGS)/6_signoff_parasitics.log
+endif
 include tools/eco1.mk
 include tools/eco2.mk
 include tools/eco3.mk
@@ -160,8 +173,8 @@ $(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO1)_patch.png: $(ECO1_RESULTS)/6_final.def $(EC
 	  --lef $(CELL_LEF_FILE) --scale 1.5 --output $@
 
 # the same for release 1.4's cells over release 1.3's layout
-$(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO4)_patch.png: $(ECO4_RESULTS)/6_final.def $(ECO3_RESULTS)/6_final.def scripts/eco_picture.py
-	python3 scripts/eco_picture.py --start $(ECO3_RESULTS)/6_final.def --result $(ECO4_RESULTS)/6_final.def \
+$(FLOW_BUILD)/$(DESIGN_NAME)_$(ECO4)_patch.png: $(ECO4_REPAIR_RESULTS)/6_final.def $(ECO3_RESULTS)/6_final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(ECO3_RESULTS)/6_final.def --result $(ECO4_REPAIR_RESULTS)/6_final.def \
 	  --lef $(CELL_LEF_FILE) --scale 1.5 --output $@
 
 # chip GDS from the ECO's result: the cells' layouts streamed onto the routed design, then the kit's seal ring and
@@ -498,7 +511,7 @@ checks-$(ECO3): $(ECO3_SRC)/applied
 	$(MAKE) --no-print-directory $(ECO3_CHECKS) checks
 
 # the same on the release 1.4 layout, with its own synthesis
-ECO4_CHECKS = ECO_VARIANT=$(ECO4) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_$(ECO4) \
+ECO4_CHECKS = ECO_VARIANT=$(ECO4_REPAIR) FUNCTIONAL_ECO=1 SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_$(ECO4) \
   CHECKS_BUILD=build/checks-$(ECO4) DESIGN_JSON=designs/$(DESIGN_NAME)_$(ECO4).json \
   UTILIZATION_NETLIST=$(ECO4_RESULTS)/1_2_yosys.v
 .PHONY: checks-$(ECO4)

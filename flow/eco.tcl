@@ -187,6 +187,18 @@ set fillers [expr {$cells_before - [llength [$block getInsts]]}]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# A functional ECO's repair may change only the ECO's own cells and add new ones, so that every cell of the
+# release it started from stays as its frozen comparison wants it.
+set held_cells {}
+if {[info exists ::env(ECO_OWN_PREFIX)] && $::env(ECO_OWN_PREFIX) ne ""} {
+  foreach inst [$block getInsts] {
+    if {![string match $::env(ECO_OWN_PREFIX)* [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+}
+
 set design_args {}
 if {[info exists ::env(CAP_MARGIN)] && $::env(CAP_MARGIN) ne ""} {
   lappend design_args -cap_margin $::env(CAP_MARGIN)
@@ -207,6 +219,9 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 
 foreach net $board_nets {
   $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
 }
 
 # legalize new and resized cells around the others

@@ -47,8 +47,8 @@ export FORWARDED_DELAY_CELLS = sg13g2_buf_16
 
 # layer parasitics fitted to sign-off's extraction of release 1.3's routed layout (finding F22), read at every
 # stage's load and by the final extraction
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/grade125_rc.tcl
-STAGE_FILES = flow/grade125_rc.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+STAGE_FILES = flow/layer_rc.tcl
 
 # global routing: the forwarded clock drivers sized again after the repair, then the antenna repair, with a small
 # setup margin, since the layer parasitics now follow sign-off's extraction

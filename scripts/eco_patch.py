@@ -206,8 +206,9 @@ def compile_function(text):
 
 
 class Netlist:
-    def __init__(self, design, library, label):
+    def __init__(self, design, library, label, salt=0):
         self.design = design
+        self.salt = salt
         self.library = library
         self.label = label
         self.driver = {}
@@ -260,16 +261,16 @@ class Netlist:
                 continue
             name, pin = source
             if name is None:
-                self.values[net] = variable(f"port:{pin}")
-                self.support[net] = support_of(f"port:{pin}")
+                self.values[net] = variable(salted(f"port:{pin}", self.salt))
+                self.support[net] = support_of(salted(f"port:{pin}", self.salt))
                 stack.pop()
                 continue
             instance = self.design["instances"][name]
             cell = self.library[instance["master"]]
             function = cell["pins"].get(pin, {}).get("function")
             if cell["state"] or cell["gate"] or function is None or not instance["master"].startswith("sg13g2_"):
-                self.values[net] = state_value(instance, cell, name, pin)
-                self.support[net] = support_of(state_key(cell, name, pin))
+                self.values[net] = state_value(instance, cell, name, pin, self.salt)
+                self.support[net] = support_of(salted(state_key(cell, name, pin), self.salt))
                 stack.pop()
                 continue
             inputs, code = compiled(function)
@@ -343,16 +344,21 @@ def state_key(cell, name, pin):
     return f"pin:{name}/{pin}"
 
 
-def state_value(instance, cell, name, pin):
+# another draw of every value, for the checks that a single draw could pass by chance
+def salted(key, salt):
+    return key if salt == 0 else f"{key}#{salt}"
+
+
+def state_value(instance, cell, name, pin, salt=0):
     if cell["state"] and not cell["gate"]:
         function = cell["pins"].get(pin, {}).get("function", "")
-        value = variable(state_key(cell, name, pin))
+        value = variable(salted(state_key(cell, name, pin), salt))
         if function.replace(" ", "") in ("IQN", "!IQ", "IQ'"):
             return ~value & MASK
         if function.replace(" ", "") not in ("IQ", "Q"):
             fail(f"register {name} output {pin} with function {function!r} not read")
         return value
-    return variable(state_key(cell, name, pin))
+    return variable(salted(state_key(cell, name, pin), salt))
 
 
 def register_key(name):
@@ -397,6 +403,8 @@ def main():
     parser.add_argument("--spares", nargs="*", default=[], help="unused registers of the routed design")
     parser.add_argument("--alias", nargs="*", default=[], help="NEW=ROUTED: a new register that a routed one of another "
                         "name already holds")
+    parser.add_argument("--draws", type=int, default=1, help="independent draws of random states that every "
+                        "comparison must pass")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
@@ -470,7 +478,17 @@ def main():
             fail(f"sink {name}/{pin} of the new netlist is not in the routed design")
         if new.value(net) != old.value(old_sinks[key]) or new.support[net] & added_support:
             changed.append(key)
-    note(f"sinks: {len(new_sinks)} compared, {len(changed)} changed")
+    # A routed cone equal on one draw may still differ on a rare state, so every further draw is compared too.
+    olds = [Netlist(old.design, library, "routed", draw) for draw in range(1, args.draws)]
+    news = [Netlist(new.design, library, "new", draw) for draw in range(1, args.draws)]
+    found = set(changed)
+    for old_draw, new_draw in zip(olds, news):
+        for key, net in sorted(new_sinks.items()):
+            if key not in found and new_draw.value(net) != old_draw.value(old_sinks[key]):
+                found.add(key)
+                changed.append(key)
+    changed.sort()
+    note(f"sinks: {len(new_sinks)} compared on {args.draws} draws, {len(changed)} changed")
     for name, pin in changed:
         note(f"  changed {name}/{pin}")
 
@@ -540,10 +558,12 @@ def main():
             source = old.driver.get(net)
             return bool(source and source[0] and old.design["instances"][source[0]]["master"].startswith("sg13g2_dlygate"))
 
-        def choose(key, target, clock=False):
+        def choose(key, target, clock=False, wanted=None):
             best = None
             for net in by_value.get(key, []):
                 if clock and not any(name in old_registers for name, _ in old.loads[net]):
+                    continue
+                if (wanted, net) in banned:
                     continue
                 if net in dead_nets:
                     continue
@@ -582,6 +602,7 @@ def main():
         cut = {}
         rewires = []
         split_nets = set()
+        split_source = {}
 
         # A register's output whose every routed copy is full gets a buffer: one load of the nearest copy moves
         # to it, so that the routed net keeps its fanout and the buffer takes the new loads.
@@ -614,6 +635,7 @@ def main():
             buffer = fresh(f"split_{net}")
             output = fresh(f"split_{net}_net")
             cells[buffer] = {"master": SPLIT_BUFFER, "pins": {"A": net, "X": output}, "target": where(old, net) or target}
+            split_source[output] = net
             new_nets[output] = output
             split_nets.add(net)
             rewires.append((moved[0], moved[1], output))
@@ -633,7 +655,7 @@ def main():
                 added_loads[cut[net]] += 1
                 return cut[net]
             if value not in (0, MASK):
-                chosen = choose((value, new.support[net]), target)
+                chosen = choose((value, new.support[net]), target, wanted=net)
                 if chosen is None and source and (source[0] in new_registers
                                                   or not new.design["instances"][source[0]]["master"].startswith("sg13g2_")):
                     chosen = split((value, new.support[net]), target)
@@ -684,11 +706,12 @@ def main():
                 cells[name] = {"master": scan_map[master], "pins": pins, "target": target, "register": True}
             else:
                 rewires.append((name, pin, net))
-        return cells, new_nets, cut, rewires, reused
+        return cells, new_nets, cut, rewires, reused, split_source
 
     # loads of gates that die are free for reuse; a gate revived by reuse keeps its loads in the next attempt
     revived = set()
-    for attempt in range(8):
+    banned = set()
+    for attempt in range(16):
         dead_loads = defaultdict(int)
         for name in dead_first - revived:
             for pin, net in old.design["instances"][name]["pins"].items():
@@ -697,7 +720,19 @@ def main():
         for key in changed:
             if key[0] not in added:
                 dead_loads[old_sinks[key]] += 1
-        cells, new_nets, cut, rewires, reused = build(dead_loads)
+        cells, new_nets, cut, rewires, reused, split_source = build(dead_loads)
+
+        # every reused net must equal its new net on the further draws as well
+        wrong = set()
+        for old_draw, new_draw in zip(olds, news):
+            for new_net, routed_net in cut.items():
+                if (new_net, routed_net) not in wrong \
+                        and new_draw.value(new_net) != old_draw.value(split_source.get(routed_net, routed_net)):
+                    wrong.add((new_net, routed_net))
+        if wrong:
+            banned |= wrong
+            note(f"attempt {attempt + 1}: {len(wrong)} reused nets differ on a further draw, {len(banned)} barred")
+            continue
         # gates that die once the changed sinks are rewired, with the reused nets kept alive
         dead = sweep(old, [key for key in changed if key[0] not in added], reused)
 
@@ -719,6 +754,15 @@ def main():
                 mapped = patched["instances"][name]["pins"][pin]
             if result.value(mapped) != new.value(net):
                 mismatches.append(f"{name}/{pin}")
+        for draw, new_draw in enumerate(news, 1):
+            result_draw = Netlist(patched, library, "patched", draw)
+            for (name, pin), net in new_sinks.items():
+                if name in cells and cells[name].get("register"):
+                    mapped = cells[name]["pins"][pin]
+                else:
+                    mapped = patched["instances"][name]["pins"][pin]
+                if result_draw.value(mapped) != new_draw.value(net):
+                    mismatches.append(f"{name}/{pin} (draw {draw + 1})")
         if mismatches:
             fail(f"{len(mismatches)} sinks of the patched netlist differ from the new netlist, first {mismatches[0]}")
         crowded = sorted(net for net in set(result.loads) if net in old.driver and result.fanout(net) > MAX_FANOUT
@@ -729,8 +773,11 @@ def main():
         revived |= dead_first - dead
         note(f"attempt {attempt + 1}: {len(crowded)} routed nets above a fanout of {MAX_FANOUT}, {len(revived)} gates kept")
     else:
+        if wrong:
+            fail(f"{len(wrong)} reused nets still differ on a further draw after {attempt + 1} attempts")
         fail(f"{len(crowded)} nets of the patched netlist above a fanout of {MAX_FANOUT}, first {crowded[0]}")
-    note(f"patched netlist simulated: all {len(new_sinks)} sinks equal the new netlist on {WIDTH} random states")
+    note(f"patched netlist simulated: all {len(new_sinks)} sinks equal the new netlist on {args.draws} draws of "
+         f"{WIDTH} random states")
     note(f"new nets above a fanout of {MAX_FANOUT}, left to the repair: {len(wide)}")
 
     # copies of new gates go to the mean of their routed neighbours

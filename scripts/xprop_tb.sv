@@ -11,7 +11,7 @@ module xprop_tb;
   logic        adc_clk = 1'b0;
   logic [13:0] adc_data = '0;
   logic        adc_ovr = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        spi_cs_n = 1'b1;
   logic [3:0]  scan_in = '0;
   wire         mod_code;
@@ -71,6 +71,10 @@ module xprop_tb;
     $timeformat(-9, 1, " ns", 0);
     unknown = 0;
     checks = 0;
+
+    // A reset held from time zero gives the simulator no falling edge, and the SPI domain's flip-flops, which see
+    // no clock here, would never take it. The pin falls once, as at power-up.
+    #1 rst_n = 1'b0;
     repeat (RESET_CYCLES) @(posedge adc_clk);
     #3 rst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge adc_clk);

@@ -1,5 +1,5 @@
 include = ["signoff/artvin_chip_compact.limits.toml"]
-design = "designs/artvin_chip_eco3.json"
+design = "designs/artvin_chip_eco4.json"
 patience = 3
 
 [vars]

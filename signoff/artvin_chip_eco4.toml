@@ -5,7 +5,7 @@ patience = 3
 [vars]
 release = "build/flow/results/ihp-sg13g2/artvin_chip/eco3"
 synthesis = "build/flow/results/ihp-sg13g2/artvin_chip/eco4"
-layout = "build/flow/results/ihp-sg13g2/artvin_chip/eco4"
+layout = "build/flow/results/ihp-sg13g2/artvin_chip/eco4_repair"
 
 [files]
 synth = "$synthesis/1_2_yosys.v"
@@ -115,17 +115,18 @@ start = "$release/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the restart and mode change mends are laid into the release 1.3 layout with every one of its cells in place: the gates of the replaced cones are removed, fillers make room for the new cells, and the new flip-flops hang on leaves of the existing clock tree (the names, generated from the layout stage, are in the included exception list)"
 
-# the ECO's own targets, set from the patch before the layout run: 1,944 cells, 1,812 removed gates, 1,944 new
-# nets and 843 nets of release 1.3 that take a new load. Each of the 25 new flip-flops brings two scan delay cells,
-# and repair buffers on the new nets and new clock leaf buffers may add up to a tenth of the patch. The router also
-# rewires neighbours of the changed nets, allowed here as many again.
+# the ECO's own targets, set from the patch before the layout run: 1,947 cells, 1,819 removed gates, 1,947 new
+# nets and 842 nets of release 1.3 that take a new load. Each of the 25 new flip-flops brings two scan delay cells,
+# and repair buffers on the new nets and new clock leaf buffers may add up to a tenth of the patch. The repair on
+# sign-off's extraction may add up to 100 buffers more. The router also rewires neighbours of the changed nets,
+# allowed here as many again.
 [[goal]]
 figure = "cells_added"
-max = 2188
+max = 2292
 
 [[goal]]
 figure = "cells_removed"
-max = 1812
+max = 1819
 
 [[goal]]
 figure = "cells_moved"
@@ -133,4 +134,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5574
+max = 5578
