@@ -39,7 +39,7 @@ $(eval $(call stamp,eco4_patch,$(ECO3_RESULTS)/6_final.v $(ECO3_RESULTS)/6_final
 $(ECO4_RESULTS)/patch.tsv: $(STAMPS)/eco4_patch
 	python3 scripts/eco_patch.py --routed $(ECO3_RESULTS)/6_final.v --def $(ECO3_RESULTS)/6_final.def \
 	  --new $(ECO4_RESULTS)/1_2_yosys.v --liberty $(SLOW_LIB_FILES) --scan-map $(SCAN_FLOP_MAP) \
-	  --keep 'u_io_scan_out_*' --spares '$(ECO4_SPARES)' --alias $(ECO4_ALIASES) --draws 8 --prefix eco4_ \
+	  --keep 'u_io_scan_out_*' --spares '$(ECO4_SPARES)' --alias $(ECO4_ALIASES) --draws 32 --prefix eco4_ \
 	  --patch $@ --report $(ECO4_REPORTS)/patch.txt 2>&1 | tee $(ECO4_LOGS)/patch.log
 
 # the patch laid into the routed database, placed, stitched, repaired and routed again
