@@ -262,7 +262,7 @@ class Netlist:
             name, pin = source
             if name is None:
                 self.values[net] = variable(salted(f"port:{pin}", self.salt))
-                self.support[net] = support_of(salted(f"port:{pin}", self.salt))
+                self.support[net] = support_of(f"port:{pin}") if self.salt == 0 else 0
                 stack.pop()
                 continue
             instance = self.design["instances"][name]
@@ -270,7 +270,7 @@ class Netlist:
             function = cell["pins"].get(pin, {}).get("function")
             if cell["state"] or cell["gate"] or function is None or not instance["master"].startswith("sg13g2_"):
                 self.values[net] = state_value(instance, cell, name, pin, self.salt)
-                self.support[net] = support_of(salted(state_key(cell, name, pin), self.salt))
+                self.support[net] = support_of(state_key(cell, name, pin)) if self.salt == 0 else 0
                 stack.pop()
                 continue
             inputs, code = compiled(function)
@@ -479,10 +479,13 @@ def main():
         if new.value(net) != old.value(old_sinks[key]) or new.support[net] & added_support:
             changed.append(key)
     # A routed cone equal on one draw may still differ on a rare state, so every further draw is compared too.
-    olds = [Netlist(old.design, library, "routed", draw) for draw in range(1, args.draws)]
-    news = [Netlist(new.design, library, "new", draw) for draw in range(1, args.draws)]
+    # Each draw's netlists are made when needed and dropped after, since all of them at once outgrow the memory.
+    def draws():
+        for draw in range(1, args.draws):
+            yield Netlist(old.design, library, "routed", draw), Netlist(new.design, library, "new", draw)
+
     found = set(changed)
-    for old_draw, new_draw in zip(olds, news):
+    for old_draw, new_draw in draws():
         for key, net in sorted(new_sinks.items()):
             if key not in found and new_draw.value(net) != old_draw.value(old_sinks[key]):
                 found.add(key)
@@ -724,7 +727,7 @@ def main():
 
         # every reused net must equal its new net on the further draws as well
         wrong = set()
-        for old_draw, new_draw in zip(olds, news):
+        for old_draw, new_draw in draws():
             for new_net, routed_net in cut.items():
                 if (new_net, routed_net) not in wrong \
                         and new_draw.value(new_net) != old_draw.value(split_source.get(routed_net, routed_net)):
@@ -754,7 +757,7 @@ def main():
                 mapped = patched["instances"][name]["pins"][pin]
             if result.value(mapped) != new.value(net):
                 mismatches.append(f"{name}/{pin}")
-        for draw, new_draw in enumerate(news, 1):
+        for draw, (_, new_draw) in enumerate(draws(), 1):
             result_draw = Netlist(patched, library, "patched", draw)
             for (name, pin), net in new_sinks.items():
                 if name in cells and cells[name].get("register"):

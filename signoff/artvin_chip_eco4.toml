@@ -115,14 +115,14 @@ start = "$release/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the restart and mode change mends are laid into the release 1.3 layout with every one of its cells in place: the gates of the replaced cones are removed, fillers make room for the new cells, and the new flip-flops hang on leaves of the existing clock tree (the names, generated from the layout stage, are in the included exception list)"
 
-# the ECO's own targets, set from the patch before the layout run: 1,947 cells, 1,819 removed gates, 1,947 new
-# nets and 842 nets of release 1.3 that take a new load. Each of the 25 new flip-flops brings two scan delay cells,
+# the ECO's own targets, set from the patch before the layout run: 1,948 cells, 1,819 removed gates, 1,948 new
+# nets and 843 nets of release 1.3 that take a new load. Each of the 25 new flip-flops brings two scan delay cells,
 # and repair buffers on the new nets and new clock leaf buffers may add up to a tenth of the patch. The repair on
 # sign-off's extraction may add up to 100 buffers more. The router also rewires neighbours of the changed nets,
 # allowed here as many again.
 [[goal]]
 figure = "cells_added"
-max = 2292
+max = 2293
 
 [[goal]]
 figure = "cells_removed"
@@ -134,4 +134,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5578
+max = 5582
