@@ -1,7 +1,7 @@
 Artvin-DEI design review
 ========================
 
-The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, R15 from the electrical check of sign-off run 2, R16 from the change of release 1.1, and R17 and R18 from the testbench of release 1.2. C1 to C4 come from the review of the compact derivative's plan against its budgets, K1 to K4 from a second reading of that plan, before any of its layout, F20 and F21 from the findings on release 1.3's documents, S1 to S6 from the findings on the speed grade's plan before it was written down, S7 to S11 from an independent reading of that plan against its budgets, before any of its layout, and F22 to F24 from the findings on the compact part. Later changes to the architecture are reviewed the same way and added here.
+The plan was reviewed against the requirements before design work. Each case below is a fault shown with a concrete failing case. The plan was corrected as the fix column states, and the specification carries the result. R1 to R9 come from the first review, R10 to R14 from a second one, R15 from the electrical check of sign-off run 2, R16 from the change of release 1.1, R17 and R18 from the testbench of release 1.2, R25 to R28 from the faults of the restart and mode-change rules that releases 1.0 to 1.3 share. C1 to C4 come from the review of the compact derivative's plan against its budgets, K1 to K4 from a second reading of that plan, before any of its layout, F20 and F21 from the findings on release 1.3's documents, S1 to S6 from the findings on the speed grade's plan before it was written down, S7 to S11 from an independent reading of that plan against its budgets, before any of its layout, and F22 to F24 from the findings on the compact part. Later changes to the architecture are reviewed the same way and added here.
 
 The test column names runs of the testbench unless it says otherwise.
 
@@ -134,6 +134,26 @@ The test column names runs of the testbench unless it says otherwise.
      - low
      - The release 1.3 bench allows a cut from edge -1 until four edges after ``rst_n`` rises, as it did from edge 0. The bench of releases 1.0 to 1.2 is left as it was signed off.
      - sign-off's gate-level runs of release 1.3 (every run from three random starts and from all ones)
+   * - R25
+     - A restart at E + 2 to E + 16 replaces the channel enables while the loop update of the period that ends at E still reads them, so with ``CHANNEL_ENABLE`` written from 0x86 to 0x00 in that period channels 1, 2 and 7 send no record, and with the values swapped they send records from sums never accumulated. The record's lock bit reads the live bit, which the restart clears.
+     - high
+     - The loop update holds its period's enables from its start, and the lock bit of a channel disabled in the cut period is cleared only after that channel's update and record (release 1.4).
+     - ``restart_enables`` (``make bench-eco4-corners``; fails on release 1.3's RTL, ``make bench-eco4-before``)
+   * - R26
+     - A restart replaces the code length and the taps while the loop update and the map write of the last complete period run. With N changed from 127 to 255 and a restart at E + 4, records carry D of bins 255 and 256 for bins 1 and 2. With N changed from 255 to 127 and a restart 2 to 60 edges after a map's last pass, the map engine's window assertion fails and the frame carries bins never written.
+     - high
+     - The loop update holds its period's code length, the map write its pass's, and the channels' taps change with the lanes. A completed map survives the restart (release 1.4).
+     - ``restart_code_loop`` and ``restart_code_map`` (``make bench-eco4-corners``; both fail on release 1.3's RTL)
+   * - R27
+     - A restart requested by a register write comes at T + 1, one edge before the manual's T + 2 to T + 5, and a write and a ``sync_in`` rise seen at one edge give two restarts.
+     - medium
+     - The write's request passes one more register, as ``sync_in`` passes its synchronizer (release 1.4). The bench checks every write's restart against T + 2 to T + 5.
+     - ``restart_write_edge`` and ``restart_two_sources`` (``make bench-eco4-corners``; both fail on release 1.3's RTL), and ``reset_spi`` in the sign-off bench
+   * - R28
+     - A mode change written while searching a short code is never made: at every decision edge a frame is queued or a completed map waits, and when the drain ends the waiting map is swapped in at that edge and its frame starts. ``STATUS.MODE_PENDING`` stays set for more than 78,000 cycles at N = 127.
+     - high
+     - The change waits only for a frame being queued or a map taken for sending, and discards a map that waits (release 1.4). The interface manual states the rule under Mode changes.
+     - ``mode_after_waits`` at N = 127 and 255 (``make bench-eco4-corners``; fails on release 1.3's RTL)
    * - C1
      - The compact part's 75% departs from the specification's 52% at RTL freeze, which no die under 2,858 um meets.
      - medium

@@ -225,23 +225,23 @@ The lock bit is the state of the decision, and only the loop update and the even
    * - mode change back to tracking
      - The first update decides from the held bits, so a channel that was locked when tracking stopped is released only below the lower threshold.
    * - restart
-     - The discarded periods make no update. The lock bits hold, except that a channel disabled for any period, a discarded one included, has its bit cleared at that period's end. A period that the restart cuts short ends at the restart edge R, so a channel disabled for that period has its lock bit cleared at edge R + 7. A period stopped by clearing ``CONTROL.RUN`` ends in the same way at the restart that follows. The ``lock`` pin follows the bits one edge later (R + 8), and ``CHANNEL_ENABLE`` as at any other time. A channel that is still disabled at R takes no part in the pin, so the pin and ``IRQ_STATUS.LOCK_CHANGE`` do not move. A channel enabled again by a write that the core takes before R is unlocked from edge R + 7 on, so in tracking a high pin falls at R + 8 and ``LOCK_CHANGE`` is set.
+     - The discarded periods make no update. The lock bits hold, except that a channel disabled for any period, a discarded one included, has its bit cleared at that period's end. A period that the restart cuts short ends at the restart edge R, so a channel disabled for that period has its lock bit cleared at edge R + 7, or, when that channel takes part in the update of the last complete period and that update still runs at edge R + 7, on the edge after the update ends, so that the update's decision and record come first. A period stopped by clearing ``CONTROL.RUN`` ends in the same way at the restart that follows. The ``lock`` pin follows the bits one edge later (R + 8), and ``CHANNEL_ENABLE`` as at any other time. A channel that is still disabled at R takes no part in the pin, so the pin and ``IRQ_STATUS.LOCK_CHANGE`` do not move. A channel enabled again by a write that the core takes before R is unlocked from edge R + 7 on, so in tracking a high pin falls at R + 8 and ``LOCK_CHANGE`` is set.
 
 Restart
 ~~~~~~~
 
-A restart starts a new period at its restart edge R: ``mod_code`` begins chip 0 with s = ``SEED``, every channel's code generators restart with it, the heterodyne phase is cleared, and the current ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` take effect. R is always a rising core edge that follows a rising edge of ``mod_clk``. When ``sync_in`` is first seen high at edge s (it must stay high for 20 ns), R is edge s + 2 or s + 3, whichever follows a rising ``mod_clk`` edge. For a request made by a register write, R lies two to five edges after the core takes the write. The sources are: ``sync_in`` rising, a write of 1 to ``CONTROL.RESTART``, ``CONTROL.RUN`` set from 0, and the end of the soft reset while ``CONTROL.RUN`` is set.
+A restart starts a new period at its restart edge R: ``mod_code`` begins chip 0 with s = ``SEED``, every channel's code generators restart with it, the heterodyne phase is cleared, and the current ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` take effect. R is always a rising core edge that follows a rising edge of ``mod_clk``. When ``sync_in`` is first seen high at edge s (it must stay high for 20 ns), R is edge s + 2 or s + 3, whichever follows a rising ``mod_clk`` edge. For a request made by a register write taken at edge T, R is edge T + 2 or T + 3, whichever follows a rising ``mod_clk`` edge, and for the end of the soft reset it is edge T + 4 or T + 5, T being the edge that takes the write that clears ``SOFT_RESET``. A write's request and a ``sync_in`` rise first seen at the same edge give one restart, at the edge that ``sync_in`` alone gives. The sources are: ``sync_in`` rising, a write of 1 to ``CONTROL.RESTART``, ``CONTROL.RUN`` set from 0, and the end of the soft reset while ``CONTROL.RUN`` is set.
 
-The period interrupted by a restart is discarded without touching the lanes' held sums, so the loop and map work on the last complete period finishes with its own data. A restart on an epoch edge (R = E) cuts the period that would have ended there. The first full period after the restart (the one that starts at R) is discarded too, because far reflections still carry the old code in it: it gives no loop update, no record and no map pass. A partial map is discarded and the next map starts at pass 0. A completed map that still waits for its swap is discarded in the same way. A frame already being drained is completed. Writes to ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` do nothing until the next restart. Until the first restart after ``rst_n``, the code in force is the one of the registers' reset values (N = 1,023).
+The period interrupted by a restart is discarded without touching the lanes' held sums, so the loop and map work on the last complete period finishes with its own data. Its loop update uses that period's channel enables, code length and taps, and the write of its map pass uses that period's 2N. A restart on an epoch edge (R = E) cuts the period that would have ended there. The first full period after the restart (the one that starts at R) is discarded too, because far reflections still carry the old code in it: it gives no loop update, no record and no map pass. A partial map is discarded and the next map starts at pass 0. A completed map, one whose last pass is the last complete period or earlier, is kept and is taken for sending as any other (see Search). A frame already being drained is completed. Writes to ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` do nothing until the next restart. Until the first restart after ``rst_n``, the code in force is the one of the registers' reset values (N = 1,023).
 
 With ``CONTROL.RUN`` clear the modulator holds ``mod_code`` low, the lanes are idle and no record is made. A write that clears ``RUN``, taken at edge T, stops the code after T and discards the current period and the partial map. A period that ends at T or earlier is complete, and its update is made. A frame being drained is completed.
 
 Mode changes
 ~~~~~~~~~~~~
 
-Unless ``CONTROL.RUN`` is clear, the mode changes only at a decision edge, the rising core edge E + 38 of the period that starts at epoch E. A period has its decision edge unless a restart comes at edge E + 32 or earlier or a write that clears ``CONTROL.RUN`` is taken at edge E + 31 or earlier, so with R from E + 33 to E + 37 the decision is still made. The change is made there when ``CONTROL.MODE`` holds the new value from edge E + 37 or earlier, no map frame is being queued (the last frame's ``IRQ_STATUS.FRAME_DONE`` was set at edge E + 37 or earlier) and no completed map waits to be sent, including a map whose last pass is the period that ends at E. Otherwise the change waits for the next decision edge, so a frame is never cut.
+Unless ``CONTROL.RUN`` is clear, the mode changes only at a decision edge, the rising core edge E + 38 of the period that starts at epoch E. A period has its decision edge unless a restart comes at edge E + 32 or earlier or a write that clears ``CONTROL.RUN`` is taken at edge E + 31 or earlier, so with R from E + 33 to E + 37 the decision is still made. The change is made there when ``CONTROL.MODE`` holds the new value from edge E + 37 or earlier and no map frame is being queued (the last frame's ``IRQ_STATUS.FRAME_DONE`` was set at edge E + 37 or earlier). Otherwise the change waits for the next decision edge, so a frame is never cut. A completed map that waits to be sent at the edge of the change is discarded, including a map whose last pass is the period that ends at E, so a change written while maps wait is made at the first decision edge after the frame in progress.
 
-With ``CONTROL.RUN`` clear the change needs no decision edge. It is made at the first core edge at which the map engine has stopped, no map frame is being queued (``STATUS`` bit 3) and no completed map is held. The map engine stops six edges after the code, so the change is made at edge T + 7 at the earliest, T being the edge that takes the write that clears ``RUN``. A completed map that still waits after the last decision edge of the stopped code is discarded, whether or not ``MODE`` changes in the same write. A map already taken for sending (see Search) is swapped in and sent whole as one more frame, and the change waits for that frame too.
+With ``CONTROL.RUN`` clear the change needs no decision edge. It is made at the first core edge at which the map engine has stopped, no map frame is being queued (``STATUS`` bit 3) and no map taken for sending waits for its swap. The map engine stops six edges after the code, so the change is made at edge T + 7 at the earliest, T being the edge that takes the write that clears ``RUN``. A completed map that still waits after the last decision edge of the stopped code is discarded, whether or not ``MODE`` changes in the same write. A map already taken for sending (see Search) is swapped in and sent whole as one more frame, and the change waits for that frame too.
 
 ``CONTROL`` takes a write on the third rising core edge after the 40th rising ``spi_sclk`` edge of its frame. A mode write therefore reaches the period that starts at E when that ``spi_sclk`` edge comes before core edge E + 35, and it waits for the next period when the edge comes after core edge E + 35. Within the synchronizer's setup and hold window around edge E + 35 the write may be taken one edge later, so a host that needs a defined period keeps the 40th rising edge clear of that window.
 
@@ -463,11 +463,11 @@ Concurrent requests
    * - full FIFO against tracking records and the drain
      - Tracking records are dropped and counted. The drain waits. Both cannot meet in practice, because tracking records are made only in tracking mode and a mode change waits for the frame.
    * - mode change during a map frame
-     - The change waits until the frame is queued.
+     - The change waits until the frame is queued, and a completed map that waits then is discarded (see Mode changes).
    * - ``sync_in`` mid-period
      - The period is discarded without touching held sums, and the next full period is discarded as well.
    * - ``sync_in`` mid-drain
-     - The drain completes its frame. The partial map is discarded.
+     - The drain completes its frame. The partial map is discarded, and a completed map is kept.
    * - SPI write against a hardware update of one register
      - For ``CH_DELAY``, a write that the core takes at edge E + 12 + c to E + 14 + c, E being the epoch that ends the measured period, wins over channel c's update, which is lost. D takes the written value, F and R are 0, the update's record carries the written D and F = 0, and the lock bit keeps the update's decision. For ``IRQ_STATUS``, a bit that hardware sets in the cycle of its clearing write stays set. For a counter, a write in the cycle of an increment leaves 1.
    * - ``CODE``, ``TAPS``, ``SEED`` or ``HET_FREQ`` written while running
@@ -475,4 +475,4 @@ Concurrent requests
    * - a channel enabled or disabled while running
      - Applies to the period that starts at epoch E when the core takes the write at edge E + 5 or earlier (see Tracking). A channel enabled again tracks from its held D.
    * - two restart sources in one cycle
-     - One restart.
+     - One restart. A write's request taken at edge s and ``sync_in`` first seen high at edge s are one cycle (see Restart).

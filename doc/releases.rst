@@ -1,7 +1,7 @@
 Artvin-DEI releases
 ===================
 
-The released chip, ``artvin_chip``, stands on a 2,858 um square die and has four releases, and the compact part, ``artvin_chip_compact``, carries release 1.3 on a 2,500 um square die. Release 1.0 is the design as first signed off. Release 1.1 adds lock hysteresis as a functional ECO on the routed release 1.0 design, release 1.2 adds spare cells to the routed release 1.1 design, and release 1.3 adds an active-low ``irq`` pin by rewiring ten of those spares in metal. Every release stays buildable and signed off.
+The released chip, ``artvin_chip``, stands on a 2,858 um square die and has five releases, and the compact part, ``artvin_chip_compact``, carries release 1.4 on a 2,500 um square die. Release 1.0 is the design as first signed off. Release 1.1 adds lock hysteresis as a functional ECO on the routed release 1.0 design, release 1.2 adds spare cells to the routed release 1.1 design, release 1.3 adds an active-low ``irq`` pin by rewiring ten of those spares in metal, and release 1.4 mends the restart and mode-change faults of every earlier release as a functional ECO on the routed release 1.3 design. Every release stays buildable and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +38,19 @@ The commits after a release's design change only documents, records, the hand-of
 Release 1.2 changes the testbench of releases 1.0 and 1.1 in one place. Each run is forked into a process of its own, which leaves every run's output as it was and cuts the bench's build time to about a third. The designs, layouts and figures of releases 1.0 and 1.1 are unchanged, and run 8 rebuilt and signed off both again.
 
 The picture of the routed chip (``doc/images/artvin_chip_route.png``) is release 1.0 from sign-off run 5, made by ``flow/picture.tcl`` on the final DEF and scaled to 400 pixels with ImageMagick. Release 1.1 differs from it only in about a thousand cells, most of them around the register file (``runs/signoff-6/artvin_chip_eco1_patch.png``). Release 1.2 adds 63 clusters of spare cells (``runs/signoff-8/artvin_chip_eco2_spares.png``), and release 1.3 rewires ten of them in metal (``runs/eco3/artvin_chip_eco3_wires.png``).
+
+Release 1.4
+-----------
+
+Release 1.4 mends three faults that releases 1.0 to 1.3 share in the restart and mode-change rules of the interface manual (review table, R25 to R28, and specification, Release 1.4). With a restart shortly after an epoch, the loop update and the map write of the last complete period read the channel enables, the code length and the taps of the new period. A restart requested by a register write came one edge early, and a write and a ``sync_in`` rise at one edge gave two restarts. A mode change written while searching a short code, where maps wait for the drain, was never made. The interface manual states the rules as release 1.4 follows them (Restart, Mode changes, Lock hysteresis, Concurrent requests).
+
+- The change is ``eco/restart_fixes.patch``, applied after release 1.3's patches. It changes the loop engine, the map engine, the modulator, the register file and the core, and adds 25 flip-flops. ``make eco4`` synthesizes the patched RTL, brings the changed cones into the routed release 1.3 database with every release 1.3 cell in place, as release 1.1 did, and then repairs the timing on sign-off's own extraction of the result, changing only the ECO's own cells. ``make eco4-gds`` builds its GDS, and ``runs/eco4/artvin_chip_eco4_patch.png`` shows the new cells.
+- The patch script compares every cone and every reused net on 32 draws of 8,192 random states. On one draw it had reused nets that differ on rare states, which sign-off's equivalence check found in four registers.
+- ``make bench-eco4-corners`` runs release 1.3's corner runs and six new runs, one for each case of the mends, and ``make bench-eco4-before`` runs the six on release 1.3's RTL, where each fails. The bench checks the restart of every write that requests one against T + 2 to T + 5, so ``reset_spi`` of release 1.4's bench fails on release 1.3's RTL.
+- ``mode_held_by_map`` stays in as a listed miss. It expects a mode change to wait while a completed map waits, which release 1.4's rule no longer does, and it fails at that check.
+- A completed map now survives a restart and is sent whole, since the map work on the last complete period finishes with its own data. A mode change discards a map that waits.
+
+Release 1.4 was signed off without the release bars in sign-off run 12, on the work tree: SIGNOFF PASS with 30 checks, setup +0.053 ns and hold +0.082 ns, the frozen comparison against release 1.3 7 of 7 with 2,184 cells added, 1,819 removed and none moved, and the project's six own checks passed (``runs/2026-12-24-signoff-12.rst``).
 
 Compact part
 ------------

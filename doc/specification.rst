@@ -733,10 +733,31 @@ The three corners of the manual's mode and restart rules that release 1.2 left u
 
 The release 1.2 testbench's runs on the release 1.2 and 1.3 RTL (``make eco3-pins``) give the same value on every pin at every time, except where a run writes ``ACTIVE_LOW`` as 1: there ``irq`` must be the inverse of release 1.2's from 100 ns after the write until the write that clears the bit, and reads of ``IRQ_ENABLE`` must answer release 1.2's value with bit 7 set. Only ``spi_sweep`` writes the bit, in its all-ones write of ``IRQ_ENABLE``, which release 1.2's manual called reserved. The comparison fails on an RTL whose pin ignores the bit (``tests/cases/pins_active_low_pin_ignored.sed``, 974 differences) and on one whose read-back ignores it (``pins_active_low_read_zero.sed``, 2 reads).
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults that releases 1.0 to 1.3 share in the restart and mode-change rules of the interface manual (review table, R25 to R28). It is a functional ECO on the routed release 1.3 design, made by the flow of release 1.1: the patch ``eco/restart_fixes.patch``, applied after release 1.3's patches, changes the RTL and the testbench, synthesis of the patched RTL gives the netlist whose changed cones are laid into the release 1.3 database with every release 1.3 cell in place, and the synthesis is the reference of sign-off's equivalence check. Release 1.3 stays buildable and signed off as it is.
+
+Logic
+~~~~~
+
+A restart replaces the code in force five cycles before the lanes see it, while the loop update and the map write of the last complete period still run for up to 110 cycles. Each value that this work reads from the running code is held from its start:
+
+- the loop engine's channel enables and code length (``update_enable``, ``update_length``), loaded when the update starts, for the channels it measures and updates and for the wraps of the prompt bin, the delay error and the new delay
+- the map engine's code length of a pass (``rmw_length``), loaded when the pass's read-modify-write starts, for the skip of bins at 2N or above, the window assertion and the frame's bin count
+- the channels' code taps (``period_taps``), which change with the lanes at the restart in lane time, since the channels still correlate the period before the restart for five cycles after it
+
+The lock bit of a channel disabled in the cut period is cleared only once that channel's update and record of the last complete period are out, and a completed map survives a restart. The request of a register write passes one more register (``restart_taken``), as ``sync_in`` passes its synchronizer, so that R comes two to five edges after the write and a write and a ``sync_in`` rise seen at one edge give one restart. A pending mode change waits only for a frame being queued or a map taken for sending, and the change discards a map that waits, so that maps made while it is pending cannot hold it back. Because 2N is 2^k - 2, three bits hold each code length. The mends add 25 flip-flops, and each added path is a held register into an existing compare or multiplexer.
+
+Testbench
+~~~~~~~~~
+
+The sign-off bench keeps its twelve runs. The bench checks the restart of every write that requests one against T + 2 to T + 5, with one edge of synchronizer slip. Six runs beside the sign-off bench cover the mends, by ``make bench-eco4-corners``, together with release 1.3's corner runs: ``restart_enables`` (enables written before restarts at E + 2, E + 8 and E + 14), ``restart_code_loop`` (code length changed before restarts at E + 2 to E + 16), ``restart_code_map`` (restarts with another code 2 to 60 edges after the epoch that ends a map's last pass), ``restart_write_edge`` (``RESTART``, ``RUN`` set from 0 and the end of the soft reset on both ``mod_clk`` phases), ``restart_two_sources`` (a ``sync_in`` rise and a ``RESTART`` write seen at one edge) and ``mode_after_waits`` (a mode change written while maps wait at N = 127 and 255). ``make bench-eco4-before`` runs the six on release 1.3's RTL with release 1.4's testbench, where each must fail. ``mode_held_by_map`` expects the old rule's hold of a mode change by a waiting map and stays in as a listed miss.
+
 Compact derivative
 ------------------
 
-``artvin_chip_compact`` is a lower-cost part with release 1.3's function on a 2,500 um square die. Its RTL, testbench, model, package, pins and pad order, clocks, modes, constraints and board budgets are those of release 1.3. It is a new layout from synthesis of release 1.3's sources, with its own outline, floorplan, grid, clock tree, spare cells and routing. Releases 1.0 to 1.3 are built and signed off as before.
+``artvin_chip_compact`` is a lower-cost part with the released chip's function on a 2,500 um square die. Its RTL, testbench, model, package, pins and pad order, clocks, modes, constraints and board budgets are those of release 1.4. It is a new layout from synthesis of release 1.4's sources, with its own outline, floorplan, grid, clock tree, spare cells and routing. The released chip's releases are built and signed off as before. The sizes below were derived from release 1.3's synthesis, which release 1.4 grows by 25 flip-flops and their cones.
 
 The released outline holds cells and SRAMs at 52% of the core, the figure that the RTL freeze set (Sizes and margins). No die under 2,858 um meets it, so the compact part departs from it on purpose and is sized at 75 to 76%. Its results report utilization against 52% as not met by this part (review table, C1).
 
@@ -965,7 +986,7 @@ Each floorplan is judged at placement and global route, from the worst paths, th
 Speed grade 125 MHz
 -------------------
 
-``artvin_chip_125`` carries release 1.3's function for a 125 MSPS converter. The core clock comes from the ``adc_clk`` pad at 8 ns, the chip rate and the forwarded ``mod_clk`` and ``res_clk`` run at 16 ns, and the result port sends at 62.5 MHz double data rate. Scan shift stays at 25 MHz and SPI at up to 20 MHz. The package, the pads and their order, the modes, the clock and port names, the board figures in nanoseconds and the latency bounds in cycles are those of release 1.3, and every target of this specification holds with 8 ns in place of 10 ns. The grade is a new layout from its own synthesis. Its RTL is release 1.3's with the patch ``grade125/rtl.patch``, which make applies to a copy, so the released sources do not change. Its testbench and model are release 1.3's, unchanged.
+``artvin_chip_125`` carries release 1.4's function for a 125 MSPS converter. The core clock comes from the ``adc_clk`` pad at 8 ns, the chip rate and the forwarded ``mod_clk`` and ``res_clk`` run at 16 ns, and the result port sends at 62.5 MHz double data rate. Scan shift stays at 25 MHz and SPI at up to 20 MHz. The package, the pads and their order, the modes, the clock and port names, the board figures in nanoseconds and the latency bounds in cycles are those of release 1.3, and every target of this specification holds with 8 ns in place of 10 ns. The grade is a new layout from its own synthesis. Its RTL is release 1.3's with the patch ``grade125/rtl.patch``, which make applies to a copy, so the released sources do not change. Its testbench and model are release 1.3's, unchanged.
 
 Paths at 8 ns
 ~~~~~~~~~~~~~
@@ -1132,9 +1153,9 @@ The adders, the reset stages and the repair at 8 ns add cells, so 52% of the rel
 RTL freeze of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's RTL is frozen with the patch ``grade125/rtl.patch`` of this specification's commit. Its synthesis at 8 ns counts 55,139 cells and 8,560 registers, 0.998 mm2 once every flip-flop is a scan flip-flop. With the SRAMs' 1.357 mm2, 52% needs a core of 2,129 um, which the row and site grid rounds up to 71 steps of 30.24 um, 2,147.04 um, one step more than the released core. The die is 2,888.24 um square with the released offsets, and the cells and SRAMs fill 51.1% of the core at synthesis. The grade's spare clusters cover this outline with 86 clusters.
+The grade's RTL is frozen with the patch ``grade125/rtl.patch`` of this specification's commit, which applies to release 1.4's sources. On release 1.3's sources its synthesis at 8 ns counted 55,139 cells and 8,560 registers, 0.998 mm2 once every flip-flop is a scan flip-flop, and the outline below was sized from that. On release 1.4's it counts 55,064 cells and 8,585 registers. With the SRAMs' 1.357 mm2, 52% needs a core of 2,129 um, which the row and site grid rounds up to 71 steps of 30.24 um, 2,147.04 um, one step more than the released core. The die is 2,888.24 um square with the released offsets, and the cells and SRAMs fill 51.1% of the core at synthesis. The grade's spare clusters cover this outline with 86 clusters.
 
 Parasitics
 ~~~~~~~~~~
 
-Sign-off read about 12% more capacitance at the slow corner than the router's extraction on the compact part (finding F22). The grade's flow takes its layer parasitics from a fit to sign-off's extraction on release 1.3's routed layout (``flow/grade125_rc.tcl``, run record of the parasitic fit), and the released parts keep the platform's.
+Sign-off read about 12% more capacitance at the slow corner than the router's extraction on the compact part (finding F22). The grade's flow takes its layer parasitics from a fit to sign-off's extraction on release 1.3's routed layout (``flow/layer_rc.tcl``, run record of the parasitic fit), and the released parts keep the platform's.

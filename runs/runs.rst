@@ -285,3 +285,21 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - 3 of 3
      - 1.115
      - ``2026-12-23-signoff-11.rst``
+   * - release 1.4 ECO, first layout (one draw of random states)
+     - GDS and sign-off, stopped
+     - -0.113 (sign-off), +0.375 (flow)
+     - -0.300 (flow, sign-off's extraction)
+     - +0.082
+     - 0
+     - not run
+     - 1.072
+     - ``2026-12-24-release-1.4.rst``
+   * - sign-off run 12 (record, no bars): release 1.4, compact part and speed grade on release 1.4
+     - SIGNOFF PASS (release 1.4, compact), OPEN (grade, listed items); own checks 6, 6 and 5 of 6
+     - +0.053; compact +0.223; grade +0.092
+     - 0
+     - +0.082; compact +0.080; grade +0.092
+     - 0
+     - 3 of 3 each
+     - 1.072; compact 1.061; grade 1.111
+     - ``2026-12-24-signoff-12.rst``

@@ -20,39 +20,39 @@ artvin_chip,wire_length_um,3.438e+06
 artvin_chip_125,bench_code_chips,1023
 artvin_chip_125,bench_lanes,6
 artvin_chip_125,bench_map_cycles,87978
-artvin_chip_125,cell_area_um2,1.11482e+06
+artvin_chip_125,cell_area_um2,1.11125e+06
 artvin_chip_125,core_area_um2,4.60978e+06
 artvin_chip_125,die_area_um2,8.34193e+06
-artvin_chip_125,excepted_endpoints,20752
+artvin_chip_125,excepted_endpoints,20824
 artvin_chip_125,exceptions,13
-artvin_chip_125,hold_slack_ns,0.02848
+artvin_chip_125,hold_slack_ns,0.091917
 artvin_chip_125,max_delays_ns,8
 artvin_chip_125,multicycles,3
 artvin_chip_125,period_ns,8
-artvin_chip_125,power_mw,77.3199
+artvin_chip_125,power_mw,76.5263
 artvin_chip_125,search_map_margin,29
-artvin_chip_125,setup_slack_ns,0.048158
-artvin_chip_125,synth_cells,55095
-artvin_chip_125,timed_endpoints,60942
-artvin_chip_125,wire_length_um,3.71075e+06
+artvin_chip_125,setup_slack_ns,0.091774
+artvin_chip_125,synth_cells,55020
+artvin_chip_125,timed_endpoints,61117
+artvin_chip_125,wire_length_um,3.7406e+06
 artvin_chip_compact,bench_code_chips,1023
 artvin_chip_compact,bench_lanes,6
 artvin_chip_compact,bench_map_cycles,87978
-artvin_chip_compact,cell_area_um2,1.05804e+06
+artvin_chip_compact,cell_area_um2,1.06098e+06
 artvin_chip_compact,core_area_um2,3.07624e+06
 artvin_chip_compact,die_area_um2,6.25e+06
-artvin_chip_compact,excepted_endpoints,35808
+artvin_chip_compact,excepted_endpoints,35904
 artvin_chip_compact,exceptions,13
-artvin_chip_compact,hold_slack_ns,0.054058
+artvin_chip_compact,hold_slack_ns,0.080099
 artvin_chip_compact,max_delays_ns,10
 artvin_chip_compact,multicycles,3
 artvin_chip_compact,period_ns,10
-artvin_chip_compact,power_mw,59.5066
+artvin_chip_compact,power_mw,60.4855
 artvin_chip_compact,search_map_margin,29
-artvin_chip_compact,setup_slack_ns,0.440383
-artvin_chip_compact,synth_cells,52629
-artvin_chip_compact,timed_endpoints,59521
-artvin_chip_compact,wire_length_um,3.32965e+06
+artvin_chip_compact,setup_slack_ns,0.222687
+artvin_chip_compact,synth_cells,52779
+artvin_chip_compact,timed_endpoints,59692
+artvin_chip_compact,wire_length_um,3.38766e+06
 artvin_chip_eco1,bench_code_chips,1023
 artvin_chip_eco1,bench_lanes,6
 artvin_chip_eco1,bench_map_cycles,87978
@@ -107,3 +107,21 @@ artvin_chip_eco3,setup_slack_ns,0.237256
 artvin_chip_eco3,synth_cells,52629
 artvin_chip_eco3,timed_endpoints,59517
 artvin_chip_eco3,wire_length_um,3.52086e+06
+artvin_chip_eco4,bench_code_chips,1023
+artvin_chip_eco4,bench_lanes,6
+artvin_chip_eco4,bench_map_cycles,87978
+artvin_chip_eco4,cell_area_um2,1.07215e+06
+artvin_chip_eco4,core_area_um2,4.48084e+06
+artvin_chip_eco4,die_area_um2,8.16816e+06
+artvin_chip_eco4,excepted_endpoints,35904
+artvin_chip_eco4,exceptions,13
+artvin_chip_eco4,hold_slack_ns,0.082292
+artvin_chip_eco4,max_delays_ns,10
+artvin_chip_eco4,multicycles,3
+artvin_chip_eco4,period_ns,10
+artvin_chip_eco4,power_mw,60.4533
+artvin_chip_eco4,search_map_margin,29
+artvin_chip_eco4,setup_slack_ns,0.052534
+artvin_chip_eco4,synth_cells,52779
+artvin_chip_eco4,timed_endpoints,59692
+artvin_chip_eco4,wire_length_um,3.63195e+06

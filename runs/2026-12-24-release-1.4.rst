@@ -1,0 +1,94 @@
+Release 1.4: restart and mode change mends as a functional ECO
+==============================================================
+
+Release 1.4 mends three faults of every release: work on the last complete period read the enables, code length
+and taps of the period that a restart starts, a restart requested by a register write came one edge early, and a
+mode change written while maps waited was never made (review table, R25 to R28). The mends are
+``eco/restart_fixes.patch`` on release 1.3's sources. ``make eco4-gds`` lays them into the routed release 1.3
+database by the flow of release 1.1, and then repairs the result on sign-off's extraction.
+
+Testbench
+---------
+
+Six new runs, each for one case of the mends, run beside release 1.3's corner runs. On release 1.3's RTL with
+release 1.4's testbench (``make bench-eco4-before``) every one of them fails. The first errors, from the RTL before
+the mend:
+
+.. code-block:: text
+
+   restart_enables: fail (BENCH FAIL: 56 errors)
+   restart_code_loop: fail (BENCH FAIL: 574 errors)
+   restart_code_map: fail (BENCH FAIL: 8 errors)
+   restart_write_edge: fail (BENCH FAIL: 1262 errors)
+   restart_two_sources: fail (BENCH FAIL: 3 errors)
+   mode_after_waits: fail (BENCH FAIL: 39861 errors)
+   ERROR ... no restart on mod_code between edges 1317 and 1321
+   ERROR ... mod_code is 0 at edge 1318, the code gives 1
+
+On release 1.4's RTL (``make bench-eco4-corners``) all ten corner runs pass but the listed miss
+``mode_held_by_map``, which now fails at its check that a waiting map holds the change back (1 error). The twelve
+runs of the sign-off bench pass on release 1.4's RTL in the simulator and in sign-off's bench. Removing any one of
+the lock-clear hold, the held map bin count and the channels' held taps made its run fail again.
+
+Patch
+-----
+
+The patch script compares each sink of the new synthesis with the routed release 1.3 netlist on random states, and
+copies the cones that differ, cut at routed nets of the same function. Three runs of the layout took three rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - changed sinks
+     - reused nets barred
+     - sign-off equivalence
+     - sign-off setup, slow corner
+   * - one draw of 8,192 states
+     - 342
+     - none
+     - 4 registers differ (``delay_state[21]`` and ``[22]`` of channels 0 and 1, ``last_sweep[3]``)
+     - -0.113 ns, 5 ends (``u_reg_file/mode`` to channel 4's ``target[2]``)
+   * - 8 draws
+     - 343
+     - 3
+     - 1 register differs (channel 1's ``delay_state[21]``)
+     - not run to the end
+   * - 32 draws, then the repair on sign-off's extraction
+     - 343
+     - 5
+     - 6 of 6 items pass
+     - see sign-off run 12
+
+Each differing register took a routed net that equals the new net on all states of the first draw but not on a
+rare one (a difference found with another draw had the code length at N = 255 and a write command in the register
+file's input). Every further draw now has to agree for every sink and every reused net, and a reused net that
+differs is barred for the next attempt. On the final layout, 167 further draws (33 to 199) found no difference in
+any of the 343 changed sinks.
+
+The first layout's slack at the flow's extraction was +0.375 ns, and sign-off read -0.113 ns on five paths through
+new cells of the channels' window cones. Those cells were placed where room was, up to 95 um from their neighbours,
+and keep the drive strength of synthesis, so their wires carry 20 to 50 fF with 0.4 to 0.6 ns slews on sign-off's
+extraction. Reading the fitted layer parasitics (finding F22) with a 0.2 ns margin in the ECO's own repair made the
+flow's figure worse (-0.060 ns) and was dropped. The release now takes a second stage: sign-off's parasitic
+extraction of the routed ECO result, then a repair on it that may change only the ECO's own cells and add buffers.
+
+.. code-block:: text
+
+   before, as routed (sign-off's extraction)
+     func_slow      -0.085    -0.270      7     0.243     0.000      0
+   after, as extracted (the flow's extraction)
+     func_slow       0.374     0.000      0     0.276     0.000      0
+   7 violations: repair
+   cells: 40 added, 12 resized, 0 removed, 63092 held in place
+   nets routed again: 102
+
+Layout
+------
+
+The functional stage added 2,144 cells (1,948 of the patch, 50 scan delay cells, 7 clock leaf buffers and the
+repair's) with none of release 1.3's moved, removed 1,819 gates, and routed 3,210 nets again with 0 violations. The
+repair added 40 buffers. The patch script's report is ``runs/eco4/patch.txt``, the timing ``runs/eco4/eco_timing.txt``,
+and ``runs/eco4/artvin_chip_eco4_patch.png`` shows the new cells over release 1.3's.
+
+Open: the draws are random states, not a proof. Sign-off's equivalence check is the proof of the result.

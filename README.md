@@ -1,6 +1,6 @@
 # Artvin-DEI
 
-Artvin-DEI is a multi-reflection laser interferometry processor, a standalone IHP SG13G2 chip at 100 MHz. It phase-modulates an external laser with a programmable m-sequence of 127 to 1,023 chips, samples a balanced photodetector through a 14-bit ADC at 100 MSPS, and recovers up to eight reflections. In search mode it builds a delay map of the whole code in two SRAM buffers, and in tracking mode eight channels follow one reflection each and report carrier phase and fractional delay once per code period. Results leave as 64-bit records on a 4-bit double data rate port, and a host controls the chip over SPI. The chip is one flat level, `artvin_chip`, with an 80-pad ring, six SRAMs and about 52,000 cells at 6 lanes a channel. Three parts are built from this repository: the released chip (releases 1.0 to 1.3) on a 2,858 um square die, the compact derivative `artvin_chip_compact`, with release 1.3's function on a 2,500 um square die at about 75% core utilization, and the speed grade `artvin_chip_125`, with release 1.3's function at 125 MHz for a 125 MSPS converter on a 2,888.24 um square die.
+Artvin-DEI is a multi-reflection laser interferometry processor, a standalone IHP SG13G2 chip at 100 MHz. It phase-modulates an external laser with a programmable m-sequence of 127 to 1,023 chips, samples a balanced photodetector through a 14-bit ADC at 100 MSPS, and recovers up to eight reflections. In search mode it builds a delay map of the whole code in two SRAM buffers, and in tracking mode eight channels follow one reflection each and report carrier phase and fractional delay once per code period. Results leave as 64-bit records on a 4-bit double data rate port, and a host controls the chip over SPI. The chip is one flat level, `artvin_chip`, with an 80-pad ring, six SRAMs and about 52,000 cells at 6 lanes a channel. Three parts are built from this repository: the released chip (releases 1.0 to 1.4) on a 2,858 um square die, the compact derivative `artvin_chip_compact`, with release 1.4's function on a 2,500 um square die at about 75% core utilization, and the speed grade `artvin_chip_125`, with release 1.4's function at 125 MHz for a 125 MSPS converter on a 2,888.24 um square die. Release 1.4 mends the restart and mode-change faults that releases 1.0 to 1.3 share (`doc/releases.rst`).
 
 ![routed chip](doc/images/artvin_chip_route.png)
 
@@ -56,19 +56,20 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | target | result |
 |---|---|
 | `make synth floorplan place`, `cts grt route`, `eco`, `gds` | release 1.0's layout, to the GDS |
-| `make eco1`, `eco2`, `eco3` and `eco1-gds`, `eco2-gds`, `eco3-gds` | releases 1.1 to 1.3 as ECOs on the release before, and their GDS |
-| `make eco1-frozen`, `eco2-frozen`, `eco3-frozen` | the checks behind each frozen comparison (`eco1-frozen-update` renews release 1.1's) |
+| `make eco1`, `eco2`, `eco3`, `eco4` and `eco1-gds` to `eco4-gds` | releases 1.1 to 1.4 as ECOs on the release before, and their GDS |
+| `make eco1-frozen` to `eco4-frozen` | the checks behind each frozen comparison (`eco1-frozen-update` and `eco4-frozen-update` renew release 1.1's and 1.4's) |
 | `make eco1-pins`, `eco3-pins` | the pins of the 1.0 and 1.1 RTLs under the 1.0 bench, and of 1.2 and 1.3 under the 1.2 bench |
-| `make bench-eco3-corners` | release 1.3's corner runs and `irq_polarity`, with `mode_held_by_map` a listed miss |
+| `make bench-eco3-corners`, `bench-eco4-corners` | release 1.3's and 1.4's corner runs and `irq_polarity`, with `mode_held_by_map` a listed miss; release 1.4 adds one run for each case of its mends |
+| `make bench-eco4-before` | release 1.4's new runs on release 1.3's RTL, where each must fail |
 | `make check-doc-paths` | every repository path that the documents name exists |
 | `make ci` | the CI run above |
 | `make signoff` | all four releases and the compact part to GDS, `signoff run --release` on each and the own checks (`make checks`, `checks-eco1`, `checks-eco2`, `checks-eco3`, `checks-compact`), 4,861 s on a clean checkout of 7086258 (run 10) |
-| `make handoff` | after `make signoff`, release 1.3's hand-off views, each read back (`handoff-1.2`, `handoff-1.1`, `handoff-1.0` for earlier releases) |
+| `make handoff` | after `make signoff`, release 1.4's hand-off views, each read back (`handoff-1.3` to `handoff-1.0` for earlier releases) |
 | `make compact` | the compact part's layout to GDS, with its spare check (`compact-place`, `compact-early`, `compact-equiv`, `compact-check-floorplan`, `compact-check-flow` for CI) |
 | `make signoff-compact` | its sign-off and own checks |
 | `make handoff-compact` | after `make signoff`, its hand-off views, each read back |
-| `make grade125` | the speed grade's layout to GDS from release 1.3's sources with `grade125/rtl.patch`, with its spare check (`grade125-place`, `grade125-early`, `grade125-equiv`, `grade125-check-floorplan`, `grade125-check-flow` for CI) |
-| `make grade125-pins` | every pin of release 1.3's RTL and the grade's under release 1.3's bench at 8 and 10 ns |
+| `make grade125` | the speed grade's layout to GDS from release 1.4's sources with `grade125/rtl.patch`, with its spare check (`grade125-place`, `grade125-early`, `grade125-equiv`, `grade125-check-floorplan`, `grade125-check-flow` for CI) |
+| `make grade125-pins` | every pin of release 1.4's RTL and the grade's under release 1.4's bench at 8 and 10 ns |
 | `make bench-grade125`, `signoff-grade125`, `handoff-grade125` | the grade's bench, its sign-off with its own checks, and its hand-off views |
 
 The installed command `signoff` is the project's sign-off, a tool the project needs, and only SIGNOFF PASS counts. The project also needs OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, OpenSTA, Verilator and KLayout. `tools/README.rst` lists which tool runs each step. `build/` may be a link to a cache folder, and make rebuilds all of it from the committed files.
