@@ -8,46 +8,48 @@ The picture shows release 1.0's routed chip from sign-off run 5, which later rel
 
 ## Targets and results
 
-The figures come from sign-off run 10, one `make signoff` with the release bars from a clean checkout of commit 7086258 (`runs/2026-12-23-signoff-10.rst`). Release 1.3's figures are the same as in sign-off run 9 (commit fa5d989), since its layout was rebuilt byte for byte.
+The figures come from sign-off run 12 on the work tree of commit 9b7a2b2, without the release bars (`runs/2026-12-24-signoff-12.rst`): release 1.4 and the compact part gave SIGNOFF PASS, and the speed grade SIGNOFF OPEN with only its listed items open. Releases 1.0 to 1.3 keep the figures of sign-off run 10, and their final DEFs were rebuilt byte for byte on this machine. @RUN13@
 
-The speed grade `artvin_chip_125` (sign-off run 11, development build of commit 20e8783, `runs/2026-12-23-signoff-11.rst`) is not signed off. Its timing at 8 ns passes in sign-off (setup +0.048 ns, hold +0.028 ns, 42 of 42 slack items), as do DRC, LVS, IR drop, power (77.3 mW), clocks and the equivalence of its routed netlist. Open: three runs of the locked testbench fail at 8 ns, on release 1.3's RTL too, which leaves bench, coverage, mutants and gatesim open; the own checks of four-state outputs (`irq` unknown after reset on the grade's RTL) and of the board budget split (hold-side shares) failed. Its die is 2,888.24 um square, 51.09% at synthesis, 55,095 synthesized cells, 3.71 m of wire, insertion 2.548 ns, supply current 13.8% of the limit.
+The speed grade `artvin_chip_125` is not signed off. Its timing at 8 ns, DRC, LVS, IR drop, power, clocks and the equivalence of its routed netlist pass in sign-off. Open: three runs of release 1.4's testbench fail at 8 ns on release 1.4's own RTL too, which leaves bench, coverage, mutants and gatesim open, and the project's board budget check finds 17 parts beyond their shares of the grade's budget table while every group meets its board figure (`signoff/pending`).
 
-| target | specification | release 1.3 (sign-off run 10) | compact part (sign-off run 10) |
-|---|---|---|---|
-| core clock, slow corner, both modes (hold also fast) | 10 ns, 5% OCV, 0.3 ns setup and 0.05 ns hold uncertainty | setup +0.237 ns, hold +0.059 ns, 42 of 42 slack items | setup +0.434 ns, hold +0.049 ns, 42 of 42 slack items |
-| board budgets at the pins, every mode and corner | interface specification | met, `irq` setup margin 0.615 ns (slow corner) | met, `irq` setup margin 1.295 ns (slow corner) |
-| clock insertion from the adc_clk pad, slow corner | at most 3.5 ns | 2.44 ns at worst (falling edge) | 2.34 ns at worst (falling edge) |
-| port registers to mean clock arrival, slow corner | 0.5 ns (core_clk), 1.5 ns (spi_sclk) | 0.145 ns and 0.480 ns | 0.120 ns and 0.628 ns |
-| clock pin slew, typical corner | at most 150 ps | 69 ps | 67 ps |
-| cell count | about 30,000, corrected to about 52,000 | 52,629 synthesized, release 1.2's cells kept in the layout | 52,629 synthesized, release 1.3's netlist; 63,042 standard cells placed |
-| search map at 1,023 chips | ceil(2,046 / 48) = 43 periods | 87,978 cycles, margin 29 bins | 87,978 cycles, margin 29 bins |
-| core utilization | 52% at RTL freeze (specification); compact part: 75 to 76% | 51.8% at synthesis, 54.1% placed | 75.75% at synthesis with the spares, 78.5% placed; 52% is not met by this part, by design (review C1) |
-| die area | 2,858 um square = 8,168,164 um2; compact part at most 6,250,000 um2 | 8,168,164 um2, frozen | 6,250,000 um2 (2,500 um square) |
-| static IR drop per rail, sustained workload | at most 3% | 0.26% (3.17 mV) | 0.28% (3.42 mV) |
-| core supply current, pads to straps | within the LEF's DC limits | 13.2% of the limit (a Metal1 rail) | 21.8% of the limit (a Metal1 rail) |
-| I/O supply current, pads and ring | within the LEF's DC limits | 4.9% and 8.7%, a bound from the pads' power | 4.9% and 8.6%, a bound from the pads' power |
-| signal layers | Metal1 to Metal5 | 6 of 6 | 6 of 6 |
-| DRC and LVS of the assembled chip | no error, no waiver | DRC 3 of 3, LVS 25 of 25 | DRC 3 of 3, LVS 23 of 23 |
-| testbench, coverage, mutants | all runs pass, 90% of lines and branches, the bars | 12 runs on the RTL and 24 of 24 on the netlists pass, coverage 98.5% of lines and 96% of branches, mutants pass, corner runs pass but the listed miss `mode_held_by_map` | the same RTL and runs: 12 runs and 24 of 24 on its netlists pass, coverage 98.5% and 96%, mutants pass |
-| scan shift, outputs after reset | every bit out after the chain length, no unknown | chains of 2,085, 2,086, 2,112 and 2,085 cycles, none unknown | 4 chains of 2,092 cycles, none unknown |
-| ECO: release 1.2's layout kept | ports, pins, outline, placement, base layers, clock tree and top metals frozen | 12 of 12, no cell changed, 27 nets rerouted (at most 100) | not applicable: a new layout from synthesis |
-| spare cells | about 1% of the logic, within about 150 um of every cell | 10 used from clusters c37 and c33, 620 left | 63 clusters, 630 spares, none used; 147.7 um at worst |
-| ECO: function | the patched RTL | equivalent, 6 of 6 | routed netlist equivalent to release 1.3's synthesis, 6 of 6 |
+| target | specification | release 1.4 | compact part | speed grade (8 ns) |
+|---|---|---|---|---|
+| core clock, slow corner, both modes (hold also fast) | 10 ns (grade 8 ns), 5% OCV, 0.3 ns setup and 0.05 ns hold uncertainty | setup +0.053 ns, hold +0.082 ns, 42 of 42 slack items | setup +0.223 ns, hold +0.080 ns, 42 of 42 | setup +0.092 ns, hold +0.092 ns, 42 of 42 |
+| board budgets at the pins, every mode and corner | interface specification | met and within the shares, `irq` setup margin 0.567 ns (slow corner) | met and within the shares, `irq` 1.524 ns | met; 17 parts beyond their shares (pending) |
+| clock insertion from the adc_clk pad, slow corner | at most 3.5 ns | 2.443 ns at worst (falling edge) | 2.320 ns at worst | 2.671 ns at worst |
+| clock pin slew, typical corner | at most 150 ps | 98 ps | 66 ps | 63 ps |
+| cell count | about 30,000, corrected to about 52,000 | 52,779 synthesized; 2,184 cells added to release 1.3's layout, 1,819 removed | 52,779 synthesized, release 1.4's netlist | 55,020 synthesized at 8 ns |
+| search map at 1,023 chips | ceil(2,046 / 48) = 43 periods | 87,978 cycles, margin 29 bins | the same | the same |
+| core utilization | 52% at RTL freeze (specification); compact part 75 to 76% | 51.86% at synthesis, 54.2% placed | 75.90% at synthesis with the spares, 78.6% placed; 52% not met by this part, by design (review C1) | 51.01% at synthesis, 53.5% placed |
+| die area | 2,858 um square; compact part at most 6,250,000 um2 | 8,168,164 um2, frozen | 6,250,000 um2 | 8,341,930 um2 (2,888.24 um square) |
+| static IR drop per rail, sustained workload | at most 3% | 0.27% (3.19 mV) | 0.29% (3.42 mV) | 0.31% (3.70 mV) |
+| core supply current, pads to straps | within the LEF's DC limits | 14.3% of the limit (a Metal1 rail) | 20.5% | 15.7% |
+| I/O supply current, pads and ring | within the LEF's DC limits | 4.9% and 8.7%, a bound from the pads' power | 4.9% and 8.7% | 6.2% and 10.8% |
+| signal layers | Metal1 to Metal5 | 6 of 6 | 6 of 6 | 6 of 6 |
+| DRC and LVS of the assembled chip | no error, no waiver | DRC 3 of 3, LVS 25 of 25 | DRC 3 of 3, LVS 23 of 23 | DRC 3 of 3, LVS 25 of 25 |
+| testbench, coverage, mutants | all runs pass, 90% of lines and branches, the bars | 12 runs on the RTL and 24 of 24 on the netlists pass, coverage 98.5% and 96%, mutants pass; corner runs and the six new runs pass but the listed miss `mode_held_by_map`, and the six fail on release 1.3's RTL | the same RTL: 12 runs and 24 of 24 pass, coverage 98.5% and 96%, mutants pass | open: 3 of 12 runs fail at 8 ns, as on release 1.4's RTL; pins equal to release 1.4's in all runs at 8 and 10 ns |
+| scan shift, outputs after reset | every bit out after the chain length, no unknown | chains of 2,098, 2,094, 2,116 and 2,085 cycles, none unknown | 4 chains of 2,098 to 2,099 cycles, none unknown | 4 chains of 2,146 to 2,147 cycles, none unknown |
+| ECO: release 1.3's layout kept | ports, pins, outline, placement and clock tree frozen | 7 of 7, none of release 1.3's cells moved, 5,557 nets rerouted (goal at most 5,582) | not applicable: a new layout from synthesis | not applicable |
+| ECO: function | the patched RTL | routed netlist equivalent to release 1.4's synthesis, 6 of 6 | equivalent, 6 of 6 | equivalent, 6 of 6 |
 
 ## Open
 
 - No power-up sequence has been simulated, and the kit states no order of the 1.2 V and 3.3 V supplies.
 - The kit's fill generator could serve Metal1, TopMetal1 and TopMetal2 but is not used.
 - The I/O supply current is only bounded from the pads' power, not analysed on `IOVDD` and `IOVSS`.
-- Only release 1.3's testbench runs the corner cases of mode changes and restarts.
-- With `CONTROL.RUN` clear, a mode change waits for the map frame in progress (interface manual, Mode changes).
+- The corner cases of mode changes and restarts run only in the testbenches of releases 1.3 and 1.4.
+- `mode_held_by_map` stays in as a listed miss of releases 1.3 and 1.4: it expects a waiting map to hold a mode change back, which neither the interface manual's rule nor release 1.4's RTL does.
+- Release 1.4's patch is judged equal to its synthesis on 32 draws of random states before layout; the proof is sign-off's equivalence check of the routed result.
+- Release 1.4's setup slack at the slow corner is +0.053 ns, against release 1.3's +0.237 ns, on paths through the ECO's new cells.
 - In releases 1.1 and 1.2 the ECO's repair shifted or resized four dont-touch buffers, and the stage put them back.
-- In releases 1.2 and 1.3 the spare flip-flops are held in reset with their clocks tied low.
-- Compact part: global routing left one track of overflow on one Metal2 edge, which detailed routing cleared (0 violations).
-- Compact part: the GatPoly fill laid over the Activ fill is judged by the kit's fill rules GFil.a, b, c, f and j only in the project's own check in `make compact` (0 faults on run 10's GDS), since those rules are among the kit's extra rules, which sign-off's deck does not run.
-- Compact part: the worst spare distance, 147.7 um, leaves 2.3 um to the 150 um rule.
-- Speed grade: the items above, its hand-off views, and a `make ci` and a `make signoff` of all six parts on a clean clone were not run this session. Releases 1.1 to 1.3 were not signed off again in run 11 by the time of its record.
+- In releases 1.2 to 1.4 the spare flip-flops are held in reset with their clocks tied low.
+- Compact part: the GatPoly fill laid over the Activ fill is judged by the kit's fill rules GFil.a, b, c, f and j only in the project's own check in `make compact`, since those rules are among the kit's extra rules, which sign-off's deck does not run.
+- Compact part: global routing left 7 gcell edges one track over their adjusted capacity (4 on Metal2, 3 on Metal4), with free tracks on each, and detailed routing cleared them (0 violations).
+- Compact part: the worst spare distance, 148.3 um, leaves 1.7 um to the 150 um rule.
+- Compact part and speed grade: the ECO stage repairs on sign-off's own extraction of the routed design, which `make` runs by `signoff run --only parasitics`, so the build needs the sign-off command.
+- Speed grade: not signed off (above); its hand-off views @GRADEHANDOFF@.
 - Speed grade: `res_clk` has no delay beyond its driver, since the result port's window is bound by hold at the slow corner (specification, Result port); the loop engine keeps release 1.3's RTL.
+- Speed grade: spi_mosi's core routing reads 3.45 ns in run 12 against 1.19 ns in run 11, a cause not traced; its setup margin is 6.29 ns.
 
 ## Building and testing
 
