@@ -55,20 +55,20 @@ Release 1.4 was signed off without the release bars in sign-off run 12, on the w
 Compact part
 ------------
 
-The compact part, ``artvin_chip_compact``, is a cost-down part: release 1.3's function, package, pins and pad order, clocks, modes, constraints and board budgets on a 2,500 um square die, 76.5% of the released die's area, with the core at 75.75% utilization of cells, spares and SRAMs. It is a new layout from release 1.3's synthesized netlist, which it uses byte for byte: outline, floorplan, macro and pin placement, power grid, clock tree, spare clusters and routing are designed again for the core of 1,753.92 um (specification, Compact derivative). It changes no RTL, testbench, model or patch, and releases 1.0 to 1.3 build as before.
+The compact part, ``artvin_chip_compact``, is a cost-down part: the released chip's function, package, pins and pad order, clocks, modes, constraints and board budgets on a 2,500 um square die, 76.5% of the released die's area, with the core at 75.75% utilization of cells, spares and SRAMs. It is a new layout from release 1.3's synthesized netlist, which it uses byte for byte: outline, floorplan, macro and pin placement, power grid, clock tree, spare clusters and routing are designed again for the core of 1,753.92 um (specification, Compact derivative). It changes no RTL, testbench, model or patch, and releases 1.0 to 1.3 build as before.
 
-- ``make compact`` builds it from release 1.3's sources in ``build/compact`` with the settings of ``flow/compact.mk``, and ``make signoff-compact``, ``checks-compact`` and ``handoff-compact`` give its sign-off, own checks and hand-off views. CI runs its flow through placement, its early check, the equivalence of its placed netlist and its floorplan check.
+- ``make compact`` builds it from release 1.4's sources in ``build/compact`` with the settings of ``flow/compact.mk``, and ``make signoff-compact``, ``checks-compact`` and ``handoff-compact`` give its sign-off, own checks and hand-off views. CI runs its flow through placement, its early check, the equivalence of its placed netlist and its floorplan check.
 - Seven trials led to the layout: two floorplans and two settings of global routing capacity, judged at placement and global route, then the forwarded clock's drivers with a setup margin for repair, the top-metal straps and GatPoly fill that sign-off's DRC asked for, and the status pads' drivers that the board budget check asked for (``runs/2026-12-23-compact-floorplans.rst``).
 - Its specification departs from the 52% utilization at RTL freeze by purpose (review table, C1), and its limits are the released part's with the die area at most 6,250,000 um2.
 
-The compact part is signed off. One ``make signoff`` from a clean checkout of commit 7086258 gave SIGNOFF PASS with the release bars for it, with 30 checks, and the project's six own checks passed on its layout (sign-off run 10, ``runs/2026-12-23-signoff-10.rst``): setup +0.434 ns, hold +0.049 ns, drop 3.42 mV (0.285%), 59.5 mW on the workload, 3.33 m of wire, insertion delay 2.34 ns, four scan chains of 2,092 cycles. ``make handoff-compact`` built its views and read each back.
+The compact part was first laid out and signed off on release 1.3's sources: one ``make signoff`` from a clean checkout of commit 7086258 gave SIGNOFF PASS with the release bars for it, with 30 checks, and the project's six own checks passed (sign-off run 10, ``runs/2026-12-23-signoff-10.rst``). It now carries release 1.4, laid out again from release 1.4's synthesis with the same settings. Its first layout on release 1.4 read -0.234 ns of setup in sign-off on a front-end path that the flow's extraction passed, and its ECO stage now repairs on sign-off's own extraction of the routed design. Sign-off run 12, without the bars, then gave SIGNOFF PASS with 29 checks and the six own checks passed: setup +0.223 ns, hold +0.080 ns, drop 3.42 mV (0.29%), 60.5 mW, 3.39 m of wire, insertion 2.32 ns, utilization 75.90% at synthesis (``runs/2026-12-24-signoff-12.rst``).
 
 The following are open in the compact part.
 
-- Global routing left one track of overflow on one Metal2 edge before detailed routing, which routed with 0 violations.
-- The GatPoly fill over the Activ fill is judged by the kit's fill rules GFil.a, b, c, f and j only in the project's own check in ``make compact`` (``scripts/check_fill_rules.py``, 0 faults on run 10's GDS), since they belong to the kit's extra rules, which sign-off's deck does not run.
-- The worst distance from a cell to a spare cluster, 147.7 um, leaves 2.3 um to the 150 um rule.
-- Release 1.3's open items hold for it too, since it carries release 1.3's RTL.
+- Global routing left 7 gcell edges one track over their adjusted capacity, each with free tracks, before detailed routing, which routed with 0 violations.
+- The GatPoly fill over the Activ fill is judged by the kit's fill rules GFil.a, b, c, f and j only in the project's own check in ``make compact`` (``scripts/check_fill_rules.py``, 0 faults on run 12's GDS), since they belong to the kit's extra rules, which sign-off's deck does not run.
+- The worst distance from a cell to a spare cluster, 148.3 um, leaves 1.7 um to the 150 um rule.
+- Release 1.4's open items hold for it too, since it carries release 1.4's RTL.
 
 Release 1.3
 -----------

@@ -53,7 +53,7 @@ The speed grade `artvin_chip_125` is not signed off. Its timing at 8 ns, DRC, LV
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the benches of all four release configurations and of the speed grade, the pin comparisons, the document path check, and the flow through placement with its four checks for release 1.0 and, beside it, for the compact part and the speed grade. On a clean clone of commit dcca3dc with an empty HOME and no other environment it passed all eighteen steps in 281 s, the longest being release 1.3's bench; a clone of decdef4 took 286 s beside a hand-off run, and one of 46a465e 489 s beside a sign-off run.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the benches of all five release configurations and of the speed grade, release 1.3's and 1.4's corner runs, release 1.4's new runs on release 1.3's RTL (each must fail), the pin comparisons, the document path check, and the flow through placement with its four checks for release 1.0 and, beside it, for the compact part and the speed grade. On a clean clone of commit 9b7a2b2 with an empty HOME and no other environment it passed all 27 steps in 604 s, the longest being release 1.4's bench, beside the start of a `make signoff` on another clone.
 
 | target | result |
 |---|---|
@@ -65,7 +65,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make bench-eco4-before` | release 1.4's new runs on release 1.3's RTL, where each must fail |
 | `make check-doc-paths` | every repository path that the documents name exists |
 | `make ci` | the CI run above |
-| `make signoff` | all four releases and the compact part to GDS, `signoff run --release` on each and the own checks (`make checks`, `checks-eco1`, `checks-eco2`, `checks-eco3`, `checks-compact`), 4,861 s on a clean checkout of 7086258 (run 10) |
+| `make signoff` | all five releases, the compact part and the speed grade to GDS, `signoff run --release` on each and the own checks (`make checks`, `checks-eco1` to `checks-eco4`, `checks-compact`, `checks-grade125`), @SIGNOFFTIME@ |
 | `make handoff` | after `make signoff`, release 1.4's hand-off views, each read back (`handoff-1.3` to `handoff-1.0` for earlier releases) |
 | `make compact` | the compact part's layout to GDS, with its spare check (`compact-place`, `compact-early`, `compact-equiv`, `compact-check-floorplan`, `compact-check-flow` for CI) |
 | `make signoff-compact` | its sign-off and own checks |
