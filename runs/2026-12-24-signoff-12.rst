@@ -89,4 +89,22 @@ split agreed with flat slack within 1 ps:
 The shares stay as the specification set them before the layout, and the miss is listed in ``signoff/pending``.
 The cause of spi_mosi's 3.45 ns of core routing (1.19 ns in run 11) was not traced.
 
-Not run: the release bars, the hand-off views of release 1.4 and of the grade, and releases 1.0 to 1.3's sign-off.
+Hand-off
+--------
+
+``make handoff`` built release 1.4's views from this run and read each back: every timing model within its limits
+against flat timing at the three corners (38 ports each), the pad list of 80 positions, and timing reports with a
+worst slack of 0.053 ns. ``make handoff-grade125`` failed its read-back of the grade's slow model:
+
+.. code-block:: text
+
+   FAIL arcs: mod_clk adc_clk fall fall 0.0: the model's setup reads -0.38000 ns pessimistic against its session,
+     outside -0.001 to 0.05 ns
+   FAIL arcs: mod_clk adc_clk fall rise 0.0: the model's hold reads -0.41939 ns pessimistic against its session,
+     outside -0.001 to 0.05 ns
+
+All 20 failures are checks on ``mod_clk`` against the falling ``adc_clk`` edge, and they lie near the 0.4 ns of
+source latency that the grade's constraints put on that edge for the duty cycle, which the released part's
+constraints do not have. The cause was not traced further.
+
+Not run here: the release bars (see sign-off run 13) and releases 1.0 to 1.3's sign-off.

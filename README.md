@@ -47,7 +47,7 @@ The speed grade `artvin_chip_125` is not signed off. Its timing at 8 ns, DRC, LV
 - Compact part: global routing left 7 gcell edges one track over their adjusted capacity (4 on Metal2, 3 on Metal4), with free tracks on each, and detailed routing cleared them (0 violations).
 - Compact part: the worst spare distance, 148.3 um, leaves 1.7 um to the 150 um rule.
 - Compact part and speed grade: the ECO stage repairs on sign-off's own extraction of the routed design, which `make` runs by `signoff run --only parasitics`, so the build needs the sign-off command.
-- Speed grade: not signed off (above); its hand-off views @GRADEHANDOFF@.
+- Speed grade: not signed off (above); its hand-off views are built, but `make handoff-grade125` fails their read-back: the slow model's 20 checks on `mod_clk` against the falling `adc_clk` edge read 0.38 to 0.42 ns more pessimistic than the model's own session, about the 0.4 ns of duty-cycle latency that the grade's constraints put on that edge (not traced further).
 - Speed grade: `res_clk` has no delay beyond its driver, since the result port's window is bound by hold at the slow corner (specification, Result port); the loop engine keeps release 1.3's RTL.
 - Speed grade: spi_mosi's core routing reads 3.45 ns in run 12 against 1.19 ns in run 11, a cause not traced; its setup margin is 6.29 ns.
 
