@@ -218,7 +218,7 @@ The test column names runs of the testbench unless it says otherwise.
      - ``rst_n`` reached the lane flip-flops 7.47 ns after its pad at the trial placement, 0.19 ns inside the 8 ns bound before the reset tree's wires, and release 1.3's single datapath reset register drives about 8,000 flip-flops, so neither the bound nor the release's recovery holds with margin.
      - high
      - The datapath reset leaves 64 reset stages, one a block, channel and lane, each cleared from the pad and released one edge after the synchronizer, as release 1.3's register was, and placed at the centre of its registers. Every register leaves reset at the same edge as in release 1.3.
-     - ``make grade125-pins`` (every pin of release 1.3's RTL and the grade's equal in all twelve runs at 8 and 10 ns), the recovery, removal and ``rst_n`` bounds in sign-off timing in both modes
+     - ``make grade125-pins`` (every pin of release 1.4's RTL and the grade's equal in all twelve runs at 8 and 10 ns), the recovery, removal and ``rst_n`` bounds in sign-off timing in both modes
    * - S4
      - At 8 ns each ``res_clk`` edge lies 4 ns from the data transitions, so setup keeps 1 ns before the duty cycle, which at 45 to 55% takes 0.4 ns, and the pads' rise and fall differ.
      - high
