@@ -33,6 +33,11 @@ $(ECO4_RESULTS)/1_2_yosys.v: $(STAMPS)/eco4_synth
 	  SYNTH_LIBS="$(SLOW_LIB_FILES)" TECH_LEF=$(TECH_LEF_FILE) CELL_LEFS="$(CELL_LEF_FILE)" \
 	  $(SYNTHESIS) tools/synth.tcl $@ $(ECO4_REPORTS) 2>&1 | tee $(ECO4_LOGS)/1_2_synthesis.log
 
+# Release 1.3's stages and GDS are finished before release 1.4 starts from them: under make -j, release 1.3's own
+# make for its GDS and this one once built release 1.3's layout stage at the same time, and one removed the
+# other's database (a clean make signoff of commit 9b7a2b2).
+$(STAMPS)/eco4_patch $(STAMPS)/eco4_layout: | eco3-gds
+
 # the patch: changed cones of the new netlist, cut where the routed release 1.3 design has the same function
 $(eval $(call stamp,eco4_patch,$(ECO3_RESULTS)/6_final.v $(ECO3_RESULTS)/6_final.def $(ECO3_RESULTS)/plan.tsv \
   $(ECO4_RESULTS)/1_2_yosys.v scripts/eco_patch.py,SLOW_LIB_FILES SCAN_FLOP_MAP ECO4_SPARES))
