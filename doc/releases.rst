@@ -50,7 +50,7 @@ Release 1.4 mends three faults that releases 1.0 to 1.3 share in the restart and
 - ``mode_held_by_map`` stays in as a listed miss. It expects a mode change to wait while a completed map waits, which release 1.4's rule no longer does, and it fails at that check.
 - A completed map now survives a restart and is sent whole, since the map work on the last complete period finishes with its own data. A mode change discards a map that waits.
 
-Release 1.4 was signed off without the release bars in sign-off run 12, on the work tree: SIGNOFF PASS with 30 checks, setup +0.053 ns and hold +0.082 ns, the frozen comparison against release 1.3 7 of 7 with 2,184 cells added, 1,819 removed and none moved, and the project's six own checks passed (``runs/2026-12-24-signoff-12.rst``).
+Release 1.4 was signed off without the release bars in sign-off run 12, on the work tree: SIGNOFF PASS with 30 checks, setup +0.053 ns and hold +0.082 ns, the frozen comparison against release 1.3 7 of 7 with 2,184 cells added, 1,819 removed and none moved, and the project's six own checks passed (``runs/2026-12-24-signoff-12.rst``). Sign-off run 13 then gave it SIGNOFF PASS with the release bars, with 31 checks and the six own checks passed, on a clean clone of commit 9b7a2b2 (``runs/2026-12-24-signoff-13.rst``), where ``make signoff-1.4`` ran by hand after a race between two makes stopped it in the whole ``make signoff``. Release 1.4 is signed off. ``make handoff`` builds its views, which were read back in run 12.
 
 Compact part
 ------------

@@ -303,3 +303,12 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - 3 of 3 each
      - 1.072; compact 1.061; grade 1.111
      - ``2026-12-24-signoff-12.rst``
+   * - sign-off run 13, ``make signoff`` with the release bars on a clean clone of 9b7a2b2 (releases 1.3 and 1.4 by hand in it after a race)
+     - SIGNOFF PASS for releases 1.0 to 1.4 and the compact part, own checks 6 of 6 on each; grade FAIL on its open items; DEFs as runs 10 and 12
+     - +0.235, +0.237, +0.237, +0.237, +0.053; compact +0.223; grade +0.092
+     - 0
+     - +0.059 (1.0 to 1.3), +0.082; compact +0.080; grade +0.092
+     - 0
+     - 3 of 3 each
+     - as runs 10 and 12
+     - ``2026-12-24-signoff-13.rst``

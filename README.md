@@ -8,7 +8,7 @@ The picture shows release 1.0's routed chip from sign-off run 5, which later rel
 
 ## Targets and results
 
-The figures come from sign-off run 12 on the work tree of commit 9b7a2b2, without the release bars (`runs/2026-12-24-signoff-12.rst`): release 1.4 and the compact part gave SIGNOFF PASS, and the speed grade SIGNOFF OPEN with only its listed items open. Releases 1.0 to 1.3 keep the figures of sign-off run 10, and their final DEFs were rebuilt byte for byte on this machine. @RUN13@
+The figures come from sign-off run 12 on the work tree of commit 9b7a2b2, without the release bars (`runs/2026-12-24-signoff-12.rst`): release 1.4 and the compact part gave SIGNOFF PASS, and the speed grade SIGNOFF OPEN with only its listed items open. Releases 1.0 to 1.3 keep the figures of sign-off run 10, and their final DEFs were rebuilt byte for byte on this machine. Sign-off run 13, `make signoff` with the release bars on a clean clone of 9b7a2b2 with an empty HOME, gave SIGNOFF PASS for releases 1.0 to 1.4 and the compact part, each with the project's six own checks passed, and the same DEFs; releases 1.3 and 1.4 ran by hand in that clone after a race between two makes stopped them (`runs/2026-12-24-signoff-13.rst`).
 
 The speed grade `artvin_chip_125` is not signed off. Its timing at 8 ns, DRC, LVS, IR drop, power, clocks and the equivalence of its routed netlist pass in sign-off. Open: three runs of release 1.4's testbench fail at 8 ns on release 1.4's own RTL too, which leaves bench, coverage, mutants and gatesim open, and the project's board budget check finds 17 parts beyond their shares of the grade's budget table while every group meets its board figure (`signoff/pending`).
 
@@ -65,7 +65,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make bench-eco4-before` | release 1.4's new runs on release 1.3's RTL, where each must fail |
 | `make check-doc-paths` | every repository path that the documents name exists |
 | `make ci` | the CI run above |
-| `make signoff` | all five releases, the compact part and the speed grade to GDS, `signoff run --release` on each and the own checks (`make checks`, `checks-eco1` to `checks-eco4`, `checks-compact`, `checks-grade125`), @SIGNOFFTIME@ |
+| `make signoff` | all five releases, the compact part and the speed grade to GDS, `signoff run --release` on each and the own checks (`make checks`, `checks-eco1` to `checks-eco4`, `checks-compact`, `checks-grade125`), 4,793 s on a clean clone of 9b7a2b2 for releases 1.0 to 1.2, the compact part and the grade (run 13), where a race then stopped releases 1.3 and 1.4, which ran by hand in 2,241 s and 1,980 s; commit 0697cdf orders that race out and has not run in a whole `make signoff` |
 | `make handoff` | after `make signoff`, release 1.4's hand-off views, each read back (`handoff-1.3` to `handoff-1.0` for earlier releases) |
 | `make compact` | the compact part's layout to GDS, with its spare check (`compact-place`, `compact-early`, `compact-equiv`, `compact-check-floorplan`, `compact-check-flow` for CI) |
 | `make signoff-compact` | its sign-off and own checks |
