@@ -26,10 +26,18 @@ The released chip, ``artvin_chip``, stands on a 2,858 um square die and has five
      - 204c3e6
      - fa5d989
      - run 9 on a clean checkout of fa5d989, with the release bars, again in run 10
+   * - 1.4
+     - 001bca7
+     - 9b7a2b2
+     - run 12 without the bars, and run 13 on a clean checkout of 9b7a2b2 with the release bars
    * - compact part
      - 5e7030e
      - 7086258
      - run 10 on a clean checkout of 7086258, with the release bars
+   * - compact part on release 1.4
+     - 001bca7
+     - 9b7a2b2
+     - run 12 without the bars, and run 13 on a clean checkout of 9b7a2b2 with the release bars
 
 A release is named by its commit. The design column gives the commit whose sign-off inputs the release carries. Sign-off run 10 ran ``signoff run --release`` on all five configurations from one clean checkout of 7086258, and rebuilt the final DEFs of releases 1.0 to 1.3 byte for byte as in run 9. Sign-off run 9 ran ``signoff run --release`` on all four configurations from one clean checkout of fa5d989. Sign-off run 8 ran ``signoff run --release`` on all three configurations from one clean checkout of fc746c5, so that nothing could stand open. Runs 5 and 6 ran without the release bars. Run 7, the same as run 8 from commit 39d875d, also gave SIGNOFF PASS for all three, but two of the project's own checks stopped on release 1.2's layout, and commit fc746c5 mended them.
 
