@@ -59,5 +59,7 @@ database that the other's final report then read.
 
 In the same clone, ``make eco3-gds`` then rebuilt release 1.3 byte for byte, and ``make signoff-1.3`` and
 ``make signoff-1.4`` ran by hand, one beside the other. Commit 0697cdf makes release 1.4's patch and layout wait
-for release 1.3's GDS, so that one ``make signoff`` builds release 1.3 once. That change has not yet run in a whole
-``make signoff``.
+for release 1.3's GDS, so that one ``make signoff`` builds release 1.3 once. On a clean clone of commit 3de6a11,
+``make -k -j 3 eco3-gds eco4-gds eco4-frozen`` then built both releases to GDS in 997 s without an error, with
+release 1.3's final DEF 09818af20610... and release 1.4's 11cadc6def5b... as before. The change has not yet run in a
+whole ``make signoff``.

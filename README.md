@@ -65,7 +65,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make bench-eco4-before` | release 1.4's new runs on release 1.3's RTL, where each must fail |
 | `make check-doc-paths` | every repository path that the documents name exists |
 | `make ci` | the CI run above |
-| `make signoff` | all five releases, the compact part and the speed grade to GDS, `signoff run --release` on each and the own checks (`make checks`, `checks-eco1` to `checks-eco4`, `checks-compact`, `checks-grade125`), 4,793 s on a clean clone of 9b7a2b2 for releases 1.0 to 1.2, the compact part and the grade (run 13), where a race then stopped releases 1.3 and 1.4, which ran by hand in 2,241 s and 1,980 s; commit 0697cdf orders that race out and has not run in a whole `make signoff` |
+| `make signoff` | all five releases, the compact part and the speed grade to GDS, `signoff run --release` on each and the own checks (`make checks`, `checks-eco1` to `checks-eco4`, `checks-compact`, `checks-grade125`), 4,793 s on a clean clone of 9b7a2b2 for releases 1.0 to 1.2, the compact part and the grade (run 13), where a race then stopped releases 1.3 and 1.4, which ran by hand in 2,241 s and 1,980 s; commit 0697cdf orders that race out; `make -j 3 eco3-gds eco4-gds` on a clean clone of 3de6a11 built both in 997 s with the same DEFs, but the change has not run in a whole `make signoff` |
 | `make handoff` | after `make signoff`, release 1.4's hand-off views, each read back (`handoff-1.3` to `handoff-1.0` for earlier releases) |
 | `make compact` | the compact part's layout to GDS, with its spare check (`compact-place`, `compact-early`, `compact-equiv`, `compact-check-floorplan`, `compact-check-flow` for CI) |
 | `make signoff-compact` | its sign-off and own checks |
