@@ -171,7 +171,7 @@ Search
 
 With ``CONTROL.MODE`` = 0 the windows tile the bins. Pass j of a map places channel c at w_c = 8Lj + cL, so a map takes M = ceil(2N / 8L) passes, one period each. A lane whose bin is 2N or more takes no part, so no bin wraps or is counted twice. A map is ``MAP.SWEEPS`` + 1 sweeps of M passes. ``MAP.SWEEPS`` is read at edge E + 6 of the period that runs the last pass of each sweep, and the map ends with that sweep when its index, counted from 0, is ``SWEEPS`` or more. The first sweep writes each bin, and later sweeps add to it, with 32-bit sums that wrap.
 
-The map has two buffers. One fills while the other is drained to the result port. The swap is decided at the decision edge E + 38 of the period after the map's last pass (see Mode changes). The map is taken for sending there if the other buffer's last record was queued by edge E + 37 (``IRQ_STATUS.FRAME_DONE`` set), the buffers swap once its last pass has been written, and the next map starts with the pass that has already run. Otherwise the completed map waits and that period is lost. While the map waits, the next pass is run again each period until a decision edge takes the map for sending, ``STATUS.MAP_WAITING`` is set, ``WAIT_COUNT`` counts the decision edges at which it waits and ``IRQ_STATUS.MAP_WAIT`` is set. At N = 1,023 the drain takes about 32,800 cycles and a map at least 65,472, so no wait occurs. Waits occur at short codes.
+The map has two buffers. One fills while the other is drained to the result port. The swap is decided at the decision edge E + 38 of the period after the map's last pass (see Mode changes). The map is taken for sending there if the other buffer's last record was queued by edge E + 37 (``IRQ_STATUS.FRAME_DONE`` set), the buffers swap once its last pass has been written, and the next map starts with the pass that has already run (after a restart, see Restart). Otherwise the completed map waits and that period is lost. While the map waits, the next pass is run again each period until a decision edge takes the map for sending, ``STATUS.MAP_WAITING`` is set, ``WAIT_COUNT`` counts the decision edges at which it waits and ``IRQ_STATUS.MAP_WAIT`` is set. At N = 1,023 the drain takes about 32,800 cycles and a map at least 65,472, so no wait occurs. Waits occur at short codes.
 
 After each swap the drained buffer is sent as a map frame: one header record and then the 2N bin records in bin order. Frame records are contiguous in the FIFO.
 
@@ -232,7 +232,7 @@ Restart
 
 A restart starts a new period at its restart edge R: ``mod_code`` begins chip 0 with s = ``SEED``, every channel's code generators restart with it, the heterodyne phase is cleared, and the current ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` take effect. R is always a rising core edge that follows a rising edge of ``mod_clk``. When ``sync_in`` is first seen high at edge s (it must stay high for 20 ns), R is edge s + 2 or s + 3, whichever follows a rising ``mod_clk`` edge. For a request made by a register write taken at edge T, R is edge T + 2 or T + 3, whichever follows a rising ``mod_clk`` edge, and for the end of the soft reset it is edge T + 4 or T + 5, T being the edge that takes the write that clears ``SOFT_RESET``. A write's request and a ``sync_in`` rise first seen at the same edge give one restart, at the edge that ``sync_in`` alone gives. The sources are: ``sync_in`` rising, a write of 1 to ``CONTROL.RESTART``, ``CONTROL.RUN`` set from 0, and the end of the soft reset while ``CONTROL.RUN`` is set.
 
-The period interrupted by a restart is discarded without touching the lanes' held sums, so the loop and map work on the last complete period finishes with its own data. Its loop update uses that period's channel enables, code length and taps, and the write of its map pass uses that period's 2N. A restart on an epoch edge (R = E) cuts the period that would have ended there. The first full period after the restart (the one that starts at R) is discarded too, because far reflections still carry the old code in it: it gives no loop update, no record and no map pass. A partial map is discarded and the next map starts at pass 0. A completed map, one whose last pass is the last complete period or earlier, is kept and is taken for sending as any other (see Search). A frame already being drained is completed. Writes to ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` do nothing until the next restart. Until the first restart after ``rst_n``, the code in force is the one of the registers' reset values (N = 1,023).
+The period interrupted by a restart is discarded without touching the lanes' held sums, so the loop and map work on the last complete period finishes with its own data. Its loop update uses that period's channel enables, code length and taps, and the write of its map pass uses that period's 2N. A restart on an epoch edge (R = E) cuts the period that would have ended there. The first full period after the restart (the one that starts at R) is discarded too, because far reflections still carry the old code in it: it gives no loop update, no record and no map pass. A partial map is discarded and the next map starts at pass 0. A completed map, one whose last pass is the last complete period or earlier, is kept and is taken for sending as any other (see Search), but the next map then measures pass 0 in the period after the one in which that decision edge falls. A frame already being drained is completed. Writes to ``CODE``, ``TAPS``, ``SEED`` and ``HET_FREQ`` do nothing until the next restart. Until the first restart after ``rst_n``, the code in force is the one of the registers' reset values (N = 1,023).
 
 With ``CONTROL.RUN`` clear the modulator holds ``mod_code`` low, the lanes are idle and no record is made. A write that clears ``RUN``, taken at edge T, stops the code after T and discards the current period and the partial map. A period that ends at T or earlier is complete, and its update is made. A frame being drained is completed.
 

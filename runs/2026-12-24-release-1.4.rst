@@ -92,3 +92,14 @@ repair added 40 buffers. The patch script's report is ``runs/eco4/patch.txt``, t
 and ``runs/eco4/artvin_chip_eco4_patch.png`` shows the new cells over release 1.3's.
 
 Open: the draws are random states, not a proof. Sign-off's equivalence check is the proof of the result.
+
+Manual correction
+-----------------
+
+The interface manual said that after a restart a kept completed map, once taken for sending at the decision edge of
+a period P, lets the next map start with P's pass. Release 1.4 does not do that. A restart sets the pass issue back to
+pass 0, and every pass issued while the map waits is a repeat, so the issue still stands at pass 0 when the map is
+taken. The map engine writes P's pass 0 and then runs pass 0 again in the period after P, so pass j of the next map
+comes from period P + 1 + j. No bin is lost or wrong and that map takes one period more. Waits occur only at short
+codes, never at N = 1,023, so the map time of the requirements is unchanged. The Restart and Search paragraphs now
+state this. The RTL is unchanged, and no bench run checks the pass of the first map after such a restart.
