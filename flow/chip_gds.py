@@ -131,8 +131,8 @@ metal1_room = inside - drawn_outside_memories(8).sized(um(0.6)) - memory_outline
 metal1_fill = lay_tiles(metal1_room, 8, 5.0, 2.0, 5.6, 3.78, 0.89)
 note("Metal1", 8, metal1_fill)
 
-# Metal2 to Metal5: dashes 2 um wide and at most 4.4 um long along each layer's routing direction, cut to the free
-# room and cleared of slivers under 1 um. The logic in the middle of the core routes sparsely while the memories
+# Metal2 to Metal5: dashes 2 um wide and at most 4.4 um long along each layer's routing direction, each cut to one
+# rectangle of the free room. The logic in the middle of the core routes sparsely while the memories
 # and pads are dense, so the pitch of the dashes across the routing direction is chosen tile by tile to bring each
 # 200 um tile near the aim. The memories' own metal reaches Metal4, so they take no fill below Metal5.
 aim = arguments.metal_aim / 100.0
@@ -179,8 +179,19 @@ for name, layer, vertical in (("Metal2", 10, True), ("Metal3", 30, False), ("Met
             cuts.insert(db.Box(die.left, offset + um(4.4), die.right, offset + um(5.0)))
         else:
             cuts.insert(db.Box(offset + um(4.4), die.bottom, offset + um(5.0), die.top))
-    pieces = (room & stripes) - cuts
-    pieces = (pieces.sized(-um(0.5)).sized(um(0.5)) & pieces).rectilinear().with_area(um(1.0) * um(2.0), None, False)
+    # Each dash keeps one rectangle of its free part, the largest of at least 1 um by 1 um, so that every fill shape
+    # is a rectangle at least 1 um wide (rule MxFil.a1) and at least 0.6 um from any other, the gap between dashes
+    # (rule MxFil.b, 0.42 um). A dash cut to an L or a notch would otherwise keep a neck or a corner under 1 um.
+    pieces = db.Region()
+    for polygon in ((room & stripes) - cuts).each():
+        best = None
+        for part in ([polygon] if polygon.is_box() else polygon.decompose_trapezoids(
+                db.Polygon.TD_vtrapezoids if vertical else db.Polygon.TD_htrapezoids)):
+            box = part.bbox()
+            if part.is_box() and min(box.width(), box.height()) >= um(1.0) and (best is None or box.area() > best.area()):
+                best = box
+        if best is not None and best.area() >= um(1.0) * um(2.0):
+            pieces.insert(best)
     top.shapes(layout.layer(layer, 22)).insert(pieces)
     note(name, layer, pieces)
 

@@ -35,6 +35,78 @@ note "design $::env(ECO_DB)"
 note "parasitics $::env(ECO_SPEF_SLOW) (slow), $::env(ECO_SPEF_FAST) (fast)"
 note "constraints $::env(ECO_SDC_DIR)/func.sdc, shift.sdc"
 
+# The pads and bond pads carry their supply on both top metals, joined by TopVia2 arrays of their own. The via step
+# of flow/pad_supply.tcl joins the supply shapes that overlap on TopMetal1 and TopMetal2, the cells' pins among them,
+# and so also lays arrays of its own over the cells' ones, off their grid, which breaks the kit's rules TV2.a and
+# TV2.b. Over a pad or a bond pad only the arrays centred where two of the grid's own shapes overlap, a strap and its
+# patch, stay. The others are taken off in this last layout step, just before the database is written, and not where
+# they are laid, since the timing repair of the layout steps between reads the supply grid and would place cells
+# otherwise.
+proc remove_pad_vias {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set top1 [$tech findLayer TopMetal1]
+  set top2 [$tech findLayer TopMetal2]
+  set pads {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master getName] eq $::env(IO_BONDPAD_NAME)} { lappend pads [$inst getBBox] }
+  }
+  set removed 0
+  set kept 0
+  foreach name {VDD VSS} {
+    set shapes1 {}
+    set shapes2 {}
+    set vias {}
+    foreach wire [[$block findNet $name] getSWires] {
+      foreach sbox [$wire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+          if {[$via getBottomLayer] eq $top1 && [$via getTopLayer] eq $top2} { lappend vias $sbox }
+        } elseif {[$sbox getTechLayer] eq $top1} {
+          lappend shapes1 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        } elseif {[$sbox getTechLayer] eq $top2} {
+          lappend shapes2 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    foreach sbox $vias {
+      set over_pad 0
+      foreach pad $pads {
+        if {[$sbox xMax] > [$pad xMin] && [$sbox xMin] < [$pad xMax] && [$sbox yMax] > [$pad yMin]
+            && [$sbox yMin] < [$pad yMax]} {
+          set over_pad 1
+          break
+        }
+      }
+      if {!$over_pad} continue
+      set x [$sbox xCenter]
+      set y [$sbox yCenter]
+      set own 0
+      foreach a $shapes1 {
+        lassign $a ax0 ay0 ax1 ay1
+        if {$x <= $ax0 || $x >= $ax1 || $y <= $ay0 || $y >= $ay1} continue
+        foreach b $shapes2 {
+          lassign $b bx0 by0 bx1 by1
+          if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+            set own 1
+            break
+          }
+        }
+        if {$own} break
+      }
+      if {$own} {
+        incr kept
+      } else {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+  puts "pad vias: $removed TopVia2 arrays taken off the pads' and bond pads' own supply pins, $kept kept on the straps"
+  return $removed
+}
+
 # The output pads drive the board load of the constraints, far beyond their Liberty limits, and the nets from
 # the pads to the ports may not be buffered. Limits on nets that reach a port are listed but not repaired.
 proc on_board_net {pin} {
@@ -138,7 +210,12 @@ if {[info exists ::env(ECO_CHECK_ONLY)]} {
 set violations [check_scenes "before, as routed"]
 if {$violations == 0} {
   note ""
-  note "nothing to repair: the database is written unchanged"
+  set removed [remove_pad_vias]
+  if {$removed == 0} {
+    note "nothing to repair: the database is written unchanged"
+  } else {
+    note "no timing repair: the database is written with $removed via arrays over the pads taken off"
+  }
   note "run time [expr {[clock seconds] - $start}] s"
   write_db $::env(ECO_RESULT)
   close $report
@@ -290,4 +367,5 @@ if {$route_violations > 0 || $antenna_violations > 0} {
   write_db [file rootname $::env(ECO_RESULT)]_drc.odb
   utl::error FLW 961 "detailed routing left $route_violations violations and $antenna_violations antenna violations"
 }
+remove_pad_vias
 write_db $::env(ECO_RESULT)
