@@ -317,7 +317,7 @@ CHECK_SPEF_slow = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CHECK_SPEF_fast = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 endif
 
-CHECKS = check-scan check-xprop check-insertion check-utilization check-current check-budget
+CHECKS = check-scan check-xprop check-insertion check-utilization check-current check-budget check-kit-drc
 
 # The checks read the flow's results and the sign-off run's files as they stand and never build them, so that a
 # check run does not start the flow. A missing file fails the check.
@@ -413,6 +413,15 @@ check-budget: scripts/budget_paths.tcl scripts/check_budget.py
 	python3 scripts/check_budget.py --spec $(BUDGET_SPEC) --section '$(BUDGET_SECTION)' --tolerance $(BUDGET_TOLERANCE_NS) \
 	  --paths slow $(CHECKS_BUILD)/budget/slow --paths fast $(CHECKS_BUILD)/budget/fast \
 	  | tee $(CHECKS_BUILD)/budget/budget.txt
+
+# The kit's main rules and extra rules on the back end of the whole assembled GDS, the kit's pads, bond pads,
+# memories and the fill included, which sign-off's drc takes as black boxes or leaves out at a release
+# (scripts/check_kit_drc.py). Both decks run at once, in up to 9 GB and 45 minutes on a released die.
+KIT_DRC_TIMEOUT_S = 5400
+check-kit-drc: scripts/check_kit_drc.py
+	python3 scripts/check_kit_drc.py $(CHECK_RESULTS)/$(CHECK_STAGE).gds --top $(DESIGN_NAME) \
+	  --work $(CHECKS_BUILD)/kit_drc --report $(CHECKS_BUILD)/kit_drc/kit_drc.txt --threads $(NUM_CORES) \
+	  --timeout $(KIT_DRC_TIMEOUT_S)
 
 # hand-off views and reports, built from the final database into one folder
 HANDOFF ?= build/handoff
