@@ -67,90 +67,133 @@ for name in os.listdir(arguments.work):
     os.remove(os.path.join(arguments.work, name))
 
 lines = []
-layout_file = os.path.abspath(arguments.gds)
 top = arguments.top
-if arguments.window or ("extra" in arguments.decks and not arguments.feol):
-    layout = db.Layout()
-    layout.read(layout_file)
-    if layout.cell(top) is None:
-        fail(f"{arguments.gds} has no cell {top}")
-    if arguments.window:
-        x0, y0, x1, y1 = (round(value / layout.dbu) for value in arguments.window)
-        cut = layout.clip(layout.cell(top).cell_index(), db.Box(x0, y0, x1, y1))
-        layout.cell(cut).name = f"{top}_window"
-        top = layout.cell(cut).name
-        lines.append(f"window {arguments.window} um of {arguments.gds}, cell {top}")
-        layout_file = os.path.join(arguments.work, "window.gds")
-        layout.write(layout_file)
-    if "extra" in arguments.decks and not arguments.feol:
-        for index in list(layout.layer_indexes()):
-            if layout.get_info(index).layer not in BACK_END_LAYERS:
-                layout.delete_layer(index)
-        back_end_file = os.path.join(arguments.work, "back_end.gds")
-        layout.write(back_end_file)
-    del layout
+layout = db.Layout()
+layout.read(os.path.abspath(arguments.gds))
+if layout.cell(top) is None:
+    fail(f"{arguments.gds} has no cell {top}")
+if arguments.window:
+    x0, y0, x1, y1 = (round(value / layout.dbu) for value in arguments.window)
+    cut = layout.clip(layout.cell(top).cell_index(), db.Box(x0, y0, x1, y1))
+    layout.cell(cut).name = f"{top}_window"
+    top = layout.cell(cut).name
+    lines.append(f"window {arguments.window} um of {arguments.gds}, cell {top}")
 
-# both decks at once, each with its own threads
+# Every kit cell that the chip places, once each and 100 um apart, in a gallery of its own: the markers that a cell
+# shows there are its own.
+GALLERY = "kit_cells_alone"
+gallery = layout.create_cell(GALLERY)
+masters = sorted({layout.cell(instance.cell_index).name for instance in layout.cell(top).each_inst()
+                  if KIT_CELL.match(layout.cell(instance.cell_index).name)})
+x = 0
+for name in masters:
+    cell = layout.cell(name)
+    box = cell.bbox()
+    gallery.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Vector(x - box.left, -box.bottom))))
+    x += box.width() + round(100.0 / layout.dbu)
+lines.append(f"{len(masters)} kit cells checked alone as well")
+
+
+def write(path, cell_name, back_end):
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    options.select_cell(layout.cell(cell_name).cell_index())
+    if back_end:
+        options.deselect_all_layers()
+        for index in layout.layer_indexes():
+            if layout.get_info(index).layer in BACK_END_LAYERS:
+                options.add_layer(index, layout.get_info(index))
+    layout.write(path, options)
+
+
+sources = {}
+for name in (top, GALLERY):
+    for deck in arguments.decks:
+        back_end = deck == "extra" and not arguments.feol
+        stem = "chip" if name == top else "gallery"
+        path = os.path.join(arguments.work, f"{stem}_back_end.gds" if back_end else f"{stem}.gds")
+        if path not in sources.values():
+            write(path, name, back_end)
+        sources[name, deck] = path
+del layout
+
+# all decks at once, each with its own threads
 runs = {}
-for deck in arguments.decks:
+for (name, deck), source in sources.items():
     script = DECKS[deck]
     if not os.path.isfile(script):
         fail(f"the kit's deck {script} is missing")
-    report = os.path.join(arguments.work, f"{deck}.lyrdb")
-    log = os.path.join(arguments.work, f"{deck}.log")
-    source = back_end_file if deck == "extra" and not arguments.feol else layout_file
-    settings = [("input", source), ("topcell", top), ("report", report), ("log", log), ("run_mode", "deep"),
+    tag = f"{'chip' if name == top else 'gallery'}_{deck}"
+    report = os.path.join(arguments.work, f"{tag}.lyrdb")
+    settings = [("input", source), ("topcell", name), ("report", report),
+                ("log", os.path.join(arguments.work, f"{tag}.log")), ("run_mode", "deep"),
                 ("threads", arguments.threads)]
     if deck == "main" and not arguments.feol:
         settings.append(("no_feol", "true"))
     command = ["klayout", "-b", "-r", script]
     for key, value in settings:
         command += ["-rd", f"{key}={value}"]
-    out = open(os.path.join(arguments.work, f"{deck}.out"), "w")
-    runs[deck] = (subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT), out, report, script, time.time())
+    out = open(os.path.join(arguments.work, f"{tag}.out"), "w")
+    process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT)
+    runs[name, deck] = (process, out, report, script, time.time(), tag)
 
-counts = {}
-for deck, (process, out, report, script, start) in runs.items():
+markers = {}
+for (name, deck), (process, out, report, script, start, tag) in runs.items():
     try:
         status = process.wait(timeout=max(1, arguments.timeout - (time.time() - start)))
     except subprocess.TimeoutExpired:
         for other, *_ in runs.values():
             other.kill()
-        fail(f"the {deck} deck did not finish in {arguments.timeout} s")
+        fail(f"the {tag} run did not finish in {arguments.timeout} s")
     out.close()
     seconds = time.time() - start
     if status != 0:
-        fail(f"the {deck} deck exited {status}: see {arguments.work}/{deck}.out")
+        fail(f"the {tag} run exited {status}: see {arguments.work}/{tag}.out")
     if not os.path.isfile(report):
-        fail(f"the {deck} deck wrote no report")
+        fail(f"the {tag} run wrote no report")
     try:
         root = ElementTree.parse(report).getroot()
     except ElementTree.ParseError as error:
-        fail(f"the {deck} deck's report cannot be read: {error}")
+        fail(f"the {tag} run's report cannot be read: {error}")
     items = root.find("items")
     categories = root.find("categories")
     if items is None or categories is None:
-        fail(f"the {deck} deck's report has no items or categories")
-    found = collections.Counter()
+        fail(f"the {tag} run's report has no items or categories")
+    found = []
     for item in items:
         category = item.find("category")
         cell = item.find("cell")
-        if category is None or not category.text or cell is None or not cell.text:
-            fail(f"an item of the {deck} deck's report has no rule or no cell")
-        found[category.text.strip("'"), cell.text.strip("'")] += 1
-    counts[deck] = found
-    rules = sum(1 for _ in categories)
+        values = item.find("values")
+        if category is None or not category.text or cell is None or not cell.text or values is None:
+            fail(f"an item of the {tag} run's report has no rule, cell or shape")
+        found.append((category.text.strip("'"), cell.text.strip("'"), " ".join(value.text or "" for value in values)))
+    markers[name, deck] = found
     scope = "every layer" if arguments.feol else "back end"
-    lines.append(f"{deck} deck {os.path.basename(script)} (deep, {scope}): {rules} rules, "
-                 f"{sum(found.values())} markers, {seconds:.0f} s")
+    lines.append(f"{tag}: {os.path.basename(script)} (deep, {scope}), {sum(1 for _ in categories)} rules, "
+                 f"{len(found)} markers, {seconds:.0f} s")
+
+
+def base(cell):
+    """a cell's name without the suffix of a variant"""
+    return re.split(r"[:$]", cell)[0]
+
+
+counts = {}
+for deck in arguments.decks:
+    alone = {(rule, base(cell), shape) for rule, cell, shape in markers[GALLERY, deck]}
+    found = collections.Counter()
+    for rule, cell, shape in markers[top, deck]:
+        kit_own = cell != top and KIT_CELL.match(cell) and (rule, base(cell), shape) in alone
+        found[rule, cell, kit_own] += 1
+    counts[deck] = found
 
 errors = 0
 in_kit_cells = 0
 recommended = 0
 for deck, found in counts.items():
-    for (rule, cell), count in sorted(found.items()):
-        if cell != top and KIT_CELL.match(cell):
-            lines.append(f"  kit    {deck:5s} {rule:20s} {count:6d}  in the kit's cell {cell}")
+    for (rule, cell, kit_own), count in sorted(found.items()):
+        if kit_own:
+            lines.append(f"  kit    {deck:5s} {rule:20s} {count:6d}  in the kit's cell {cell}, as when checked alone")
             in_kit_cells += count
         elif RECOMMENDED.search(rule.split(".")[-1]):
             lines.append(f"  noted  {deck:5s} {rule:20s} {count:6d}  recommended rule, in {cell}")
