@@ -6,18 +6,22 @@ pad's own vias, or a fill shape under the fill rules' width, passes it. This che
 (ihp-sg13g2.drc) and its extra rules (sg13g2_maximal.drc) in deep mode on the whole GDS and fails on any marker but
 these two kinds, which it counts and lists:
 
-- a marker that the deck reports inside one of the kit's cells (a standard cell, pad, bond pad or memory), in that
-  cell's own coordinates: in deep mode a result that involves a shape of the chip's own lies in the cell that holds
-  both, so these come from the kit's cell alone, which sign-off takes as right;
+- a marker that a kit cell (a standard cell, pad, bond pad or memory) also shows when checked alone: every kit cell
+  that the chip places stands once in a gallery, 100 um from the next, and the same decks run on it; a marker
+  inside a kit cell with the same rule and shape there is the cell's own, which sign-off takes as right. In deep
+  mode a marker between a shape of the chip's own and one of a kit cell can be reported inside the kit cell too,
+  and that one fails the check;
 - a marker of a recommended rule, whose name ends in R (Pad.fR_M1, say), which the kit's rule tables keep apart
   from its design rules.
 
-By default the decks run on the back end: the main deck with its front-end tables switched off, and the extra rules
-on a copy of the GDS that holds only the metal, via, pin, fill, passivation and seal ring layers, so that their
-front-end rules, the latch-up rules among them, find no shapes. The chip's own front-end shapes are the standard
-cells, which sign-off's deck checks, and the Activ and GatPoly fill, laid 1.5 um from every cell. --feol runs both
-decks on every layer, which takes over an hour on a released die. A deck that does not finish within the time-out,
-exits other than 0, leaves no report or reports an item that cannot be read fails the check.
+By default the decks run on the back end: the main deck with its front-end, grid and angle tables switched off, and
+the extra rules on a copy of the GDS that holds only the metal, via, pin, fill, passivation, pad opening and seal
+ring layers, so that their front-end rules, the latch-up rules among them, find no shapes. The chip's own front-end
+shapes are the standard cells, which sign-off's deck checks, and the Activ and GatPoly fill, laid 1.5 um from every
+cell. The grid and angle rules judge each shape alone: sign-off's deck runs them on the chip's own shapes, and
+inside a kit cell they are the cell's own. --feol runs both decks on every layer and every table, which did not
+finish in 50 minutes on a die of 2,500 um. A deck that does not finish within the time-out, exits other than 0,
+leaves no report or reports an item that cannot be read fails the check.
 """
 import argparse
 import collections
@@ -129,7 +133,7 @@ for (name, deck), source in sources.items():
                 ("log", os.path.join(arguments.work, f"{tag}.log")), ("run_mode", "deep"),
                 ("threads", arguments.threads)]
     if deck == "main" and not arguments.feol:
-        settings.append(("no_feol", "true"))
+        settings += [("no_feol", "true"), ("no_offgrid", "true"), ("no_angle", "true")]
     command = ["klayout", "-b", "-r", script]
     for key, value in settings:
         command += ["-rd", f"{key}={value}"]
@@ -170,7 +174,7 @@ for (name, deck), (process, out, report, script, start, tag) in runs.items():
     markers[name, deck] = found
     scope = "every layer" if arguments.feol else "back end"
     lines.append(f"{tag}: {os.path.basename(script)} (deep, {scope}), {sum(1 for _ in categories)} rules, "
-                 f"{len(found)} markers, {seconds:.0f} s")
+                 f"{len(found)} markers, ended within {seconds:.0f} s")
 
 
 def base(cell):
