@@ -131,14 +131,15 @@ metal1_room = inside - drawn_outside_memories(8).sized(um(0.6)) - memory_outline
 metal1_fill = lay_tiles(metal1_room, 8, 5.0, 2.0, 5.6, 3.78, 0.89)
 note("Metal1", 8, metal1_fill)
 
-# Metal2 to Metal5: dashes 2 um wide and at most 4.4 um long along each layer's routing direction, each cut to one
-# rectangle of the free room. The logic in the middle of the core routes sparsely while the memories
+# Metal2 to Metal5: dashes 2 um wide and at most 4.55 um long along each layer's routing direction, each cut to
+# rectangles of the free room. The logic in the middle of the core routes sparsely while the memories
 # and pads are dense, so the pitch of the dashes across the routing direction is chosen tile by tile to bring each
 # 200 um tile near the aim. The memories' own metal reaches Metal4, so they take no fill below Metal5.
 aim = arguments.metal_aim / 100.0
 tile = um(200.0)
 stripe = um(2.0)
-dash_share = 4.4 / 5.0
+dash_gap = 0.45
+dash_share = (5.0 - dash_gap) / 5.0
 memory_boxes = [(instance.cell_index, instance.bbox()) for instance in top.each_inst() if instance.cell_index in memories]
 memory_density = {}
 for index in {index for index, _ in memory_boxes}:
@@ -147,6 +148,22 @@ for index in {index for index, _ in memory_boxes}:
         area = sum(db.Region(cell.begin_shapes_rec(shapes)).merged().area() for shapes in layout.layer_indexes()
                    if layout.get_info(shapes).layer == layer and layout.get_info(shapes).datatype == 0)
         memory_density[index, layer] = area / cell.bbox().area()
+
+grid = um(0.005)
+fill_space = um(0.42)
+half = um(0.5)
+
+
+def on_grid(box):
+    """the box shrunk to the manufacturing grid, if still at least 1 um on each side"""
+    left = -(-box.left // grid) * grid
+    bottom = -(-box.bottom // grid) * grid
+    right = box.right // grid * grid
+    top_edge = box.top // grid * grid
+    if min(right - left, top_edge - bottom) < um(1.0):
+        return None
+    return db.Box(left, bottom, right, top_edge)
+
 
 for name, layer, vertical in (("Metal2", 10, True), ("Metal3", 30, False), ("Metal4", 50, True), ("Metal5", 67, False)):
     drawn = drawn_outside_memories(layer)
@@ -165,7 +182,7 @@ for name, layer, vertical in (("Metal2", 10, True), ("Metal3", 30, False), ("Met
             share = (aim * box.area() - present) / free
             if share < 0.05:
                 continue
-            pitch = max(um(2.6), um(round(2.0 * dash_share / share, 2)))
+            pitch = max(um(2.0 + dash_gap), um(round(2.0 * dash_share / share, 2)))
             inner = box.enlarged(-um(0.3), -um(0.3))
             if vertical:
                 for left in range(inner.left, inner.right - stripe, pitch):
@@ -176,22 +193,38 @@ for name, layer, vertical in (("Metal2", 10, True), ("Metal3", 30, False), ("Met
     cuts = db.Region()
     for offset in range(die.bottom if vertical else die.left, die.top if vertical else die.right, um(5.0)):
         if vertical:
-            cuts.insert(db.Box(die.left, offset + um(4.4), die.right, offset + um(5.0)))
+            cuts.insert(db.Box(die.left, offset + um(5.0 - dash_gap), die.right, offset + um(5.0)))
         else:
-            cuts.insert(db.Box(offset + um(4.4), die.bottom, offset + um(5.0), die.top))
-    # Each dash keeps one rectangle of its free part, the largest of at least 1 um by 1 um, so that every fill shape
-    # is a rectangle at least 1 um wide (rule MxFil.a1) and at least 0.6 um from any other, the gap between dashes
-    # (rule MxFil.b, 0.42 um). A dash cut to an L or a notch would otherwise keep a neck or a corner under 1 um.
+            cuts.insert(db.Box(offset + um(5.0 - dash_gap), die.bottom, offset + um(5.0), die.top))
+    # Each dash's free part is laid as separate rectangles, each on the 5 nm grid and at least 1 um by 1 um (rule
+    # MxFil.a1): of the part that a 1 um square can reach, the largest rectangle that a split into horizontal or
+    # vertical bands gives, then the largest of what stays at least 0.42 um from the rectangles taken (rule MxFil.b),
+    # up to four. A dash cut to an L, a notch or two parts meeting at a corner would otherwise keep a neck or corner
+    # under 1 um, or a gap under 0.42 um, within one shape. Dashes are 0.45 um apart, which leaves windows of
+    # 800 um beside the memories, which take no fill below Metal5, at or over the 25% of rules M2Fil.h to M4Fil.h.
     pieces = db.Region()
     for polygon in ((room & stripes) - cuts).each():
-        best = None
-        for part in ([polygon] if polygon.is_box() else polygon.decompose_trapezoids(
-                db.Polygon.TD_vtrapezoids if vertical else db.Polygon.TD_htrapezoids)):
-            box = part.bbox()
-            if part.is_box() and min(box.width(), box.height()) >= um(1.0) and (best is None or box.area() > best.area()):
-                best = box
-        if best is not None and best.area() >= um(1.0) * um(2.0):
+        if polygon.is_box():
+            box = on_grid(polygon.bbox())
+            if box is not None:
+                pieces.insert(box)
+            continue
+        rest = db.Region(polygon)
+        for _ in range(4):
+            rest = rest.sized(-half).sized(half) & rest
+            best = None
+            for part in rest.each():
+                for mode in (db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids):
+                    for band in ([part] if part.is_box() else part.decompose_trapezoids(mode)):
+                        box = on_grid(band.bbox()) if band.is_box() else None
+                        if box is not None and (best is None or box.area() > best.area()):
+                            best = box
+            if best is None:
+                break
             pieces.insert(best)
+            rest -= db.Region(best.enlarged(fill_space, fill_space))
+            if rest.is_empty():
+                break
     top.shapes(layout.layer(layer, 22)).insert(pieces)
     note(name, layer, pieces)
 
