@@ -41,11 +41,21 @@ The released chip, ``artvin_chip``, stands on a 2,858 um square die and has five
 
 A release is named by its commit. The design column gives the commit whose sign-off inputs the release carries. Sign-off run 10 ran ``signoff run --release`` on all five configurations from one clean checkout of 7086258, and rebuilt the final DEFs of releases 1.0 to 1.3 byte for byte as in run 9. Sign-off run 9 ran ``signoff run --release`` on all four configurations from one clean checkout of fa5d989. Sign-off run 8 ran ``signoff run --release`` on all three configurations from one clean checkout of fc746c5, so that nothing could stand open. Runs 5 and 6 ran without the release bars. Run 7, the same as run 8 from commit 39d875d, also gave SIGNOFF PASS for all three, but two of the project's own checks stopped on release 1.2's layout, and commit fc746c5 mended them.
 
-The commits after a release's design change only documents, records, the hand-off and its read-back, and CI's document check (after release 1.3). After release 1.1 there is also one build fix (69d3b4e), after which a make called from another no longer added the own don't-use cells twice. It leaves every stamp and result of the top-level make as it was.
+The commits after a release's design change only documents, records, the hand-off and its read-back, and CI's document check (after release 1.3), and commit 17119b6 and the commits before it back to 0811c7b change the GDS of every release and part but none of their designs (GDS correction, below). After release 1.1 there is also one build fix (69d3b4e), after which a make called from another no longer added the own don't-use cells twice. It leaves every stamp and result of the top-level make as it was.
 
 Release 1.2 changes the testbench of releases 1.0 and 1.1 in one place. Each run is forked into a process of its own, which leaves every run's output as it was and cuts the bench's build time to about a third. The designs, layouts and figures of releases 1.0 and 1.1 are unchanged, and run 8 rebuilt and signed off both again.
 
 The picture of the routed chip (``doc/images/artvin_chip_route.png``) is release 1.0 from sign-off run 5, made by ``flow/picture.tcl`` on the final DEF and scaled to 400 pixels with ImageMagick. Release 1.1 differs from it only in about a thousand cells, most of them around the register file (``runs/signoff-6/artvin_chip_eco1_patch.png``). Release 1.2 adds 63 clusters of spare cells (``runs/signoff-8/artvin_chip_eco2_spares.png``), and release 1.3 rewires ten of them in metal (``runs/eco3/artvin_chip_eco3_wires.png``).
+
+GDS correction
+--------------
+
+Every release, the compact part and the speed grade are built to GDS by the layout and fill scripts of commit 17119b6, which keep two groups of the kit's rules that sign-off's drc does not judge, since it takes the kit's pads, bond pads and memories as black boxes and leaves the kit's extra rules out at a release:
+
+- TV2.a and TV2.b: over a pad or a bond pad the only TopVia2 arrays of the chip's own are the 6 where a strap and its patch overlap, on the east and west VSS pads. The via step of the pad supply (``flow/pad_supply.tcl``) joins every VDD and VSS shape that overlaps on TopMetal1 and TopMetal2, the cells' own supply pins among them, and the last layout step (``flow/eco.tcl``) takes the other 30 arrays off, one over each of the 20 core supply bond pads and one over the pin of each of the 10 VDD pads. Taking them off there leaves every earlier layout step as it was.
+- M2Fil.a1 to M5Fil.b: every Metal2 to Metal5 fill shape is a rectangle on the 5 nm grid, at least 1 um on a side and at least 0.42 um from every other (``flow/chip_gds.py``).
+
+The designs of all parts are those of their releases. Their final DEFs differ from those of commit 282bb35 only in the 30 arrays (38 DEF lines each; components and nets equal), for releases 1.0 to 1.3, release 1.4 before its repair stage, the compact part and the speed grade; release 1.4's DEF after its repair stage was not compared. Sign-off run 14 (``runs/2026-12-25-signoff-14.rst``) ran every part again with the release bars, and the own check ``check-kit-drc`` (``scripts/check_kit_drc.py``) runs the kit's main deck and extra rules on the back end of the whole chip, the kit's cells included.
 
 Release 1.4
 -----------

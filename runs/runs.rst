@@ -312,3 +312,12 @@ One row per run that decided something. Slack figures are at the slow corner in 
      - 3 of 3 each
      - as runs 10 and 12
      - ``2026-12-24-signoff-13.rst``
+   * - sign-off run 14, ``make signoff`` with the release bars on the work tree after the GDS correction (supply vias over the pads, fill rectangles), six own checks in it and ``check-kit-drc`` beside it
+     - SIGNOFF PASS for releases 1.0 to 1.4 and the compact part, own checks 6 of 6 on each; grade FAIL on its open items; ``check-kit-drc`` PASS on releases 1.0 and 1.4, compact and grade
+     - +0.235, +0.237, +0.237, +0.237, +0.053; compact +0.223; grade +0.092
+     - 0
+     - +0.059 (1.0 to 1.3), +0.082; compact +0.080; grade +0.092
+     - 0
+     - 3 of 3 each; the kit's decks on the back end: no marker of a design rule outside the kit cells' own (1.0, 1.4, compact, grade)
+     - as run 13
+     - ``2026-12-25-signoff-14.rst``

@@ -8,7 +8,7 @@ The picture shows release 1.0's routed chip from sign-off run 5, which later rel
 
 ## Targets and results
 
-The figures come from sign-off run 12 on the work tree of commit 9b7a2b2, without the release bars (`runs/2026-12-24-signoff-12.rst`): release 1.4 and the compact part gave SIGNOFF PASS, and the speed grade SIGNOFF OPEN with only its listed items open. Releases 1.0 to 1.3 keep the figures of sign-off run 10, and their final DEFs were rebuilt byte for byte on this machine. Sign-off run 13, `make signoff` with the release bars on a clean clone of 9b7a2b2 with an empty HOME, gave SIGNOFF PASS for releases 1.0 to 1.4 and the compact part, each with the project's six own checks passed, and the same DEFs; releases 1.3 and 1.4 ran by hand in that clone after a race between two makes stopped them (`runs/2026-12-24-signoff-13.rst`).
+The figures come from sign-off run 14 (`runs/2026-12-25-signoff-14.rst`), `make signoff` with the release bars on the work tree of commit 17119b6, after the GDS correction of every part (`doc/releases.rst`, GDS correction): the supply via arrays that the pad supply step laid over the pads' and bond pads' own vias are taken off, and the metal fill is laid as rectangles that keep the kit's fill rules. The designs are unchanged, and their final DEFs differ from the earlier ones only in those 30 arrays. Run 14 gave SIGNOFF PASS for releases 1.0 to 1.4 and the compact part, with the project's own checks passed on each, and the speed grade failed only on its listed items. The seventh own check, `check-kit-drc`, which runs the kit's main deck and extra rules on the back end of the whole GDS, ran beside the sign-off on some parts only (below).
 
 The speed grade `artvin_chip_125` is not signed off. Its timing at 8 ns, DRC, LVS, IR drop, power, clocks and the equivalence of its routed netlist pass in sign-off. Open: three runs of release 1.4's testbench fail at 8 ns on release 1.4's own RTL too, which leaves bench, coverage, mutants and gatesim open, and the project's board budget check finds 17 parts beyond their shares of the grade's budget table while every group meets its board figure (`signoff/pending`).
 
@@ -22,11 +22,11 @@ The speed grade `artvin_chip_125` is not signed off. Its timing at 8 ns, DRC, LV
 | search map at 1,023 chips | ceil(2,046 / 48) = 43 periods | 87,978 cycles, margin 29 bins | the same | the same |
 | core utilization | 52% at RTL freeze (specification); compact part 75 to 76% | 51.86% at synthesis, 54.2% placed | 75.90% at synthesis with the spares, 78.6% placed; 52% not met by this part, by design (review C1) | 51.01% at synthesis, 53.5% placed |
 | die area | 2,858 um square; compact part at most 6,250,000 um2 | 8,168,164 um2, frozen | 6,250,000 um2 | 8,341,930 um2 (2,888.24 um square) |
-| static IR drop per rail, sustained workload | at most 3% | 0.27% (3.19 mV) | 0.29% (3.42 mV) | 0.31% (3.70 mV) |
+| static IR drop per rail, sustained workload | at most 3% | 0.27% (3.19 mV) | 0.29% (3.43 mV) | 0.30% (3.64 mV) |
 | core supply current, pads to straps | within the LEF's DC limits | 14.3% of the limit (a Metal1 rail) | 20.5% | 15.7% |
 | I/O supply current, pads and ring | within the LEF's DC limits | 4.9% and 8.7%, a bound from the pads' power | 4.9% and 8.7% | 6.2% and 10.8% |
 | signal layers | Metal1 to Metal5 | 6 of 6 | 6 of 6 | 6 of 6 |
-| DRC and LVS of the assembled chip | no error, no waiver | DRC 3 of 3, LVS 25 of 25 | DRC 3 of 3, LVS 23 of 23 | DRC 3 of 3, LVS 25 of 25 |
+| DRC and LVS of the assembled chip | no error, no waiver | DRC 3 of 3, LVS 25 of 25; the kit's main deck and extra rules on the back end of the whole GDS: no marker of a design rule outside the kit cells' own | DRC 3 of 3, LVS 23 of 23; the kit's decks on the back end: none | DRC 3 of 3, LVS 25 of 25; the kit's decks on the back end: none |
 | testbench, coverage, mutants | all runs pass, 90% of lines and branches, the bars | 12 runs on the RTL and 24 of 24 on the netlists pass, coverage 98.5% and 96%, mutants pass; corner runs and the six new runs pass but the listed miss `mode_held_by_map`, and the six fail on release 1.3's RTL | the same RTL: 12 runs and 24 of 24 pass, coverage 98.5% and 96%, mutants pass | open: 3 of 12 runs fail at 8 ns, as on release 1.4's RTL; pins equal to release 1.4's in all runs at 8 and 10 ns |
 | scan shift, outputs after reset | every bit out after the chain length, no unknown | chains of 2,098, 2,094, 2,116 and 2,085 cycles, none unknown | 4 chains of 2,098 to 2,099 cycles, none unknown | 4 chains of 2,146 to 2,147 cycles, none unknown |
 | ECO: release 1.3's layout kept | ports, pins, outline, placement and clock tree frozen | 7 of 7, none of release 1.3's cells moved, 5,557 nets rerouted (goal at most 5,582) | not applicable: a new layout from synthesis | not applicable |
@@ -34,6 +34,9 @@ The speed grade `artvin_chip_125` is not signed off. Its timing at 8 ns, DRC, LV
 
 ## Open
 
+- Sign-off's drc takes the kit's pads, bond pads and memories as black boxes and, at a release, leaves the kit's extra rules out. The own check `check-kit-drc` (`scripts/check_kit_drc.py`) runs the kit's main deck, without its front-end, grid and angle tables, and the extra rules, on the back-end layers, on the whole GDS. The extra rules' front-end rules, the latch-up rules among them, run on the chip in neither: on every layer the extra rules did not finish in 50 minutes on the compact die.
+- `check-kit-drc` counts apart and does not fail on the recommended rules Pad.fR_M2 to Pad.fR_TM2, 1,184 markers where each bond pad meets its I/O cell, which sign-off's drc notes in the same way, nor on the markers that the kit's cells show when checked alone (the bond pads' Pad.kR, the memories' bit cells' V1.c1).
+- In sign-off run 14 `check-kit-drc` ran on releases 1.0 and 1.4, the compact part and the speed grade, and found no marker of a design rule outside the kit cells' own on any of them; it did not run on releases 1.1 to 1.3.
 - No power-up sequence has been simulated, and the kit states no order of the 1.2 V and 3.3 V supplies.
 - The kit's fill generator could serve Metal1, TopMetal1 and TopMetal2 but is not used.
 - The I/O supply current is only bounded from the pads' power, not analysed on `IOVDD` and `IOVSS`.
@@ -65,7 +68,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make bench-eco4-before` | release 1.4's new runs on release 1.3's RTL, where each must fail |
 | `make check-doc-paths` | every repository path that the documents name exists |
 | `make ci` | the CI run above |
-| `make signoff` | all five releases, the compact part and the speed grade to GDS, `signoff run --release` on each and the own checks (`make checks`, `checks-eco1` to `checks-eco4`, `checks-compact`, `checks-grade125`), 4,793 s on a clean clone of 9b7a2b2 for releases 1.0 to 1.2, the compact part and the grade (run 13), where a race then stopped releases 1.3 and 1.4, which ran by hand in 2,241 s and 1,980 s; commit 0697cdf orders that race out; `make -j 3 eco3-gds eco4-gds` on a clean clone of 3de6a11 built both in 997 s with the same DEFs, but the change has not run in a whole `make signoff` |
+| `make signoff` | all five releases, the compact part and the speed grade to GDS, `signoff run --release` on each and the seven own checks (`make checks`, `checks-eco1` to `checks-eco4`, `checks-compact`, `checks-grade125`), the last of them `check-kit-drc`, the kit's decks on the back end of the whole GDS (about 26 minutes and 7 GB a part, beside three sign-off runs); run 14 ran it with the first six and `check-kit-drc` by hand beside it; 4,793 s on a clean clone of 9b7a2b2 for releases 1.0 to 1.2, the compact part and the grade (run 13), where a race then stopped releases 1.3 and 1.4, which ran by hand in 2,241 s and 1,980 s; commit 0697cdf orders that race out; `make -j 3 eco3-gds eco4-gds` on a clean clone of 3de6a11 built both in 997 s with the same DEFs, but the change has not run in a whole `make signoff` |
 | `make handoff` | after `make signoff`, release 1.4's hand-off views, each read back (`handoff-1.3` to `handoff-1.0` for earlier releases) |
 | `make compact` | the compact part's layout to GDS, with its spare check (`compact-place`, `compact-early`, `compact-equiv`, `compact-check-floorplan`, `compact-check-flow` for CI) |
 | `make signoff-compact` | its sign-off and own checks |
