@@ -157,6 +157,8 @@ Each sample x1 (``adc_data``, signed) passes through DC removal and a heterodyne
 
 #. Mixer. I = sat((x2 C(u) + 256) >>> 9) and Q = sat((-x2 S(u) + 256) >>> 9), where sat limits to -16,384 to 16,383. I and Q are 15-bit signed.
 
+The mixer also passes the real input's image at -2 x ``HET_FREQ``, and the lanes take part of it. Where ``HET_FREQ`` lies within about 1/(8N) turn of 0 or half a turn, the image falls on the reflection and the two beat, so that periods near a null of the beat see little or nothing of the reflection. Elsewhere the image moves D and F off the reflection's delay and phase: by up to about 0.75 bin where ``HET_FREQ`` lies within 0.15/N turn of a quarter or three quarters of a turn, where the image is near half the sample rate, and by up to about 0.15 bin at other values.
+
 Every sample reaches the lane accumulators exactly six core cycles after the edge that took it at the pin, in every mode and configuration. The lanes, the loop engine and the map engine act six edges after the pins in the same way, so their events for the period that starts at epoch E fall at edge E + 6 and later.
 
 The ADC capture, its overrange count and the front end (DC accumulator and oscillator phase included) take every sample whether ``CONTROL.RUN`` is set or not, and only ``rst_n`` and the soft reset hold them. A write of ``DC`` taken at edge T applies from the sample taken at edge T. After the write that clears the soft reset is taken at edge T, the first sample is taken at edge T + 2. After ``rst_n`` the first sample is taken at the fourth rising core edge after ``rst_n`` rises.
@@ -186,7 +188,7 @@ After each period the loop engine updates every enabled channel from the period'
 #. Delay discriminator. num = |Lt| - |E| and den = |Lt| + |E|. q = 0 if den = 0, otherwise q = sign(num) floor(4096 abs(num) / den), so q is the offset of the reflection from the prompt bin in units of 2^-12 bin.
 #. Phase. The angle a of (Pr_I, Pr_Q) is found by CORDIC, with 2^16 units per turn. If Pr_I < 0 the start is x = -Pr_I, y = -Pr_Q, z = 32768, otherwise x = Pr_I, y = Pr_Q, z = 0. Then for i = 0 to 13, with x and y updated together from their old values: if y >= 0, x += y >>> i, y -= x >>> i and z += a_i, otherwise x -= y >>> i, y += x >>> i and z -= a_i. The angles a_0 to a_13 are 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. a = z mod 2^16. x and y need 29 bits.
 #. Carrier loop. e = a - F[15:0], taken as a 16-bit signed value. R becomes sat24(R + ((e << 8) >>> ``LOOP.KI``)), then F becomes F + (R >>> 8) + (e >>> ``LOOP.KP``) modulo 2^32, using the new R. e is sign-extended before each shift.
-#. Delay loop. The measured delay is m = pb x 8192 + 2q, where pb is the prompt bin of the period that was measured. err = m - D, wrapped into [-N x 8192, N x 8192). D becomes D + (err >>> ``LOOP.KD``), wrapped into [0, 2N x 8192). Because the error is taken against the measured window and not against round(D), D settles on the true fractional delay.
+#. Delay loop. The measured delay is m = pb x 8192 + 2q, where pb is the prompt bin of the period that was measured. err = m - D, wrapped into [-N x 8192, N x 8192). D becomes D + (err >>> ``LOOP.KD``), wrapped into [0, 2N x 8192). Because the error is taken against the measured window and not against round(D), D settles on the delay that the discriminator measures and not on a rounding boundary.
 #. Lock. A channel that is not locked becomes locked when |Pr| >= ``LOCK_THRESHOLD``. A locked channel stays locked while |Pr| >= ``LOCK_THRESHOLD`` - ``LOCK_HYSTERESIS``, where the difference is taken as 0 when ``LOCK_HYSTERESIS`` is the larger, and is unlocked otherwise. The channel's own lock bit, as the previous update or event left it, selects the threshold (see Lock hysteresis).
 #. Record. A tracking record with the new F and D is queued, in channel order.
 

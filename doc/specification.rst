@@ -557,7 +557,7 @@ The following decisions go beyond the architecture as it was first planned.
 
 #. After ``rst_n`` the SPI slave stays in reset until ``spi_cs_n`` has been high for three core cycles. A frame cut by ``rst_n`` is then ignored to its end, instead of being decoded from the middle into a false write.
 #. The end of the soft reset, with ``CONTROL.RUN`` set, restarts the modulator and every channel together, and the channels' code generators are never clock gated (only their lanes are). The replica codes then stay aligned with the transmitted code, so every measured delay refers to the code that was sent.
-#. The delay loop's error is the measured window's prompt bin plus the discriminator output, less the current estimate. Because the error is not read against the rounded window, the estimate settles on the true fractional delay and not on a rounding boundary.
+#. The delay loop's error is the measured window's prompt bin plus the discriminator output, less the current estimate. Because the error is not read against the rounded window, the estimate settles on the delay that the discriminator measures and not on a rounding boundary.
 #. A restart clears the accumulators without loading the shadows. The loop and map work on the last complete period then finishes with that period's own data.
 #. A record starts only in a cycle whose nibble a rising ``res_clk`` edge takes. A receiver can then pair each nibble on a rising edge with the one on the following falling edge, with no framing of its own.
 #. A read frame has a turnaround byte between the command and the data. The core's answer needs that time to cross into the SPI domain before the first data bit is shifted out at 20 MHz.
@@ -639,7 +639,7 @@ The release 1.1 testbench is the release 1.0 testbench with the register in its 
    * - ``hysteresis_events``
      - a channel disabled while locked and enabled again, a hysteresis larger than the threshold, the soft reset in mid-traffic with both registers kept, and a change to search and back with the bits held
 
-Both use the two reflections a few chips apart, and a heterodyne of a quarter turn per sample, so that |Pr| survives a restart. That heterodyne moves the delay estimate by about 0.2 bin and lets it alternate between two prompt bins, so these runs allow 0.3 bin of settling error in place of 0.08. The ten release 1.0 runs also pass on the patched RTL. ``make eco1-pins`` runs the ten release 1.0 runs, unchanged, on the release 1.0 RTL and on the patched RTL and compares every pin at every change. The traces are identical apart from the two reads of address 0x12 in ``spi_sweep``, after the release 1.0 testbench has written it, where release 1.0 answers 0 and release 1.1 the value written, which the comparison checks.
+Both use the two reflections a few chips apart, and a heterodyne of a quarter turn per sample, so that |Pr| survives a restart. At that heterodyne the mixer's image moves the delay estimate (interface manual, Front end) and lets it alternate between two prompt bins, so these runs allow 0.3 bin of settling error in place of 0.08. The ten release 1.0 runs also pass on the patched RTL. ``make eco1-pins`` runs the ten release 1.0 runs, unchanged, on the release 1.0 RTL and on the patched RTL and compares every pin at every change. The traces are identical apart from the two reads of address 0x12 in ``spi_sweep``, after the release 1.0 testbench has written it, where release 1.0 answers 0 and release 1.1 the value written, which the comparison checks.
 
 Sign-off's mutant check drew none of its 50 mutants from the new lines in run 6, and caught 30 of 30 and 19 of 20 in control logic, with the survivor of release 1.0. Eleven mutants of the new lines were made by hand and run once on the release 1.1 testbench, outside the committed checks, and each was caught. One of them, ``>=`` made ``>`` in the lock comparison, was caught only after ``hysteresis`` set the thresholds exactly at a repeating |Pr|.
 

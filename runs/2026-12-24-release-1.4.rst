@@ -103,3 +103,42 @@ taken. The map engine writes P's pass 0 and then runs pass 0 again in the period
 comes from period P + 1 + j. No bin is lost or wrong and that map takes one period more. Waits occur only at short
 codes, never at N = 1,023, so the map time of the requirements is unchanged. The Restart and Search paragraphs now
 state this. The RTL is unchanged, and no bench run checks the pass of the first map after such a restart.
+
+Manual correction: the mixer's image
+------------------------------------
+
+The interface manual and the specification said that the delay loop settles on the true fractional delay. With a real
+ADC input release 1.4 does not do that, and the manual did not say what the input's image does. The front end
+multiplies the real sample by C and -S, so the lanes take the reflection at baseband and also its image at -2 x
+``HET_FREQ``. At a quarter turn a sample the image lies at half the sample rate, and with two samples a chip its
+correlation with the code half a chip early or late is of the order of the reflection's own, so it unbalances the
+early and late magnitudes by an amount that depends on the carrier phase. Near 0 or half a turn the image falls on
+the reflection and the two beat. The chip computes what the manual specifies, and the requirements set no figure for
+the accuracy of the delay estimate, so the documents change and the RTL does not.
+
+The figures below come from simulations of release 1.4's RTL and a floating-point evaluation of the manual's
+discriminator that are not part of the repository. No committed bench run reproduces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - N = 1,023, ``HET_FREQ`` = 0x40000000, ``LOOP`` at reset, one clean reflection at 319.6 bins
+     - D = 0x28066D (320.2008 bins) in every record after 40 periods, 0.60 bin off
+   * - as above, the floating-point discriminator with the real mix and with an ideal complex mix
+     - the chip's D within 0.01 bin, and the reflection's delay within 0.003 bin
+   * - one reflection of 2,000 counts, N = 127 to 1,023, ``HET_FREQ`` within 0.1/N turn of a quarter or three quarters
+     - up to 0.74 bin
+   * - as above, 0.1/N to 0.15/N turn away, and farther
+     - up to 0.19 bin, and at most 0.11 bin
+   * - N = 255, two reflections of 1,500 to 2,500 counts 2 to 5.5 chips apart, noise of +-150, away from 0, a quarter
+       and half a turn
+     - up to 0.15 bin
+   * - N = 255, two reflections at 406.7 and 411.1 bins, ``HET_FREQ`` 1.16 x 10^-4 turn short of a whole turn
+     - first map's bin 407 at 0.04 of what an ideal complex mix gives there
+
+The Front end section of the manual now states where the image is large and how far it moves D and F, and the delay
+loop step and the loop engine's list in the specification say that D settles on the delay that the discriminator
+measures. The release 1.1 runs with a quarter-turn heterodyne refer to the manual's sentence in place of their own
+0.2 bin figure.
